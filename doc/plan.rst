@@ -1,0 +1,401 @@
+Honolulu-DAF specification
+==========================
+
+Honolulu-DAF is the detection association and fusion engine of the front radar SoC. For each radar frame it
+takes a long-range and a short-range sub-frame detection list, matches each short-range detection with at
+most one long-range detection, and emits one merged list in which each matched pair is fused by
+inverse-variance weighting and every other detection is passed on alone. It is built in ASAP7 at 933 MHz as
+three levels: the top `daf_top`, the lane partition `daf_lane` (placed four times, `u_lane0` to `u_lane3`) and
+the association partition `daf_assoc` (`u_assoc`). Ports and registers are in the interface note. This note
+is the specification: the function, bit for bit, then clocking, resets, timing and floorplan.
+
+Records
+-------
+
+A detection is a 64-bit record. Signed fields are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 13:0
+     - range r
+     - unsigned, 1/32 m (0 to 511.97 m)
+   * - 25:14
+     - radial velocity v
+     - signed, 1/16 m/s
+   * - 36:26
+     - azimuth a
+     - signed, 1/16 degree (-64 to +63.94)
+   * - 45:37
+     - elevation e
+     - signed, 1/8 degree
+   * - 51:46
+     - SNR
+     - unsigned, 1 dB
+   * - 54:52, 57:55, 60:58, 63:61
+     - variance exponents er, ev, ea, ee
+     - unsigned; the variance of the dimension is 2^x in its own unit
+
+Below, rnd(x, n) is (x + 2^(n-1)) >> n with an arithmetic shift, which rounds half up, and clamp(x, lo, hi)
+saturates. All arithmetic is on integers wide enough not to overflow before the clamp.
+
+Frame sequence
+--------------
+
+The input is a stream of sub-frames, each a header beat and its data beats (interface note). A frame is a
+long-range sub-frame followed by a short-range one, and it produces one merged list:
+
+1. Long-range ingest. Record i of the sub-frame gets the long id i. Each record is propagated and corrected
+   (below), and inserted into the hash. A record that finds its bucket full is emitted at once as a long-only
+   record of the list being built. We call this overflow.
+2. Short-range ingest and queries. Record j gets the short id j. It is corrected, written to staging, and
+   issued as a query. The auction runs while the records arrive, and ends when the last bid has settled.
+3. Scan and merge. Every hash bucket is read. Each stored long record that has an owner is fused with the
+   owner's short record and emitted as fused, and the short is marked. Every other stored long record is
+   emitted as long-only.
+4. Drain. Every short that is not marked is emitted as short-only, and the list ends with `mrg_last`.
+
+After the `mrg_last` beat the stored long-range list is discarded (the hash is emptied). A header is not
+taken while a list is being finished (steps 2 to 4 after the short-range sub-frame has ended), so every record
+belongs to exactly one list.
+
+Unexpected input is handled as follows. Each case adds one to the input error count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - outcome
+   * - a short-range sub-frame with no stored long-range list (after reset, or a second one after a frame)
+     - merged against an empty long-range list: every short is short-only
+   * - a long-range header while a long-range list is stored
+     - the stored list is finished as if an empty short-range sub-frame had come (all its records long-only,
+       then `mrg_last`), and then the new one is ingested
+   * - `det_last` before `count` records
+     - the sub-frame has the records received
+   * - `count` records taken before `det_last`
+     - further records and beats up to `det_last` are dropped
+   * - `count` above 1,024
+     - taken as 1,024, and records beyond are dropped
+   * - a beat with `det_first` inside a sub-frame
+     - the open sub-frame ends before it, and the beat is a header
+   * - a beat without `det_first` where a header is expected
+     - dropped
+
+Ego motion and Doppler
+----------------------
+
+Long-range records are measured one interval before the short-range ones, so they are moved to the
+short-range time. With the long-range header's interval dt, yaw rate y and ego speed s:
+
+* r' = clamp(r + rnd(v dt, 11), 0, 16383)
+* a' = clamp(a - rnd(y dt, 12), -1024, 1023)
+* v' = clamp(v + rnd(s COS[k], 10), -2048, 2047), where k = min(|a|, 1024) >> 4 uses the measured azimuth
+
+COS[k] = round(1024 cos(k degrees)) for k = 0 to 64, rounded half up. The correction makes the velocity
+ground-relative, so that a stationary target shows 0 in both lists at any ego speed. Short-range records get
+only the Doppler correction, with their own header's ego speed: r' = r, a' = a. Elevation, SNR and exponents
+are unchanged. All later steps use the primed record, and the merged list carries it.
+
+Cells, lanes and buckets
+------------------------
+
+The configuration gives a range cell shift cr (1 to 9) and an azimuth cell shift ca (1 to 6). A cell is
+2^cr range steps by 2^ca azimuth steps. With u = a' + 1024 (0 to 2047):
+
+* range cell R = r' >> cr, azimuth cell A = u >> ca
+* lane = 2 (R mod 2) + (A mod 2)
+* bucket = 16 ((R >> 1) mod 16) + ((A >> 1) mod 16)
+
+Each lane holds 256 buckets of `HASH_WAYS` slots, one slot per way SRAM. Cells 32 apart in either direction
+share a bucket. A bucket fills from way 0 in insert order, and long records are inserted in long id order.
+
+A slot holds the record with its 10 cell bits replaced by the long id: range bits cr+4 to cr hold id bits 4:0
+and bits ca+4 to ca of u hold id bits 9:5. Those cell bits are known from the lane and bucket (R mod 32 =
+2 (bucket >> 4) + lane bit 1, A mod 32 = 2 (bucket mod 16) + lane bit 0), so the lane restores the record
+exactly on every read.
+
+Queries, distance and gate
+--------------------------
+
+A short record q is queried against the 2x2 block of cells nearest to it. With R and A its cells:
+
+* R0 = R if bit cr-1 of r' is 1, else R - 1; A0 = A if bit ca-1 of u is 1, else A - 1
+* the block is {R0, R0+1} x {A0, A0+1}, taken modulo 32
+
+The block holds one cell of each lane, so each lane reads one bucket. Every stored record in that bucket is a
+candidate, also one from a cell 32 away. For a short record s and a long record l, each difference is taken
+on the primed records, and the cost is:
+
+* dr = r_s - r_l, dv = v_s - v_l, da = a_s - a_l
+* kr = max(er_s, er_l) + wr, kv = max(ev_s, ev_l) + wv, ka = max(ea_s, ea_l) + wa
+* cost = min(65535, (dr^2 >> kr) + (dv^2 >> kv) + (da^2 >> ka))
+
+wr, wv and wa are the configured weights (0 to 15). A candidate is gated, and becomes a bid option, when
+cost <= gate. Long records outside the 2x2 block are never candidates, so the gate should lie within half a
+cell of the query, which the default configuration gives for the workload.
+
+Auction
+-------
+
+Bidders are shorts, objects are longs. Pairs are ordered by (cost, short id, long id), and the result is the
+matching that takes gated pairs in that order whenever both are still free. It is the unique stable matching
+of the order, so it does not depend on scheduling, and the model computes it this way. The engine reaches
+it by deferred acceptance:
+
+* A query brings the short's gated candidates, ordered by (cost, long id). The short bids on the first one
+  above its floor (initially none).
+* The bid reads the object's price entry (owner, cost, valid). It wins if the entry is free or (cost, short id)
+  of the bid is below that of the owner. A winner writes itself as owner. The displaced owner, if any, is
+  queued for a rebid with the floor (its cost, the long id). A loser is queued with the floor (its cost, the
+  long id).
+* A rebid is a fresh query of the short, with its record read back from staging, that considers only
+  candidates above its floor in (cost, long id) order. Prices only fall, so no skipped candidate could be won.
+* A short with no candidate above its floor stays unmatched.
+
+The price table has 1,024 entries of 32 bits: owner 9:0, cost 25:10, valid 26, zeros above. Entry of long id
+n: bank n mod 4, word n >> 3, half (n >> 2) mod 2, written by the write mask. It is cleared at the start of
+every long-range sub-frame, which takes 128 cycles on the write ports, hidden under ingest.
+
+Bids enter the table one a cycle. The read-modify-write loop is three cycles: read address, read data
+compared with the bid after the bypass of the writes in flight, write. A bid on an entry that the two bids
+before it wrote sees their results. The rebid queue and the reservation rule of the interface note keep the
+auction free of deadlock: a new query is issued only with a reservation, and every short that waits for a
+rebid holds one.
+
+Merge
+-----
+
+A matched pair (s, l) is fused per dimension x of range, velocity, azimuth and elevation, with exponents e_s
+and e_l. The more precise record is a: a = s, b = l if e_s <= e_l, else a = l, b = s, and d = e_b - e_a.
+
+* x = x_a + rnd((x_b - x_a) RECIP[d], 12), RECIP = 2048, 1365, 819, 455, 241, 124, 63, 32
+* fused exponent = max(e_a - 1, 0) if d <= 1, else e_a
+* SNR = max(SNR_s, SNR_l)
+
+RECIP[d] is round(4096 / (1 + 2^d)), the inverse-variance weight of b, and the result always lies between
+x_a and x_b. For example, a range of 1,000 with exponent 1 and a range of 1,040 with exponent 3 give d = 2 and
+1,000 + rnd(40 x 819, 12) = 1,008.
+
+Output
+------
+
+Two records go in each beat, with their kinds. Fused records come from the scan, long-only records from
+overflow and the scan, short-only records from the drain. The records of one list may come in any order.
+
+Configuration and status
+------------------------
+
+The core's configuration (cell shifts, weights, gate) is written through the AHB-Lite registers and taken by
+the core only between frames, after a commit (interface note). A core reset returns it to the defaults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+   * - range cell shift cr
+     - 6 (2 m)
+   * - azimuth cell shift ca
+     - 5 (2 degrees)
+   * - weights wr, wv, wa
+     - 2, 2, 2
+   * - gate
+     - 64
+
+The figures of each list (cycles, overflow, fused, rebids, input errors) go to the status registers.
+A frame's cycle count runs from the long-range header beat to the `mrg_last` beat, both counted.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - `core_clk`
+     - 1.0718 ns (933 MHz)
+     - the datapath at every level
+   * - `fabric_clk`
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave and registers, top only
+
+The two clocks are asynchronous. The modes are `func` and `shift`. In `shift` both clock ports carry the
+100 MHz tester clock, `scan_en` and `scan_mode` are 1, and no chain mixes the two domains. Configuration
+crosses from fabric to core, and status from core to fabric, each as a held register with a request and an
+acknowledge through two-flop synchronizers (four-phase). There are no other crossings.
+
+Resets
+------
+
+Each domain has its own active-low reset. Only control state is reset, by synchronous resets, since ASAP7 has
+no scan flop with an asynchronous one.
+
+* `core_rst_n` is asserted asynchronously and released through a two-flop synchronizer with asynchronous
+  clear. The top registers the result once more for each partition, and each partition registers it again
+  before use, so the reset tree never limits the clock. In `scan_mode` the synchronizer is bypassed and the
+  pin drives the reset, so the tester controls it.
+* `fabric_rst_n` is released on a `fabric_clk` edge by the SoC, as AHB requires of HRESETn, and is used
+  directly as a synchronous reset. A synchronizer would hold the slave in reset in the first cycle after
+  release and drop a transfer that the master issues then.
+
+Each reset alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - in its own domain
+     - seen from the other domain
+   * - `core_rst_n`
+     - `det_ready` and `mrg_valid` fall at once. Every list, the stored long-range list, the auction and all
+       counters are dropped, and the configuration returns to the defaults. After release the engine drops
+       beats until a header
+     - registers stay readable and writable. A commit waits until the core is out of reset, and is then taken.
+       The status registers keep their last values. Software commits again after a core reset
+   * - `fabric_rst_n`
+     - all registers return to their reset values, and a request in transfer is withdrawn; the held commit
+       register is not reset, so the core never sees it change while a request may still be seen
+     - the core keeps running with its configuration. A status snapshot in transfer is sent again after the
+       fabric leaves reset
+
+Minimum lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it must clear
+   * - `core_rst_n`
+     - 16 `core_clk` cycles and 4 `fabric_clk` cycles, whichever is longer
+     - two synchronizer stages, two pipelined copies and one stage at every control flop (6 cycles), and the
+       fabric side's view of the core's request and acknowledge: the fabric sees a withdrawn request after
+       two `fabric_clk` stages, and its acknowledge falls back through two `core_clk` stages
+   * - `fabric_rst_n`
+     - 4 `fabric_clk` cycles and 8 `core_clk` cycles, whichever is longer
+     - the fabric registers (1 cycle), and the core's view of the withdrawn request: two `core_clk` stages, the
+       acknowledge's fall, and two `fabric_clk` stages back
+
+Both together have the longer of the two minimums. No port accepts a transfer while the logic behind it is in
+reset: `det_ready` and `mrg_valid` are low through a core reset and for 8 cycles after it, and AHB accesses are
+always answered by the fabric side.
+
+Pipelines and throughput
+------------------------
+
+Query issue to a candidate set registered in the association, without contention, must be at most 10
+cycles. The design takes six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 0
+     - dispatcher output (top)
+   * - 1
+     - lane input
+   * - 2
+     - SRAM address and enable (captured by the SRAM)
+   * - 3
+     - SRAM data, restored record and differences
+   * - 4
+     - squares
+   * - 5
+     - shifts, sum, gate compare, lane output
+   * - 6
+     - association input: the candidate set
+
+Every lane has the same latency, so the four parts of a candidate set arrive together, and an assertion in the
+top checks it. The price read-modify-write closes in three cycles, and an assertion in the association checks
+that two bids on one entry in consecutive cycles see each other.
+
+The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average.
+The budget from the long-range header to the last merged beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - long-range header and 512 data beats, one insert a lane a cycle
+     - 513 to 1,024
+   * - price table clear
+     - hidden under ingest
+   * - short-range header and 1,024 queries at one a cycle
+     - 1,025
+   * - rebid queries (losers and displaced owners)
+     - about 300
+   * - auction tail
+     - about 30
+   * - scan and merge, one staging read a cycle
+     - about 900
+   * - drain
+     - about 100
+   * - total
+     - about 2,900 to 3,400, against 4,096
+
+Floorplan
+---------
+
+The outline is an L: the bounding rectangle less its north-east quarter, which holds the safety island's
+lockstep MCU. The three remaining quadrants are equal. The partitions are hardened once each, and the lane is
+placed four times in two orientations (R0 and MX), mirrors only, since a rotation would turn the partition's
+routing layers across their preferred direction. The sizes below are from the architecture's first sizing
+and are re-derived from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells and macros
+     - utilization
+     - outline
+   * - `daf_lane`
+     - about 21,000 cells, 4 x 702 um^2 SRAM
+     - 53%
+     - about 144 x 76 um
+   * - `daf_assoc`
+     - about 20,000 cells, 4 x 281 um^2 register file
+     - 52%
+     - about 87 x 87 um
+   * - `daf_top`
+     - about 12,000 cells, 2 x 1,404 um^2 SRAM
+     -
+     - about 320 x 364 um bounding
+
+* The lane's pins are on one long edge, south in R0. Its SRAMs stand along the opposite edge with their pin
+  edges toward the logic, and each way's distance pipeline sits between its SRAM and the pin edge.
+* North-west quadrant: `u_lane0` at its south end and `u_lane1` north of it, both R0, so `u_lane0`'s pins face
+  the association. `u_lane1`'s bus crosses the channel and runs south over `u_lane0` on M7.
+* South-east quadrant: `u_lane2` at its north end in MX, its pins facing the strip along the notch's south
+  edge, and `u_lane3` south of it in R0, its pins facing a strip along the die's south edge. That strip is not
+  bound by the 12 um channel, so the two south-east lanes do not share one channel for about 1,000 port wires.
+* South-west quadrant: `u_assoc` at its north-east corner, against the notch's corner. The input path sits near
+  the `det_` pins (south edge, west half), staging and the output packer near the `mrg_` pins (south edge,
+  east half), and the AHB block at the west edge with the `ahb_` pins.
+* Plain channels between partitions are at most 12 um. The notch edges carry no pins. `core_clk` enters on the
+  south edge and `fabric_clk` on the west.
+
+Layers are M1 to M6 in the partitions and M1 to M7 for signals at the top, with M8 and M9 for power. The
+partitions' grids end in M6 straps, their supply pins, which the top joins with M7 straps under its M8 and M9
+meshes. The static drop limit of 3% a rail is shared: 0.75% within each partition and 2.25% at the top, since
+the drops add. For IR each 256x64 SRAM draws 5 mW, each 128x64 register file 4 mW and each 256x128 SRAM 8 mW.
+
+Top-level transit. A candidate bit leaves a lane's output register and enters the association's input
+register, so the whole cycle less clock-to-output, setup and uncertainty is available to the wire:
+1,072 - 50 - 30 - 32 leaves about 960 ps. With the kit's M5 to M7 figures (12 to 19 ohm/um, 0.15 to 0.19 fF/um)
+a repeated wire costs about 0.6 ns/mm at the slow corner, so the longest lane-to-association route, about
+0.26 mm from `u_lane1` over `u_lane0`, takes about 155 ps. By the maximum repeated length for a target delay in
+the flip-flop and repeater planning paper (section 3.1), 960 ps allows about 1.6 mm, six times the distance,
+so no pipeline flop is planned on the transit. A stage would be added to all four lanes alike only if flat
+timing demands it.
+
+SLVT cells are at most 28% of the cells at every level. Every SRAM view is typical only and is timed with a
+10% derate, so figures that rest on them are estimates.

@@ -1,0 +1,103 @@
+Honolulu-DAF verification plan
+==============================
+
+The engine is verified at the top by one self-checking testbench, `tb/daf_tb.sv`, which is written from the
+specification and the interface note. The partitions are tested where they stand, inside the top. Expected
+merged lists come from the bit-accurate reference model, `model/daf_model.py`, which writes each run's scene
+and results into `tests/cases/`. The bench drives the scene, collects every merged list, and compares each
+list with the model's as a multiset of (kind, record) pairs, since the order within a list is free.
+
+Case files
+----------
+
+`python3 model/gen_cases.py` writes every case. The files are generated and are committed with the generator.
+Each run NAME has three files, all read by `$readmemh` with one value a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+   * - `NAME.meta.hex`
+     - 32-bit words: 0 number of input beats, 1 number of expected lists, 2 number of expected records,
+       3 `CELL`, 4 `WEIGHT`, 5 `GATE` (register values to commit before the first beat), 6 expected overflow
+       records in the last list, 7 expected gated candidates of first queries in the last list, 8 number of
+       beats of the check frame (0 if the run has none), 9 to 11 `CELL`, `WEIGHT`, `GATE` of the second
+       configuration, 12 number of records expected from the check frame under the defaults, 13 under the
+       first configuration, 14 under the second
+   * - `NAME.stim.hex`
+     - 132 bits (33 hex digits) a beat: bit 131 apply a core reset before this beat, bit 130 reserved (0),
+       bit 129 `det_first`, bit 128 `det_last`, bits 127:0 `det_data`
+   * - `NAME.expect.hex`
+     - 84 bits (21 hex digits) a record: bits 83:68 list number (0 first), bits 67:66 reserved (0),
+       bits 65:64 kind, bits 63:0 record. Records are grouped by list number in ascending order
+
+Runs that test whole configurations (`reset_length`) have a short check frame, `NAME.check.hex` in the
+stimulus format, and its expected list under each configuration in the expected format with list number 0:
+`NAME.check_default.hex`, `NAME.check_first.hex` and `NAME.check_second.hex`. The three differ, so the bench
+can tell which configuration the core used.
+
+A list with no records appears in the count of lists but has no record lines. A run has at most 16,384
+beats, 64 lists and 16,384 expected records, and a check frame at most 64 beats. Lists are numbered in the order
+in which their `mrg_last` beats leave the engine.
+
+At a beat with the reset flag the bench waits until every list before it has ended, applies a core reset of
+at least the minimum length while the beat is held valid, releases it, commits the configuration again, and
+goes on from that beat. The model computes the lists after the reset as a fresh engine that receives the beats
+from the flagged one on, so a sub-frame that the reset cut is dropped up to the next header. A list that the
+reset cut off is not in the expected file, and the bench drops it as a consumer does when it sees
+`mrg_first`.
+
+Runs
+----
+
+At most twelve runs, under 40 seconds together in Verilator. Each names the review cases it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - `workload`
+     - four back-to-back frames of 1,024 short against 1,024 long detections, four gated candidates a query on
+       average, non-zero ego speed and yaw with stationary targets that must fuse, consumer always ready.
+       Prints `FIGURE frame_cycles N` (largest over the frames), the mean gated candidates a query and the
+       overflow count, read from the status registers
+   * - `overflow`
+     - buckets filled past `HASH_WAYS`, overflow records checked list by list in a sustained run, and a
+       range-sorted long list that puts both records of many beats in one lane
+   * - `auction`
+     - equal costs, rebid chains, and a dense cluster in which each short displaces the previous owner, so
+       the reservations run out and the dispatcher must wait
+   * - `merge`
+     - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
+       7 in each dimension
+   * - `empty`
+     - empty short list against a stored long list, both lists empty, single-detection sub-frames
+   * - `order`
+     - two long-range lists in a row, a short-range list with no stored long list, two short-range lists
+       after one long list, a count that disagrees with `det_last`, and `det_first` inside a sub-frame
+   * - `stalls`
+     - random gaps on `det_valid` and random `mrg_ready`, from a seed
+   * - `core_reset`
+     - a core reset alone in mid-traffic (inside a long-range and inside a short-range sub-frame, with the
+       next beat held valid), and a beat offered in the first cycle that `det_ready` is high
+   * - `fabric_reset`
+     - a fabric reset alone in mid-traffic, an AHB write in the first cycle after `fabric_rst_n` rises, read
+       back, and AHB accesses during a core reset
+   * - `reset_length`
+     - both resets at their minimum lengths, alone and together, after random traffic, and in each cycle of a
+       commit transfer. After each, a short frame shows that the core runs with the old, the new or the
+       default configuration, whole, and never a mix
+   * - `config`
+     - a commit during a frame, which takes effect for the next frame only
+
+Assertions in the RTL: every query's four lane results arrive together, at most 10 cycles after issue (top);
+two bids on one price entry in consecutive cycles see each other (association).
+
+Project checks outside `signoff`
+--------------------------------
+
+A scan shift simulation through every chain of the final netlists, a four-state Icarus simulation in which no
+control output is unknown after reset, flat timing across the levels, and the floorplan and scan targets
+(utilization, channels, SLVT share, pin sides, macro orientation, routing layers and chains).

@@ -1,0 +1,16 @@
+// Integrated clock gate: the kit's latch-based cell behind one name.
+module daf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en, so that gated registers shift
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+# Lane partition: one hardened block, placed four times at the top.
+kind = "block"
+kit = "asap7"
+cells = 28000                  # planned size for the check, which allows 1.5 times it: twice the estimate of 21,000
+
+[limits]
+ir_drop_pct = 0.75             # the lane's share of the 3% static drop per rail; the top holds 2.25%
+
+[power]
+macro_mw.fakeram_256x64 = 5.0  # per instance, for IR analysis
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0718             # 933 MHz
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.032]
