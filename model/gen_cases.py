@@ -1,0 +1,768 @@
+#!/usr/bin/env python3
+import math
+import random
+import sys
+from collections import Counter, deque
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from daf_model import (DEFAULT_CONFIG, HASH_WAYS, HEADER_LONG, HEADER_SHORT, KIND_FUSED, KIND_LONG, KIND_SHORT,
+                       MAX_RECORDS, Config, Detection, Header, clamp, fuse, ingest_long, merge_frame,
+                       propagate_long, run_engine)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+SEED = 5113
+
+# WORKLOAD SCENE
+FRAME_PERIOD = 0.050        # s, long-range header to long-range header
+INTERVAL = 0.020            # s, long-range to short-range measurement
+EGO_SPEED = 13.5            # m/s
+YAW_RATE = 6.0              # degree/s
+LONG_RADAR = dict(range=200.0, azimuth=32.0, gain=14.0)
+SHORT_RADAR = dict(range=90.0, azimuth=40.0, gain=16.0)
+DETECT_THRESHOLD = 8.0      # dB
+DETECT_PROBABILITY = 0.85
+MOVING_VEHICLES = 24
+PARKED_VEHICLES = 20
+SCATTERERS_PER_VEHICLE = 24
+BLOB_POINTS = 8             # detections around one scattering centre
+BLOB_SPREAD = 0.12          # m
+TRAFFIC_RANGE = 100.0       # m ahead
+RAIL_OFFSET = 9.5           # m, both sides of the road
+RAIL_SPACING = 0.6          # m between reflectors
+POLES = 40
+CLUTTER_LONG = 30           # unassociated detections a list
+CLUTTER_SHORT = 30
+RECORDS = 1024
+FRAMES = 4
+
+# variance exponents (range, velocity, azimuth, elevation); weak detections get one more in range and azimuth
+LONG_EXPONENTS = (2, 1, 0, 2)
+SHORT_EXPONENTS = (1, 2, 0, 3)
+WEAK_SNR = 14
+
+# With these exponents the default gate reaches 1 m, 2 m/s and 1 degree, half a default cell. The scene
+# then gives about 3.8 gated candidates a query at four ways, and about 40% of long records overflow,
+# because a query gates on about 8 neighbours when buckets have no limit.
+WORKLOAD_CONFIG = DEFAULT_CONFIG
+
+# LIMITS
+MAX_BEATS = 16384
+MAX_LISTS = 64
+MAX_EXPECTED = 16384
+MAX_CHECK_BEATS = 64
+
+
+# BEATS AND FILES
+
+@dataclass(frozen=True)
+class Beat:
+    first: int
+    last: int
+    data: int
+    reset: int = 0
+
+    def line(self):
+        return f"{self.reset << 131 | self.first << 129 | self.last << 128 | self.data:033x}"
+
+    def as_tuple(self):
+        return self.reset, self.first, self.last, self.data
+
+
+def header_beat(kind, count, speed=0, yaw=0, interval=0, last=0):
+    return Beat(1, last, Header(kind, count, speed, yaw, interval).pack())
+
+
+def sub_frame(kind, records, speed=0, yaw=0, interval=0, count=None, filler=0):
+    words = [record.pack() for record in records]
+    if len(words) % 2:
+        words.append(filler)
+    count = len(records) if count is None else count
+    beats = [header_beat(kind, count, speed, yaw, interval, last=int(not words))]
+    for index in range(0, len(words), 2):
+        beats.append(Beat(0, int(index + 2 == len(words)), words[index] | words[index + 1] << 64))
+    return beats
+
+
+def frame(longs, shorts, speed=0, yaw=0, interval=0, short_speed=None):
+    short_speed = speed if short_speed is None else short_speed
+    return (sub_frame(HEADER_LONG, longs, speed, yaw, interval)
+            + sub_frame(HEADER_SHORT, shorts, short_speed, yaw, interval))
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def expect_lines(lists):
+    return [f"{number << 68 | kind << 64 | record:021x}"
+            for number, merged in enumerate(lists) for kind, record in merged.records]
+
+
+# SANITY CHECKS
+
+def check_stable(pairs, owner):
+    short_match = {short_id: long_id for long_id, short_id in owner.items()}
+    pair_cost = {(short_id, long_id): cost for cost, short_id, long_id in pairs}
+    assert len(short_match) == len(owner), "a short owns two longs"
+    for long_id, short_id in owner.items():
+        assert (short_id, long_id) in pair_cost, f"short {short_id} matched to long {long_id} outside the gate"
+    for cost, short_id, long_id in pairs:
+        if owner.get(long_id) == short_id:
+            continue
+        held = short_match.get(short_id)
+        short_prefers = held is None or (cost, long_id) < (pair_cost[short_id, held], held)
+        owner_id = owner.get(long_id)
+        long_prefers = owner_id is None or (cost, short_id) < (pair_cost[owner_id, long_id], owner_id)
+        assert not (short_prefers and long_prefers), \
+            f"unstable: short {short_id} and long {long_id} both prefer each other at cost {cost}"
+
+
+def deferred_acceptance(pairs, short_count):
+    """Bids in short id order with rebids served first, as one legal schedule of the engine."""
+    options = {}
+    for cost, short_id, long_id in pairs:
+        options.setdefault(short_id, []).append((cost, long_id))
+    for short_options in options.values():
+        short_options.sort()
+    price = {}
+    rebids = 0
+    longest_chain = 0
+    for new_short in range(short_count):
+        waiting = deque([(new_short, None)])
+        chain = 0
+        while waiting:
+            short_id, floor = waiting.popleft()
+            if floor is not None:
+                rebids += 1
+                chain += 1
+            choice = next((option for option in options.get(short_id, ())
+                           if floor is None or option > floor), None)
+            if choice is None:
+                continue
+            cost, long_id = choice
+            held = price.get(long_id)
+            if held is None or (cost, short_id) < held:
+                price[long_id] = (cost, short_id)
+                if held is not None:
+                    waiting.append((held[1], (held[0], long_id)))
+            else:
+                waiting.append((short_id, choice))
+        longest_chain = max(longest_chain, chain)
+    return {long_id: held[1] for long_id, held in price.items()}, rebids, longest_chain
+
+
+def check_list(merged):
+    kinds = Counter(kind for kind, _ in merged.records)
+    assert kinds[KIND_FUSED] == merged.fused
+    assert kinds[KIND_LONG] == merged.longs - merged.fused
+    assert kinds[KIND_SHORT] == merged.shorts - merged.fused
+    assert len(merged.records) == merged.longs + merged.shorts - merged.fused
+    check_stable(merged.pairs, merged.owner)
+    owner, rebids, chain = deferred_acceptance(merged.pairs, merged.shorts)
+    assert owner == merged.owner, "deferred acceptance and greedy matching differ"
+    return rebids, chain
+
+
+# CASE OUTPUT
+
+@dataclass
+class Case:
+    name: str
+    beats: list
+    config: Config = WORKLOAD_CONFIG
+    second: Config = None
+    commits: dict = None
+    check: list = None
+    check_lists: tuple = None
+
+
+def write_case(case):
+    lists = run_engine([beat.as_tuple() for beat in case.beats], case.config, commits=case.commits)
+    records = sum(len(merged.records) for merged in lists)
+    assert len(case.beats) <= MAX_BEATS and len(lists) <= MAX_LISTS and records <= MAX_EXPECTED, case.name
+    rebids = chain = 0
+    for merged in lists:
+        list_rebids, list_chain = check_list(merged)
+        rebids += list_rebids
+        chain = max(chain, list_chain)
+
+    second = case.second or Config(0, 0, 0)
+    last = lists[-1] if lists else None
+    check_counts = [len(merged.records) for merged in case.check_lists] if case.check else [0, 0, 0]
+    meta = [len(case.beats), len(lists), records,
+            case.config.cell, case.config.weight, case.config.gate,
+            last.overflow if last else 0, min(last.gated, 65535) if last else 0,
+            len(case.check or []),
+            second.cell, second.weight, second.gate,
+            *check_counts]
+    write_lines(CASES / f"{case.name}.meta.hex", [f"{word:08x}" for word in meta])
+    write_lines(CASES / f"{case.name}.stim.hex", [beat.line() for beat in case.beats])
+    write_lines(CASES / f"{case.name}.expect.hex", expect_lines(lists))
+    if case.check:
+        assert len(case.check) <= MAX_CHECK_BEATS
+        write_lines(CASES / f"{case.name}.check.hex", [beat.line() for beat in case.check])
+        for suffix, merged in zip(("default", "first", "second"), case.check_lists):
+            write_lines(CASES / f"{case.name}.check_{suffix}.hex", expect_lines([merged]))
+
+    shorts = sum(merged.shorts for merged in lists)
+    gated = sum(merged.gated for merged in lists)
+    mean = gated / shorts if shorts else 0.0
+    print(f"{case.name:13s} lists {len(lists):2d}  records {records:5d}  "
+          f"overflow {sum(merged.overflow for merged in lists):4d}  "
+          f"gated/query {mean:5.2f}  fused {sum(merged.fused for merged in lists):5d}  "
+          f"rebids {rebids:5d}  chain {chain:3d}")
+    return lists
+
+
+# ROAD SCENE
+
+@dataclass
+class Target:
+    x: float
+    y: float
+    vx: float
+    vy: float
+    points: list            # (along, across, height, rcs) in the target's own frame
+    moving: bool
+
+    def position(self, point, time):
+        along, across, height, _ = point
+        heading = math.atan2(self.vy, self.vx) if self.moving else 0.0
+        x = self.x + self.vx * time + along * math.cos(heading) - across * math.sin(heading)
+        y = self.y + self.vy * time + along * math.sin(heading) + across * math.cos(heading)
+        return x, y, height
+
+
+def ego_pose(time, speed=EGO_SPEED, yaw_rate=YAW_RATE):
+    omega = math.radians(yaw_rate)
+    heading = omega * time
+    if abs(omega) < 1e-9:
+        return speed * time, 0.0, heading
+    return speed / omega * math.sin(heading), speed / omega * (1 - math.cos(heading)), heading
+
+
+def vehicle_points(rng, count):
+    points = []
+    while len(points) < count:
+        along, across, rcs = rng.uniform(-2.25, 2.25), rng.uniform(-0.9, 0.9), rng.uniform(-4.0, 12.0)
+        points += [(along + rng.gauss(0.0, BLOB_SPREAD), across + rng.gauss(0.0, BLOB_SPREAD),
+                    rng.uniform(0.2, 1.4), rcs + rng.gauss(0.0, 2.0)) for _ in range(BLOB_POINTS)]
+    return points[:count]
+
+
+def road_scene(rng):
+    targets = []
+
+    # traffic in four lanes, two each way
+    for _ in range(MOVING_VEHICLES):
+        lane = rng.choice((-5.25, -1.75, 1.75, 5.25))
+        speed = rng.uniform(9.0, 19.0) * (1 if lane < 3 else -1)
+        targets.append(Target(rng.uniform(6.0, TRAFFIC_RANGE), lane + rng.uniform(-0.4, 0.4), speed,
+                              rng.uniform(-0.3, 0.3), vehicle_points(rng, SCATTERERS_PER_VEHICLE), True))
+
+    # parked cars along both kerbs
+    for _ in range(PARKED_VEHICLES):
+        side = rng.choice((-1, 1))
+        targets.append(Target(rng.uniform(8.0, TRAFFIC_RANGE), side * rng.uniform(7.6, 8.4), 0.0, 0.0,
+                              vehicle_points(rng, SCATTERERS_PER_VEHICLE), False))
+
+    # guard rails and poles
+    for side in (-1, 1):
+        rail = [(index * RAIL_SPACING, side * RAIL_OFFSET, 0.6, rng.uniform(-6.0, 4.0))
+                for index in range(int(TRAFFIC_RANGE / RAIL_SPACING))]
+        targets.append(Target(2.0, 0.0, 0.0, 0.0, rail, False))
+    poles = [(rng.uniform(5.0, TRAFFIC_RANGE), rng.choice((-1, 1)) * rng.uniform(11.0, 20.0), 3.0, rng.uniform(0.0, 10.0))
+             for _ in range(POLES)]
+    targets.append(Target(0.0, 0.0, 0.0, 0.0, poles, False))
+
+    # pedestrians on the pavement
+    for _ in range(10):
+        side = rng.choice((-1, 1))
+        targets.append(Target(rng.uniform(5.0, 50.0), side * rng.uniform(10.0, 12.0), rng.uniform(-1.5, 1.5),
+                              side * rng.uniform(-0.3, 0.3), [(0.0, 0.0, 1.0, -8.0), (0.1, 0.2, 0.4, -12.0)], True))
+    return targets
+
+
+def quantize(rng, value, exponent, low, high):
+    return clamp(round(value + rng.gauss(0.0, math.sqrt(2 ** exponent))), low, high)
+
+
+def detection(rng, distance, radial, bearing, elevation, snr, exponents):
+    weak = int(snr < WEAK_SNR)
+    er, ev, ea, ee = exponents
+    er, ea = min(er + weak, 7), min(ea + weak, 7)
+    return Detection(r=quantize(rng, distance * 32, er, 0, 16383),
+                     v=quantize(rng, radial * 16, ev, -2048, 2047),
+                     a=quantize(rng, bearing * 16, ea, -1024, 1023),
+                     e=quantize(rng, elevation * 8, ee, -256, 255),
+                     snr=clamp(round(snr), 0, 63), er=er, ev=ev, ea=ea, ee=ee)
+
+
+def measure(rng, targets, radar, time, exponents, speed, yaw_rate):
+    ego_x, ego_y, heading = ego_pose(time, speed, yaw_rate)
+    ego_vx, ego_vy = speed * math.cos(heading), speed * math.sin(heading)
+    found = []
+    for target_index, target in enumerate(targets):
+        for point_index, point in enumerate(target.points):
+            x, y, height = target.position(point, time)
+            dx, dy = x - ego_x, y - ego_y
+            distance = math.hypot(dx, dy)
+            bearing = math.degrees(math.atan2(dy, dx) - heading)
+            if not (1.0 < distance < radar["range"] and abs(bearing) < radar["azimuth"]):
+                continue
+            snr = point[3] + radar["gain"] + 40 - 40 * math.log10(distance / 10) + rng.gauss(0.0, 2.0)
+            if snr < DETECT_THRESHOLD or rng.random() > DETECT_PROBABILITY:
+                continue
+            radial = (dx * (target.vx - ego_vx) + dy * (target.vy - ego_vy)) / distance
+            elevation = math.degrees(math.atan2(height - 0.5, distance))
+            truth = (target_index, point_index, target.moving)
+            found.append((truth, detection(rng, distance, radial, bearing, elevation, snr, exponents)))
+    return found
+
+
+def clutter(rng, radar, count, exponents, speed):
+    found = []
+    for _ in range(count):
+        distance = rng.uniform(2.0, radar["range"])
+        bearing = rng.uniform(-radar["azimuth"], radar["azimuth"])
+        radial = rng.uniform(-4.0, 4.0) - speed * math.cos(math.radians(bearing))
+        found.append((None, detection(rng, distance, radial, bearing, rng.uniform(-3.0, 3.0),
+                                      rng.uniform(DETECT_THRESHOLD, 20.0), exponents)))
+    return found
+
+
+def fill(rng, found, extra, count):
+    if len(found) > count - len(extra):
+        found = rng.sample(found, count - len(extra))
+    listed = found + extra
+    rng.shuffle(listed)
+    return listed[:count]
+
+
+def speed_units(speed):
+    return round(speed * 16)
+
+
+def yaw_units(yaw_rate):
+    return round(yaw_rate * 16)
+
+
+def interval_units(interval):
+    return round(interval * 4096)
+
+
+def road_frames(rng, frames, long_count, short_count, speed=EGO_SPEED, yaw_rate=YAW_RATE,
+                clutter_long=CLUTTER_LONG, clutter_short=CLUTTER_SHORT, targets=None):
+    """Beats of consecutive frames and the ground truth of every record, by list."""
+    targets = targets or road_scene(rng)
+    beats, truths = [], []
+    for index in range(frames):
+        start = index * FRAME_PERIOD
+        longs = measure(rng, targets, LONG_RADAR, start, LONG_EXPONENTS, speed, yaw_rate)
+        longs = fill(rng, longs, clutter(rng, LONG_RADAR, max(clutter_long, long_count - len(longs)),
+                                         LONG_EXPONENTS, speed), long_count)
+        shorts = measure(rng, targets, SHORT_RADAR, start + INTERVAL, SHORT_EXPONENTS, speed, yaw_rate)
+        shorts = fill(rng, shorts, clutter(rng, SHORT_RADAR, max(clutter_short, short_count - len(shorts)),
+                                           SHORT_EXPONENTS, speed), short_count)
+        assert len(longs) == long_count and len(shorts) == short_count
+        beats += frame([record for _, record in longs], [record for _, record in shorts],
+                       speed_units(speed), yaw_units(yaw_rate), interval_units(INTERVAL))
+        truths.append(([truth for truth, _ in longs], [truth for truth, _ in shorts]))
+    return beats, truths
+
+
+def stationary_fused(merged, truth):
+    long_truth, short_truth = truth
+    return sum(1 for long_id, short_id in merged.owner.items()
+               if long_truth[long_id] is not None and long_truth[long_id] == short_truth[short_id]
+               and not long_truth[long_id][2])
+
+
+# HAND-PLACED RECORDS
+
+def record(r, v=0, a=0, e=0, snr=20, er=0, ev=0, ea=0, ee=0):
+    return Detection(r, v, a, e, snr, er, ev, ea, ee)
+
+
+def moved(base, **changes):
+    return replace(base, **changes)
+
+
+def lane_of(detection, config=DEFAULT_CONFIG):
+    return 2 * ((detection.r >> config.range_shift) % 2) + ((detection.a + 1024) >> config.azimuth_shift) % 2
+
+
+def close_pairs(rng, count, range_base=800, spacing=300, azimuth=0):
+    """Long and short records of isolated targets, each pair well inside the default gate."""
+    longs, shorts = [], []
+    for index in range(count):
+        long = record(range_base + spacing * index + rng.randrange(20, 40), rng.randrange(-200, 200),
+                      azimuth + rng.randrange(-100, 100), rng.randrange(-40, 40), rng.randrange(10, 60),
+                      er=2, ev=1, ea=0, ee=2)
+        short = moved(long, r=long.r + rng.randrange(-6, 7), v=long.v + rng.randrange(-6, 7),
+                      a=long.a + rng.randrange(-3, 4), snr=rng.randrange(10, 60), er=1, ev=2, ee=3)
+        longs.append(long)
+        shorts.append(short)
+    return longs, shorts
+
+
+# CASES
+
+def workload_case(rng):
+    beats, truths = road_frames(rng, FRAMES, RECORDS, RECORDS)
+    case = Case("workload", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    for merged, truth in zip(lists, truths):
+        assert merged.overflow > 0
+        assert stationary_fused(merged, truth) >= 100
+    return case
+
+
+def overflow_case(rng):
+    beats = []
+
+    # one bucket filled past its ways, also from a cell 32 cells away
+    cell_base = record(5 * 64 + 4, 0, 40 * 32 - 1024 + 4)
+    longs = [moved(cell_base, r=cell_base.r + 6 * index, a=cell_base.a + index % 3) for index in range(HASH_WAYS + 3)]
+    longs += [moved(cell_base, r=cell_base.r + 32 * 64 + 5 * index) for index in range(HASH_WAYS + 1)]
+    shorts = [moved(longs[index], r=longs[index].r + 1) for index in (0, HASH_WAYS - 1, HASH_WAYS, HASH_WAYS + 2)]
+    beats += frame(longs, shorts)
+
+    # sustained frames, then a range-sorted long list
+    sustained, _ = road_frames(rng, 3, 512, 512)
+    beats += sustained
+    sorted_frame, _ = road_frames(rng, 1, RECORDS, RECORDS // 2)
+    long_header, *long_beats = sorted_frame[:RECORDS // 2 + 1]
+    longs = sorted((Detection.unpack(word) for beat in long_beats for word in (beat.data & (1 << 64) - 1,
+                                                                               beat.data >> 64)),
+                   key=lambda detection: detection.r)
+    header = Header.unpack(long_header.data)
+    beats += sub_frame(HEADER_LONG, longs, header.speed, header.yaw, header.interval)
+    beats += sorted_frame[RECORDS // 2 + 1:]
+    same_lane = sum(1 for first, second in zip(longs[0::2], longs[1::2])
+                    if lane_of(propagate_long(first, header)) == lane_of(propagate_long(second, header)))
+    assert same_lane >= RECORDS // 8
+
+    case = Case("overflow", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    assert lists[0].overflow == HASH_WAYS + 4 and all(merged.overflow > 0 for merged in lists)
+    return case
+
+
+AUCTION_CONFIG = Config.from_fields(6, 5, 4, 0, 2, 2000)
+
+
+def auction_case(rng):
+    beats = []
+
+    # equal costs: one short between two longs, two shorts on one long
+    longs = [record(3000, 0, 0), record(3016, 0, 0), record(5000, 0, 300)]
+    shorts = [record(3008, 0, 0), record(3008, 0, 0), record(5000, 0, 290), record(5000, 0, 310)]
+    beats += frame(longs, shorts)
+
+    # small clusters with rebid chains
+    longs, shorts = [], []
+    for cluster in range(8):
+        centre = record(2000 + 700 * cluster, rng.randrange(-50, 50), rng.randrange(-600, 600))
+        for _ in range(6):
+            longs.append(moved(centre, r=centre.r + rng.randrange(-40, 40), v=centre.v + rng.randrange(-20, 20),
+                               a=centre.a + rng.randrange(-20, 20)))
+            shorts.append(moved(centre, r=centre.r + rng.randrange(-40, 40), v=centre.v + rng.randrange(-20, 20),
+                                a=centre.a + rng.randrange(-20, 20)))
+    order = list(range(len(shorts)))
+    rng.shuffle(order)
+    beats += frame(longs, [shorts[index] for index in order])
+
+    # dense cluster: every later short beats every earlier one on every long
+    centre_range, centre_azimuth = 21 * 64, 41 * 32 - 1024
+    longs = [record(centre_range + range_step * 64 - 32 + 8 * (index % 4) + 3, 0,
+                    centre_azimuth + azimuth_step * 32 - 16 + 4 * index + 1)
+             for range_step in (0, 1) for azimuth_step in (0, 1) for index in range(4)]
+    shorts = [record(centre_range, (299 - index) // 4, centre_azimuth) for index in range(300)]
+    beats += frame(longs, shorts)
+
+    case = Case("auction", beats, AUCTION_CONFIG)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    assert lists[0].owner == {0: 0, 1: 1, 2: 2}
+    assert deferred_acceptance(lists[1].pairs, lists[1].shorts)[2] >= 3
+    assert deferred_acceptance(lists[2].pairs, lists[2].shorts)[2] >= 12
+    assert lists[2].fused == len(longs) - lists[2].overflow
+    return case
+
+
+def exponent_pairs(rng):
+    """Pairs whose exponent differences cover 0 to 7 in each dimension, with either record the more precise."""
+    longs, shorts = [], []
+    for index in range(24):
+        direction = index // 8 % 2
+        exponents_short, exponents_long = [], []
+        for dimension in range(4):
+            difference = (index + 2 * dimension) % 8
+            precise = rng.randrange(0, 8 - difference)
+            pair = (precise, precise + difference)
+            exponents_short.append(pair[direction])
+            exponents_long.append(pair[1 - direction])
+        spread = [max(1, int(math.sqrt(2 ** (max(s, l) + 2) * 12))) for s, l in zip(exponents_short,
+                                                                                      exponents_long)]
+        long = record(1600 + 600 * index, rng.randrange(-500, 500), rng.randrange(-700, 700) // 64 * 64 + 32,
+                      rng.randrange(-200, 200), rng.randrange(0, 64), *exponents_long)
+        spread[0] = min(spread[0], 60)
+        short = record(long.r + rng.randrange(-spread[0], spread[0] + 1) // 2,
+                       long.v + rng.randrange(-spread[1], spread[1] + 1) // 2,
+                       long.a + rng.randrange(-min(spread[2], 15), min(spread[2], 15) + 1),
+                       clamp(long.e + rng.randrange(-60, 61), -256, 255), rng.randrange(0, 64), *exponents_short)
+        longs.append(long)
+        shorts.append(short)
+    return longs, shorts
+
+
+def merge_case(rng):
+    beats = []
+
+    # both shorts of one staging word from one bucket, the worked example, then the exponent sweep
+    bucket_longs = [record(40 * 64 + 8, 100, 200, er=2), record(40 * 64 + 40, -100, 204, er=2)]
+    bucket_shorts = [moved(bucket_longs[0], r=bucket_longs[0].r + 3, er=1), moved(bucket_longs[1], v=-97)]
+    example_long, example_short = record(1040, er=3, a=-600), record(1000, er=1, a=-600)
+    sweep_longs, sweep_shorts = exponent_pairs(rng)
+    beats += frame(bucket_longs + [example_long] + sweep_longs, bucket_shorts + [example_short] + sweep_shorts)
+
+    # propagation and Doppler clamps
+    longs = [record(16380, 2000, 0), record(5, -2000, 100), record(3000, 2040, 1020),
+             record(6000, -2040, -1020), record(9000, 0, -1024), record(12000, 0, 1023)]
+    beats += frame(longs, [record(16383, 2047, -1000)], speed=2047, yaw=2047, interval=4095, short_speed=-2048)
+    beats += frame(longs, [record(0, -2048, 1000)], speed=-2048, yaw=-2048, interval=4095, short_speed=2047)
+
+    case = Case("merge", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    first = lists[0]
+    assert first.owner == {index: index for index in range(3 + len(sweep_longs))}
+    assert fuse(example_short, example_long).r == 1008
+    propagated = [Detection.unpack(word) for merged in lists[1:] for kind, word in merged.records if kind == KIND_LONG]
+    assert {detection.r for detection in propagated} >= {16383, 0}
+    assert {detection.a for detection in propagated} >= {-1024, 1023}
+    assert {detection.v for detection in propagated} >= {2047, -2048}
+    return case
+
+
+def empty_case(rng):
+    beats = []
+    longs, shorts = close_pairs(rng, 12)
+    beats += frame(longs, [])
+    beats += frame([], [])
+    beats += frame(longs[:1], shorts[:1])
+    beats += frame(longs[1:2], shorts[5:6])
+    beats += frame([], shorts[2:3])
+    beats += frame(longs[3:4], [])
+    beats += (sub_frame(HEADER_LONG, longs[6:9], filler=rng.getrandbits(64))
+              + sub_frame(HEADER_SHORT, shorts[6:9], filler=rng.getrandbits(64)))
+
+    case = Case("empty", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    assert [len(merged.records) for merged in lists] == [12, 0, 1, 2, 1, 1, 3]
+    assert [merged.fused for merged in lists] == [0, 0, 1, 0, 0, 0, 3]
+    return case
+
+
+def order_case(rng):
+    beats = [Beat(0, 0, rng.getrandbits(128))]
+    expected = []
+
+    # two long-range lists in a row
+    first_longs, _ = close_pairs(rng, 6)
+    longs, shorts = close_pairs(rng, 6, azimuth=300)
+    beats += sub_frame(HEADER_LONG, first_longs) + frame(longs, shorts)
+    expected += [(6, 0), (6, 6)]
+
+    # short-range list with no stored long list, and two after one long list
+    longs, shorts = close_pairs(rng, 5)
+    beats += sub_frame(HEADER_SHORT, shorts)
+    beats += frame(longs, shorts) + sub_frame(HEADER_SHORT, shorts[:3])
+    expected += [(5, 0), (5, 5), (3, 0)]
+
+    # count above the records given, and below them
+    longs, shorts = close_pairs(rng, 8)
+    beats += sub_frame(HEADER_LONG, longs[:6], count=10) + sub_frame(HEADER_SHORT, shorts)
+    beats += sub_frame(HEADER_LONG, longs, count=3) + sub_frame(HEADER_SHORT, shorts)
+    expected += [(8, 6), (8, 3)]
+
+    # det_first inside a long-range and inside a short-range sub-frame, the second cut by the next frame
+    longs, shorts = close_pairs(rng, 8, azimuth=-300)
+    beats += sub_frame(HEADER_LONG, longs, count=8)[:3] + sub_frame(HEADER_SHORT, shorts)
+    beats += sub_frame(HEADER_LONG, longs) + sub_frame(HEADER_SHORT, shorts)[:3]
+    longs, shorts = close_pairs(rng, 4)
+    beats += frame(longs, shorts)
+    expected += [(8, 4), (8, 4), (4, 4)]
+
+    # data beats where a header is expected
+    longs, shorts = close_pairs(rng, 3, azimuth=200)
+    beats += [Beat(0, 0, rng.getrandbits(128)), Beat(0, 1, rng.getrandbits(128))]
+    beats += frame(longs, shorts)
+    expected += [(3, 3)]
+
+    # count above 1,024, with matches beyond the 1,024th record
+    longs = [record(400 + 15 * index, 0, (index % 60) * 32 - 960 + 8) for index in range(1030)]
+    shorts = [moved(longs[index], r=longs[index].r + 2) for index in (0, 500, 1023, 1024, 1029)]
+    beats += sub_frame(HEADER_LONG, longs, count=1500) + sub_frame(HEADER_SHORT, shorts)
+    expected += [(1026, 3)]
+
+    # count 0 without det_last, and a count given with det_last on the header
+    longs, shorts = close_pairs(rng, 3)
+    beats += [header_beat(HEADER_LONG, 0)] + sub_frame(HEADER_LONG, longs)[1:] + sub_frame(HEADER_SHORT, shorts)
+    beats += [header_beat(HEADER_LONG, 5, last=1)] + sub_frame(HEADER_SHORT, shorts)
+    expected += [(3, 0), (3, 0)]
+
+    # a normal frame closes the run
+    longs, shorts = close_pairs(rng, 6)
+    beats += frame(longs, shorts)
+    expected += [(6, 6)]
+
+    case = Case("order", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    assert [(len(merged.records), merged.fused) for merged in lists] == expected, \
+        [(len(merged.records), merged.fused) for merged in lists]
+    return case
+
+
+def stalls_case(rng):
+    beats, _ = road_frames(rng, 3, 300, 300)
+    return Case("stalls", beats)
+
+
+def core_reset_case(rng):
+    frame_beats, _ = road_frames(rng, 6, 200, 200)
+    per_frame = 2 + 200
+    frames = [frame_beats[index:index + per_frame] for index in range(0, len(frame_beats), per_frame)]
+
+    # inside a long-range sub-frame, inside a short-range sub-frame, and on a long-range header
+    for number, position in ((1, 1 + 40), (3, 102 + 30), (4, 0)):
+        held = frames[number][position]
+        frames[number][position] = Beat(held.first, held.last, held.data, reset=1)
+
+    case = Case("core_reset", [beat for beats in frames for beat in beats])
+    lists = run_engine([beat.as_tuple() for beat in case.beats], case.config)
+    assert len(lists) == 5
+    assert lists[1].fused == 0 and len(lists[1].records) == 200
+    assert all(merged.fused > 0 for index, merged in enumerate(lists) if index != 1)
+    return case
+
+
+FABRIC_CONFIG = Config.from_fields(5, 4, 1, 2, 1, 48)
+
+
+def fabric_reset_case(rng):
+    beats, _ = road_frames(rng, 4, 256, 256)
+    case = Case("fabric_reset", beats, FABRIC_CONFIG)
+    tuples = [beat.as_tuple() for beat in beats]
+    committed = run_engine(tuples, case.config)
+    defaults = run_engine(tuples, DEFAULT_CONFIG)
+    assert all(Counter(ours.records) != Counter(theirs.records) for ours, theirs in zip(committed, defaults))
+    return case
+
+
+FIRST_CONFIG = Config.from_fields(4, 3, 1, 3, 4, 40)
+SECOND_CONFIG = Config(cell=0x70C, weight=0x10104, gate=200)   # cell shifts 12 and 7 are clamped to 9 and 6
+
+
+def probe_pattern(probes, config):
+    patterns = []
+    for long, short in probes:
+        long_list = ingest_long([long], Header(HEADER_LONG, 1, 0, 0, 0), config, HASH_WAYS)
+        patterns.append(merge_frame(long_list, [short], config, 0).fused)
+    return tuple(patterns)
+
+
+def check_probes(rng):
+    """Isolated pairs that fuse or not depending on cell size, weights and gate, chosen so that the
+    defaults, the first and the second configuration give three lists and no mix of registers gives one of them."""
+    configs = (DEFAULT_CONFIG, FIRST_CONFIG, SECOND_CONFIG)
+    mixes = [Config(cell.cell, weight.weight, gate.gate) for cell in configs for weight in configs for gate in configs]
+    wanted = [(mix, whole) for mix in mixes for whole in configs if mix != whole]
+
+    pool = []
+    for index in range(1500):
+        slot = index % 98
+        long = record(600 + 1100 * (slot // 7) + rng.randrange(0, 512), 0, -900 + 300 * (slot % 7) + rng.randrange(0, 64),
+                      er=rng.randrange(0, 5), ea=rng.randrange(0, 5))
+        short = moved(long, r=clamp(long.r + rng.randrange(-90, 91), 0, 16383), v=rng.randrange(-50, 51),
+                      a=clamp(long.a + rng.randrange(-40, 41), -1024, 1023))
+        pool.append((long, short))
+
+    chosen, slots = [], set()
+    open_pairs = set(range(len(wanted)))
+    outcomes = {}
+    while open_pairs:
+        best, best_split = None, set()
+        for index, probe in enumerate(pool):
+            if index % 98 in slots:
+                continue
+            if index not in outcomes:
+                outcomes[index] = {config: probe_pattern([probe], config)[0] for config in mixes}
+            split = {pair for pair in open_pairs
+                     if outcomes[index][wanted[pair][0]] != outcomes[index][wanted[pair][1]]}
+            if len(split) > len(best_split):
+                best, best_split = index, split
+        assert best is not None, "no probe separates the remaining configurations"
+        chosen.append(pool[best])
+        slots.add(best % 98)
+        open_pairs -= best_split
+    return chosen
+
+
+def reset_length_case(rng):
+    beats, _ = road_frames(rng, 3, 128, 128)
+    probes = check_probes(rng)
+    check = frame([long for long, _ in probes], [short for _, short in probes])
+    check_lists = tuple(run_engine([beat.as_tuple() for beat in check], config)[0]
+                        for config in (DEFAULT_CONFIG, FIRST_CONFIG, SECOND_CONFIG))
+    counts = [len(merged.records) for merged in check_lists]
+    assert len(set(counts)) == 3 or len({tuple(sorted(merged.records)) for merged in check_lists}) == 3
+    return Case("reset_length", beats, FIRST_CONFIG, SECOND_CONFIG, check=check, check_lists=check_lists)
+
+
+def config_case(rng):
+    beats, _ = road_frames(rng, 3, 256, 256)
+    case = Case("config", beats, FIRST_CONFIG, SECOND_CONFIG, commits={2: SECOND_CONFIG})
+    tuples = [beat.as_tuple() for beat in beats]
+    first_only = run_engine(tuples, FIRST_CONFIG)
+    early = run_engine(tuples, FIRST_CONFIG, commits={1: SECOND_CONFIG})
+    expected = run_engine(tuples, FIRST_CONFIG, commits={2: SECOND_CONFIG})
+    assert Counter(early[1].records) != Counter(expected[1].records)
+    assert Counter(first_only[2].records) != Counter(expected[2].records)
+    return case
+
+
+# MAIN
+
+CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
+                 core_reset_case, fabric_reset_case, reset_length_case, config_case)
+
+
+def case_random(builder):
+    return random.Random(f"{SEED}-{builder.__name__}")
+
+
+def ways_sweep():
+    beats, _ = road_frames(case_random(workload_case), FRAMES, RECORDS, RECORDS)
+    tuples = [beat.as_tuple() for beat in beats]
+    for ways in (3, 4, 5, 6, MAX_RECORDS):
+        lists = run_engine(tuples, WORKLOAD_CONFIG, ways=ways)
+        gated = sum(merged.gated for merged in lists) / sum(merged.shorts for merged in lists)
+        print(f"ways {ways:4d}  overflow a list {[merged.overflow for merged in lists]}  "
+              f"gated/query {gated:5.2f}  fused {[merged.fused for merged in lists]}")
+
+
+def main():
+    if "--ways" in sys.argv[1:]:
+        ways_sweep()
+        return
+    CASES.mkdir(parents=True, exist_ok=True)
+    for builder in CASE_BUILDERS:
+        case = builder(case_random(builder))
+        write_case(case)
+
+
+if __name__ == "__main__":
+    main()
