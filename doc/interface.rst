@@ -350,7 +350,9 @@ every output is valid for one cycle.
      - per way: for a query, the cost in bits 15:0 and zeros above; for a scan, the record (way w in
        bits 64w+63:64w)
 
-An insert and a query are never given in one cycle; the top keeps them in separate phases of the frame.
+An insert and a query are never given in one cycle; the top keeps them in separate phases of the frame. A
+query or scan request reaches the lane no earlier than 3 cycles after the last insert, so that it sees that
+insert's SRAM write and never meets it at the SRAM port; an assertion in the lane checks it.
 Inserts into one bucket are stored in the order given. Two inserts to one lane in one cycle cannot be given,
 since the port takes one. A `ctl_clear` in the same cycle as an insert is not given.
 

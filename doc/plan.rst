@@ -85,6 +85,17 @@ Unexpected input is handled as follows. Each case adds one to the input error co
    * - a beat without `det_first` where a header is expected
      - dropped
 
+Input errors are counted once per event: each beat dropped where a header is expected, a sub-frame that
+reaches its count before `det_last` (also a header of count 0 without `det_last`), a sub-frame cut by
+`det_first`, a header with `det_last` and a count above 0, a count above 1,024 (on top of the others), and each
+of the two order errors. Beats dropped after a core reset until the next header are not counted.
+
+A list is open from its first header (a long-range one, or a short-range one with no stored list) to its
+`mrg_last` beat, also while a stored long-range list waits for its short-range sub-frame. Overflow records
+leave during long-range ingest, so a list can begin before its short-range sub-frame arrives, and a core reset
+then cuts a list that has already begun. The velocity that moves the range is the measured one, before the
+Doppler correction, and the interval and yaw rate of a short-range header are not used.
+
 Ego motion and Doppler
 ----------------------
 

@@ -45,22 +45,26 @@ module daf_lane_square #(
   // PARTIAL PRODUCTS
   // Row i spans bits 2i to i + MAGNITUDE, so rows i and i + FOLD share one vector.
   logic [OUT-1:0] partial [MAGNITUDE];
-  logic [OUT-1:0] tree [LEVELS+1][ROWS];
+  logic [OUT-1:0] rows [ROWS];
 
   for (genvar i = 0; i < MAGNITUDE; i++) begin : g_partial
-    assign partial[i] = (OUT'(folded[i]) << (2 * i))
-                      | ((OUT'(folded >> (i + 1)) & {OUT{folded[i]}}) << (2 * i + 2));
+    if (i + 1 < MAGNITUDE) begin : g_cross
+      assign partial[i] = (OUT'(folded[i]) << (2 * i))
+                        | ((OUT'(folded >> (i + 1)) & {OUT{folded[i]}}) << (2 * i + 2));
+    end else begin : g_diagonal
+      assign partial[i] = OUT'(folded[i]) << (2 * i);
+    end
   end
 
   for (genvar i = 0; i < FOLD; i++) begin : g_row
     if (i + FOLD < MAGNITUDE) begin : g_pair
-      assign tree[0][i] = partial[i] | partial[i+FOLD];
+      assign rows[i] = partial[i] | partial[i+FOLD];
     end else begin : g_single
-      assign tree[0][i] = partial[i];
+      assign rows[i] = partial[i];
     end
   end
 
-  assign tree[0][FOLD] = OUT'({folded, 1'b1} & {(MAGNITUDE + 1){sign}});
+  assign rows[FOLD] = OUT'({folded, 1'b1} & {(MAGNITUDE + 1){sign}});
 
   // CARRY-SAVE TREE
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -68,31 +72,40 @@ module daf_lane_square #(
     localparam int GROUPS = INPUTS / 3;
     localparam int OUTPUTS = rows_at(level + 1);
 
+    logic [OUT-1:0] source [INPUTS];
+    logic [OUT-1:0] reduced [OUTPUTS];
+
+    for (genvar row = 0; row < INPUTS; row++) begin : g_source
+      if (level == 0) begin : g_first
+        assign source[row] = rows[row];
+      end else begin : g_next
+        assign source[row] = g_level[level-1].reduced[row];
+      end
+    end
+
     for (genvar group = 0; group < GROUPS; group++) begin : g_compress
       logic [OUT-1:0] first;
       logic [OUT-1:0] second;
       logic [OUT-1:0] third;
 
-      assign first = tree[level][3*group];
-      assign second = tree[level][3*group+1];
-      assign third = tree[level][3*group+2];
-      assign tree[level+1][2*group] = first ^ second ^ third;
-      assign tree[level+1][2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+      assign first = source[3*group];
+      assign second = source[3*group+1];
+      assign third = source[3*group+2];
+      assign reduced[2*group] = first ^ second ^ third;
+      assign reduced[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
     end
 
     for (genvar rest = 3 * GROUPS; rest < INPUTS; rest++) begin : g_pass
-      assign tree[level+1][rest-GROUPS] = tree[level][rest];
+      assign reduced[rest-GROUPS] = source[rest];
     end
-
-    for (genvar unused = OUTPUTS; unused < ROWS; unused++) begin : g_empty
-      assign tree[level+1][unused] = '0;
-    end
-  end
-
-  for (genvar unused = ROWS; unused < ROWS; unused++) begin : g_none
   end
 
   // CARRY PROPAGATE
-  assign square = tree[LEVELS][0] + tree[LEVELS][1];
+  daf_lane_adder #(.WIDTH(OUT)) u_adder (
+    .first    (g_level[LEVELS-1].reduced[0]),
+    .second   (g_level[LEVELS-1].reduced[1]),
+    .carry_in (1'b0),
+    .sum      (square)
+  );
 
 endmodule
