@@ -1,0 +1,25 @@
+include = "signoff/daf_assoc.limits.toml"
+design = "designs/daf_assoc.json"
+
+[files]
+synth = "build/daf_assoc/1_synth.v"
+odb = "build/daf_assoc/6_final.odb"
+gds = "build/daf_assoc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/daf_assoc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/daf_assoc_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,24 @@
+include = "signoff/daf_lane.limits.toml"
+design = "designs/daf_lane.json"
+
+[files]
+synth = "build/daf_lane/1_synth.v"
+odb = "build/daf_lane/6_final.odb"
+gds = "build/daf_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/daf_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/daf_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

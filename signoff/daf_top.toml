@@ -1,0 +1,44 @@
+include = "signoff/daf_top.limits.toml"
+design = "designs/daf_top.json"
+patience = 4
+
+[files]
+synth = "build/daf_top/1_synth.v"
+odb = "build/daf_top/6_final.odb"
+gds = "build/daf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/daf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/daf_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "daf_lane"
+lef = "build/daf_lane/views/daf_lane.lef"
+gds = "build/daf_lane/6_final.gds"
+lib = { slow = "build/daf_lane/views/daf_lane_slow.lib", typical = "build/daf_lane/views/daf_lane_typical.lib", fast = "build/daf_lane/views/daf_lane_fast.lib" }
+
+[[macro]]
+name = "daf_assoc"
+lef = "build/daf_assoc/views/daf_assoc.lef"
+gds = "build/daf_assoc/6_final.gds"
+lib = { slow = "build/daf_assoc/views/daf_assoc_slow.lib", typical = "build/daf_assoc/views/daf_assoc_typical.lib", fast = "build/daf_assoc/views/daf_assoc_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
