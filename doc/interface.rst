@@ -403,7 +403,8 @@ All ports are on `core_clk`.
    * - `ctl_scan_credit`
      - out
      - 1
-     - one-cycle pulse: every record of one scan result has been handed to the top
+     - one-cycle pulse: every record of one scan result has been dispatched, each long-only record taken on
+       `lng_` and each owned one's staging read taken on `stg_read_`
    * - `stg_read_valid`, `stg_read_sid`, `stg_read_ready`
      - out, out, in
      - 1, 10, 1
@@ -454,7 +455,10 @@ The auction has settled when every short of the list has been issued, the top ho
 `rbd_valid` is 0.
 
 Scan credit. The top may have at most `SCAN_CREDITS` (4) scan requests whose result has not been answered
-by `ctl_scan_credit`. The scan is complete when all credits are back after the last request.
+by `ctl_scan_credit`. The credit returns once the result's staging reads are taken, not after its merges, so
+the merge latency stays out of the credit loop. The scan is complete when all credits are back after the last
+request and the top has taken as many `stg_fused_` records as it has granted `stg_read_` requests. Only then
+does the drain start, so no short leaves as short-only before its fused flag is set.
 
 Where requests meet on one resource
 -----------------------------------

@@ -1,0 +1,149 @@
+// Cheapest candidate above the floor of each query, in (cost, long id) order.
+module daf_assoc_select
+  import daf_pkg::*;
+#(
+  localparam int KEY_BITS = COST_BITS + ID_BITS
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
+  input  logic                                  query_valid,     // tag 1 or 2 result
+  input  logic                                  query_rebid,
+  input  logic [ID_BITS-1:0]                    query_sid,
+  input  logic [CANDIDATES-1:0]                 hit,
+  input  logic [CANDIDATES-1:0][ID_BITS-1:0]    lid,
+  input  logic [CANDIDATES-1:0][COST_BITS-1:0]  cost,
+  input  logic [KEY_BITS-1:0]                   floor_key,       // rebid floor (cost, long id)
+  output logic                                  bid_valid,
+  output logic                                  bid_found,
+  output logic [ID_BITS-1:0]                    bid_sid,
+  output logic [COST_BITS-1:0]                  bid_cost,
+  output logic [ID_BITS-1:0]                    bid_lid
+);
+
+  localparam int TOTAL_LEVELS = $clog2(CANDIDATES);
+  localparam int PADDED = 1 << TOTAL_LEVELS;
+  localparam int SECOND_LEVELS = (TOTAL_LEVELS >= 3) ? 2 : TOTAL_LEVELS - 1;
+  localparam int FINAL_LEVELS = TOTAL_LEVELS - 1 - SECOND_LEVELS;
+  localparam int FIRST_OUTPUTS = PADDED >> 1;
+  localparam int SECOND_OUTPUTS = FIRST_OUTPUTS >> SECOND_LEVELS;
+
+  // FLOOR AND FIRST LEVEL
+  logic [PADDED-1:0]                found;
+  logic [PADDED-1:0][KEY_BITS-1:0]  key;
+  logic [FIRST_OUTPUTS-1:0]         first_found;
+  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] first_key;
+
+  always_comb begin
+    found = '0;
+    key = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      key[i] = {cost[i], lid[i]};
+      found[i] = hit[i] && (!query_rebid || key[i] > floor_key);
+    end
+  end
+
+  daf_assoc_minimum #(
+    .COUNT    (PADDED),
+    .LEVELS   (1),
+    .KEY_BITS (KEY_BITS)
+  ) u_first (
+    .in_found  (found),
+    .in_key    (key),
+    .out_found (first_found),
+    .out_key   (first_key)
+  );
+
+  // STAGE ONE
+  logic                                   stage_one_valid;
+  logic [ID_BITS-1:0]                     stage_one_sid;
+  logic [FIRST_OUTPUTS-1:0]               stage_one_found;
+  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] stage_one_key;
+  logic                                   clk_stage_one;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_one_valid <= 1'b0;
+    end else begin
+      stage_one_valid <= query_valid;
+    end
+  end
+
+  daf_clock_gate u_gate_stage_one (
+    .clk         (clk),
+    .enable      (query_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage_one)
+  );
+
+  always_ff @(posedge clk_stage_one) begin
+    stage_one_sid <= query_sid;
+    stage_one_found <= first_found;
+    stage_one_key <= first_key;
+  end
+
+  // SECOND LEVELS
+  logic [SECOND_OUTPUTS-1:0]               second_found;
+  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] second_key;
+
+  daf_assoc_minimum #(
+    .COUNT    (FIRST_OUTPUTS),
+    .LEVELS   (SECOND_LEVELS),
+    .KEY_BITS (KEY_BITS)
+  ) u_second (
+    .in_found  (stage_one_found),
+    .in_key    (stage_one_key),
+    .out_found (second_found),
+    .out_key   (second_key)
+  );
+
+  // STAGE TWO
+  logic                                    stage_two_valid;
+  logic [ID_BITS-1:0]                      stage_two_sid;
+  logic [SECOND_OUTPUTS-1:0]               stage_two_found;
+  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] stage_two_key;
+  logic                                    clk_stage_two;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_two_valid <= 1'b0;
+    end else begin
+      stage_two_valid <= stage_one_valid;
+    end
+  end
+
+  daf_clock_gate u_gate_stage_two (
+    .clk         (clk),
+    .enable      (stage_one_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage_two)
+  );
+
+  always_ff @(posedge clk_stage_two) begin
+    stage_two_sid <= stage_one_sid;
+    stage_two_found <= second_found;
+    stage_two_key <= second_key;
+  end
+
+  // FINAL LEVELS
+  logic                found_final;
+  logic [KEY_BITS-1:0] key_final;
+
+  daf_assoc_minimum #(
+    .COUNT    (SECOND_OUTPUTS),
+    .LEVELS   (FINAL_LEVELS),
+    .KEY_BITS (KEY_BITS)
+  ) u_final (
+    .in_found  (stage_two_found),
+    .in_key    (stage_two_key),
+    .out_found (found_final),
+    .out_key   (key_final)
+  );
+
+  assign bid_valid = stage_two_valid;
+  assign bid_found = stage_two_valid && found_final;
+  assign bid_sid = stage_two_sid;
+  assign bid_cost = key_final[KEY_BITS-1:ID_BITS];
+  assign bid_lid = key_final[ID_BITS-1:0];
+
+endmodule
