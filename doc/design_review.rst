@@ -2,7 +2,8 @@ Honolulu-DAF design review
 ==========================
 
 The architecture was reviewed twice before design work, each time by reviewers who had no part in it and
-who got only the requirements and the plan. They worked concrete cases through the plan and reported faults
+who got only the requirements and the plan. The change of the auction to per-bank pipelines with retry
+contexts, made after the first workload runs, was reviewed the same way, and its faults are the last rows. They worked concrete cases through the plan and reported faults
 that they could show. The table keeps each fault that held, its severity, the fix now in the specification,
 and the test or run that covers it. No requirement was eased.
 
@@ -100,3 +101,24 @@ and the test or run that covers it. No requirement was eased.
      - `u_lane3` stands R0 with its pins on a strip along the south edge; `u_lane2` stays MX on the notch
        strip, so the lanes keep two orientations
      - floorplan check and the top's global-route congestion (not run yet)
+   * - Four bank pipelines could give five reservation returns or four queue pushes in one cycle, while the
+       text allowed two, so credits were lost and the frame hung
+     - blocker
+     - one retry bids a cycle, so at most two outcomes arise a cycle; the queue takes two entries a cycle and
+       returned reservations are counted and leave one a cycle
+     - bench run `auction` (every context full, displacements in one cycle); queue overflow assertion
+   * - The frame budget did not close: phases were missing and the rebid figure was not reconciled with the
+       measured 5,400 cycles
+     - serious
+     - budget restated from the model's bids, losses, displacements and matches, with the drain of about 500
+       unmatched shorts
+     - bench run `workload` (`FIGURE frame_cycles`)
+   * - The number and area of retry contexts were not given
+     - serious
+     - `RETRY_CONTEXTS` in the shared package, sized by the workload's rebid figure and the association's
+       synthesis
+     - synthesis of `daf_assoc` and the workload run
+   * - The rebid count in the status registers depends on the schedule once losers retry locally
+     - minor
+     - stated in the specification; the bench does not compare it with the model
+     - bench run `workload`

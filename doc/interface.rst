@@ -395,7 +395,7 @@ All ports are on `core_clk`.
    * - `rbd_credit`
      - out
      - 1
-     - one-cycle pulse: a reservation is returned
+     - one-cycle pulse: a reservation is returned. Two returned in one cycle leave on consecutive cycles
    * - `rbd_valid`, `rbd_sid`, `rbd_ready`
      - out, out, in
      - 1, 10, 1
@@ -448,7 +448,7 @@ rebid can always be issued:
      - the displaced short is queued
      - passes to the displaced short
    * - lost
-     - the bidder is queued
+     - the bidder bids again from a retry context in the association, or is queued when none is free
      - stays with the bidder
 
 The auction has settled when every short of the list has been issued, the top holds all reservations, and
@@ -469,8 +469,15 @@ Where requests meet on one resource
    * - requests
      - outcome
    * - two bids on one price entry, in the same or consecutive cycles
-     - bids enter the price table one a cycle. A later bid sees every earlier bid's write, through the bypass
-       of the writes in flight, so the result is as if each completed before the next
+     - both go through the entry's bank pipeline, one a cycle. A later bid sees every earlier bid's write,
+       through the bypass of the writes in flight, so the result is as if each completed before the next
+   * - a first bid and a retry on one bank in one cycle
+     - the first bid goes; the retry waits for a cycle in which its bank is free
+   * - several retry contexts ready in one cycle, or two losers for the last free context
+     - one retry bids a cycle, the oldest context first; a loser that finds no context is queued for a rebid.
+       The matching does not depend on either order
+   * - two outcomes in one cycle that return reservations or need queue entries
+     - both are taken: the queue takes two entries a cycle, and returned reservations leave one a cycle
    * - two records of one beat for one lane
      - inserted in two cycles, the first record first, so a bucket fills in long id order
    * - two inserts into one bucket

@@ -171,11 +171,24 @@ The price table has 1,024 entries of 32 bits: owner 9:0, cost 25:10, valid 26, z
 n: bank n mod 4, word n >> 3, half (n >> 2) mod 2, written by the write mask. It is cleared at the start of
 every long-range sub-frame, which takes 128 cycles on the write ports, hidden under ingest.
 
-Bids enter the table one a cycle. The read-modify-write loop is three cycles: read address, read data
-compared with the bid after the bypass of the writes in flight, write. A bid on an entry that the two bids
-before it wrote sees their results. The rebid queue and the reservation rule of the interface note keep the
-auction free of deadlock: a new query is issued only with a reservation, and every short that waits for a
-rebid holds one.
+The price table is four read-modify-write pipelines, one per bank, and each takes at most one bid a cycle.
+The loop is three cycles: read address, read data compared with the bid after the bypass of the writes in
+flight, write. Two bids on one entry always meet in one bank's pipeline, so a bid on an entry that the two
+bids before it wrote sees their results.
+
+Two sources bid. The first bid of each arriving candidate set goes to its bank at once. A loser keeps its
+candidate set in one of `RETRY_CONTEXTS` retry contexts in the association, which selects its next candidate
+above the new floor. At most one retry bids a cycle, and only into a bank that has no first bid in that cycle,
+so a loss costs no query. A loser that finds every retry context taken, and every displaced owner, is queued
+for a rebid query instead. At most two outcomes arise in a cycle (a first bid or an empty candidate set, and a
+retry), so the rebid queue takes up to two entries a cycle. Returned reservations are counted in the
+association and leave one a cycle on `rbd_credit`. The queue holds `REBID_SLOTS` entries, as many as there are
+reservations, so it can never overflow. The number of bids in a
+list does not depend on the schedule (each short bids on exactly the candidates it prefers to its final
+object), so the two sources serve throughput only.
+
+The rebid queue and the reservation rule of the interface note keep the auction free of deadlock: a new query
+is issued only with a reservation, and every short that waits in a retry context or for a rebid holds one.
 
 Merge
 -----
@@ -341,16 +354,20 @@ The budget from the long-range header to the last merged beat:
      - hidden under ingest
    * - short-range header and 1,024 queries at one a cycle
      - 1,025
-   * - rebid queries (losers and displaced owners)
-     - about 300
-   * - auction tail
-     - about 30
-   * - scan and merge, one staging read a cycle
-     - about 900
-   * - drain
-     - about 100
+   * - rebid queries (displaced owners, and losers that find no retry context)
+     - about 350 to 600
+   * - auction tail (a last short that loses every candidate from its context)
+     - about 60
+   * - scan and merge, one record a cycle
+     - about 600 to 900
+   * - drain of about 500 unmatched shorts, two a beat
+     - about 260
    * - total
-     - about 2,900 to 3,400, against 4,096
+     - about 3,100 to 3,900, against 4,096
+
+On the workload scene the model finds about 2,500 bids, 1,700 losses, 350 displacements and 500 matched shorts
+a list. The number of bids and the matching do not depend on the schedule; the rebid count does, so the
+`STS_ASSOC` rebid figure is a measurement and is not compared with the model.
 
 Floorplan
 ---------

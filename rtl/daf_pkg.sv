@@ -52,6 +52,7 @@ package daf_pkg;
   // COST AND AUCTION
   localparam int COST_BITS = 16;
   localparam int REBID_SLOTS = 32;                 // reservations shared by queries in flight and queued rebids
+  localparam int RETRY_CONTEXTS = 4;               // losers that bid again without a query
   localparam int SCAN_CREDITS = 4;                 // scan requests whose results are not yet consumed
 
   // PARTITION LATENCIES
