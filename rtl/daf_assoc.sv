@@ -273,13 +273,13 @@ module daf_assoc
   );
 
   // SCAN
-  logic                  fused_valid;
-  logic [ID_BITS-1:0]    fused_sid;
-  logic [SLOT_BITS-1:0]  fused_slot;
-  logic [63:0]           fused_record;
-  logic                  fused_ready;
+  logic                  owned_valid;
+  logic [ID_BITS-1:0]    owned_sid;
+  logic [SLOT_BITS-1:0]  owned_slot;
+  logic [63:0]           owned_record;
+  logic                  owned_ready;
+  logic [SLOT_BITS-1:0]  read_slot;
   logic                  fused_taken;
-  logic [SLOT_BITS-1:0]  fused_taken_slot;
 
   daf_assoc_scan u_scan (
     .clk              (core_clk),
@@ -293,13 +293,14 @@ module daf_assoc
     .lookup_lid       (lookup_lid),
     .lookup_owned     (lookup_owned),
     .lookup_owner     (lookup_owner),
-    .fused_valid      (fused_valid),
-    .fused_sid        (fused_sid),
-    .fused_slot       (fused_slot),
-    .fused_record     (fused_record),
-    .fused_ready      (fused_ready),
-    .fused_taken      (fused_taken),
-    .fused_taken_slot (fused_taken_slot),
+    .owned_valid      (owned_valid),
+    .owned_sid        (owned_sid),
+    .owned_slot       (owned_slot),
+    .owned_record     (owned_record),
+    .owned_ready      (owned_ready),
+    .read_valid       (stg_read_valid),
+    .read_slot        (read_slot),
+    .read_ready       (stg_read_ready),
     .lng_valid        (lng_valid),
     .lng_record       (lng_record),
     .lng_ready        (lng_ready),
@@ -311,13 +312,14 @@ module daf_assoc
     .clk              (core_clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .request_valid    (fused_valid),
-    .request_sid      (fused_sid),
-    .request_slot     (fused_slot),
-    .request_record   (fused_record),
-    .request_ready    (fused_ready),
+    .request_valid    (owned_valid),
+    .request_sid      (owned_sid),
+    .request_slot     (owned_slot),
+    .request_record   (owned_record),
+    .request_ready    (owned_ready),
     .stg_read_valid   (stg_read_valid),
     .stg_read_sid     (stg_read_sid),
+    .read_slot        (read_slot),
     .stg_read_ready   (stg_read_ready),
     .stg_data_valid   (stg_data_valid),
     .stg_data_record  (stg_data_record),
@@ -325,8 +327,7 @@ module daf_assoc
     .stg_fused_sid    (stg_fused_sid),
     .stg_fused_record (stg_fused_record),
     .stg_fused_ready  (stg_fused_ready),
-    .fused_taken      (fused_taken),
-    .fused_taken_slot (fused_taken_slot)
+    .fused_taken      (fused_taken)
   );
 
   // STATUS COUNTERS

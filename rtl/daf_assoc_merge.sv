@@ -16,6 +16,7 @@ module daf_assoc_merge
   // STAGING
   output logic                  stg_read_valid,
   output logic [ID_BITS-1:0]    stg_read_sid,
+  output logic [SLOT_BITS-1:0]  read_slot,         // scan slot of the read at stg_read_
   input  logic                  stg_read_ready,
   input  logic                  stg_data_valid,
   input  logic [63:0]           stg_data_record,
@@ -24,8 +25,7 @@ module daf_assoc_merge
   output logic [ID_BITS-1:0]    stg_fused_sid,
   output logic [63:0]           stg_fused_record,
   input  logic                  stg_fused_ready,
-  output logic                  fused_taken,
-  output logic [SLOT_BITS-1:0]  fused_taken_slot
+  output logic                  fused_taken
 );
 
   // Eight pairs cover the staging round trip at one read a cycle.
@@ -70,7 +70,6 @@ module daf_assoc_merge
   logic                   store_short;
 
   logic [ID_BITS-1:0]     wait_sid    [WAIT_DEPTH];
-  logic [SLOT_BITS-1:0]   wait_slot   [WAIT_DEPTH];
   logic [63:0]            wait_long   [WAIT_DEPTH];
   logic [63:0]            wait_short  [WAIT_DEPTH];
 
@@ -118,13 +117,11 @@ module daf_assoc_merge
     );
 
     logic [ID_BITS-1:0]   sid;
-    logic [SLOT_BITS-1:0] slot;
     logic [63:0]          long_record;
     logic [63:0]          short_record;
 
     always_ff @(posedge clk_long) begin
       sid <= request_sid;
-      slot <= request_slot;
       long_record <= request_record;
     end
 
@@ -133,23 +130,22 @@ module daf_assoc_merge
     end
 
     assign wait_sid[i] = sid;
-    assign wait_slot[i] = slot;
     assign wait_long[i] = long_record;
     assign wait_short[i] = short_record;
   end
 
   // STAGING READ OUTPUT
   daf_assoc_skid #(
-    .WIDTH (ID_BITS)
+    .WIDTH (SLOT_BITS + ID_BITS)
   ) u_read (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
     .in_valid  (request_valid && request_ready),
-    .in_data   (request_sid),
+    .in_data   ({request_slot, request_sid}),
     .in_ready  (read_space),
     .out_valid (stg_read_valid),
-    .out_data  (stg_read_sid),
+    .out_data  ({read_slot, stg_read_sid}),
     .out_ready (stg_read_ready)
   );
 
@@ -166,8 +162,6 @@ module daf_assoc_merge
   logic                   second_valid;
   logic [ID_BITS-1:0]     first_sid;
   logic [ID_BITS-1:0]     second_sid;
-  logic [SLOT_BITS-1:0]   first_slot;
-  logic [SLOT_BITS-1:0]   second_slot;
   logic [SNR_BITS-1:0]    first_snr;
   logic [SNR_BITS-1:0]    second_snr;
   logic [SNR_BITS-1:0]    short_snr;
@@ -204,13 +198,11 @@ module daf_assoc_merge
 
   always_ff @(posedge clk_first) begin
     first_sid <= wait_sid[read_pointer[WAIT_BITS-1:0]];
-    first_slot <= wait_slot[read_pointer[WAIT_BITS-1:0]];
     first_snr <= (short_snr > long_snr) ? short_snr : long_snr;
   end
 
   always_ff @(posedge clk_second) begin
     second_sid <= first_sid;
-    second_slot <= first_slot;
     second_snr <= first_snr;
   end
 
@@ -285,19 +277,17 @@ module daf_assoc_merge
                          second_snr, fused_elevation, fused_azimuth, fused_velocity, fused_range};
 
   // FUSED OUTPUT
-  logic [SLOT_BITS-1:0] output_slot;
-
   daf_assoc_skid #(
-    .WIDTH (SLOT_BITS + ID_BITS + 64)
+    .WIDTH (ID_BITS + 64)
   ) u_fused (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
     .in_valid  (second_valid),
-    .in_data   ({second_slot, second_sid, fused_record}),
+    .in_data   ({second_sid, fused_record}),
     .in_ready  (advance),
     .out_valid (stg_fused_valid),
-    .out_data  ({output_slot, stg_fused_sid, stg_fused_record}),
+    .out_data  ({stg_fused_sid, stg_fused_record}),
     .out_ready (stg_fused_ready)
   );
 
@@ -307,10 +297,6 @@ module daf_assoc_merge
     end else begin
       fused_taken <= stg_fused_valid && stg_fused_ready;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fused_taken_slot <= output_slot;
   end
 
   // ASSERTIONS

@@ -1,8 +1,9 @@
-// Scan results: owner lookup of each long record and its hand-over as fused or long-only.
+// Scan results: owner lookup of each long record and its dispatch as owned or long-only.
 module daf_assoc_scan
   import daf_pkg::*;
 #(
-  localparam int SLOT_BITS = $clog2(SCAN_CREDITS)
+  localparam int SLOT_BITS = $clog2(SCAN_CREDITS),
+  localparam int INDEX_BITS = $clog2(CANDIDATES)
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
@@ -18,13 +19,14 @@ module daf_assoc_scan
   input  logic                                  lookup_owned,
   input  logic [ID_BITS-1:0]                    lookup_owner,
   // OWNED RECORDS TO THE MERGE
-  output logic                                  fused_valid,
-  output logic [ID_BITS-1:0]                    fused_sid,
-  output logic [SLOT_BITS-1:0]                  fused_slot,
-  output logic [63:0]                           fused_record,
-  input  logic                                  fused_ready,
-  input  logic                                  fused_taken,       // fused record handed over
-  input  logic [SLOT_BITS-1:0]                  fused_taken_slot,
+  output logic                                  owned_valid,
+  output logic [ID_BITS-1:0]                    owned_sid,
+  output logic [SLOT_BITS-1:0]                  owned_slot,
+  output logic [63:0]                           owned_record,
+  input  logic                                  owned_ready,
+  input  logic                                  read_valid,        // stg_read_ output register
+  input  logic [SLOT_BITS-1:0]                  read_slot,
+  input  logic                                  read_ready,        // stg_read_ready pin
   // LONG-ONLY RECORDS
   output logic                                  lng_valid,
   output logic [63:0]                           lng_record,
@@ -34,7 +36,6 @@ module daf_assoc_scan
 );
 
   localparam int SLOTS = SCAN_CREDITS;
-  localparam int INDEX_BITS = $clog2(CANDIDATES);
   localparam int TALLY_BITS = $clog2(CANDIDATES + 1);
 
   // Pointers carry one wrap bit and keep retire <= lookup <= write.
@@ -50,7 +51,7 @@ module daf_assoc_scan
   assign retire_slot = retire_pointer[SLOT_BITS-1:0];
 
   logic [CANDIDATES-1:0]                 pending   [SLOTS];   // records not yet looked up
-  logic [SLOTS-1:0][TALLY_BITS-1:0]      remaining;           // records not yet handed over
+  logic [SLOTS-1:0][TALLY_BITS-1:0]      remaining;           // records not yet dispatched
   logic [CANDIDATES-1:0][ID_BITS-1:0]    slot_lid    [SLOTS];
   logic [CANDIDATES-1:0][63:0]           slot_record [SLOTS];
 
@@ -65,12 +66,19 @@ module daf_assoc_scan
   end
 
   // SLOT STORAGE
+  // An empty result takes no slot and returns its credit at once.
+  logic filled;
+  logic empty;
+
+  assign filled = result_valid && hit != '0;
+  assign empty = result_valid && hit == '0;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic clk_slot;
 
     daf_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (result_valid && write_slot == SLOT_BITS'(s)),
+      .enable      (filled && write_slot == SLOT_BITS'(s)),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
@@ -88,53 +96,65 @@ module daf_assoc_scan
   end
 
   // PICK NEXT RECORD
+  // With no older slot left to look up, a result is picked from the input registers in the cycle it
+  // arrives, which takes one cycle out of the credit loop.
   logic                       lookup_allocated;
+  logic                       lookup_arriving;
   logic [CANDIDATES-1:0]      lookup_pending;
+  logic [CANDIDATES-1:0]      stored_pending;
+  logic [INDEX_BITS-1:0]      arriving_index;
+  logic [INDEX_BITS-1:0]      stored_index;
   logic [INDEX_BITS-1:0]      pick_index;
   logic [CANDIDATES-1:0]      pick_onehot;
+  logic [CANDIDATES-1:0]      pick_clear;
   logic                       pick;
   logic                       lookup_done;
 
   assign lookup_allocated = lookup_pointer != write_pointer;
-  assign lookup_pending = lookup_allocated ? pending[lookup_slot] : '0;
+  assign lookup_arriving = !lookup_allocated && filled;
 
+  assign stored_pending = lookup_allocated ? pending[lookup_slot] : '0;
+  assign lookup_pending = lookup_arriving ? hit : stored_pending;
+
+  // Both sources are encoded in parallel, so the choice between them comes last on the address path.
   always_comb begin
-    pick_index = '0;
+    arriving_index = '0;
+    stored_index = '0;
     for (int i = CANDIDATES - 1; i >= 0; i--) begin
-      if (lookup_pending[i]) begin
-        pick_index = INDEX_BITS'(i);
+      if (hit[i]) begin
+        arriving_index = INDEX_BITS'(i);
+      end
+      if (stored_pending[i]) begin
+        stored_index = INDEX_BITS'(i);
       end
     end
   end
 
+  assign pick_index = lookup_arriving ? arriving_index : stored_index;
+
   assign pick_onehot = CANDIDATES'(1) << pick_index;
+  assign pick_clear = pick ? pick_onehot : '0;
 
   // LOOKUP STAGE
   logic                   stage_valid;
   logic [SLOT_BITS-1:0]   stage_slot;
+  logic [INDEX_BITS-1:0]  stage_index;
   logic [ID_BITS-1:0]     stage_lid;
-  logic [63:0]            stage_record;
+  logic [ID_BITS-1:0]     pick_lid;
   logic                   long_space;
-  logic                   sure_to_leave;
   logic                   advance;
   logic                   leave;
   logic                   clk_stage;
 
   // Pick only when the record in the stage leaves whatever its owner, so the pick never waits on read data.
-  assign sure_to_leave = long_space && fused_ready;
-  assign advance = !stage_valid || sure_to_leave;
+  assign advance = !stage_valid || (long_space && owned_ready);
   assign pick = advance && |lookup_pending;
-  assign lookup_done = lookup_allocated && (lookup_pending & ~(pick ? pick_onehot : '0)) == '0;
+  assign lookup_done = (lookup_allocated || lookup_arriving) && (lookup_pending & ~pick_clear) == '0;
+  assign pick_lid = lookup_arriving ? lid[arriving_index] : slot_lid[lookup_slot][stored_index];
 
   // A stalled record reads its entry again, since read data is valid for one cycle only.
   assign lookup_valid = advance ? pick : stage_valid;
-  assign lookup_lid = advance ? slot_lid[lookup_slot][pick_index] : stage_lid;
-
-  assign fused_valid = stage_valid && lookup_owned;
-  assign fused_sid = lookup_owner;
-  assign fused_slot = stage_slot;
-  assign fused_record = stage_record;
-  assign leave = stage_valid && (lookup_owned ? fused_ready : long_space);
+  assign lookup_lid = advance ? pick_lid : stage_lid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,14 +175,23 @@ module daf_assoc_scan
 
   always_ff @(posedge clk_stage) begin
     stage_slot <= lookup_slot;
-    stage_lid <= slot_lid[lookup_slot][pick_index];
-    stage_record <= slot_record[lookup_slot][pick_index];
+    stage_index <= pick_index;
+    stage_lid <= pick_lid;
   end
+
+  // The record stays in its slot until the slot retires, so it is selected here by registered indices.
+  logic [63:0] stage_record;
+
+  assign stage_record = slot_record[stage_slot][stage_index];
+
+  assign owned_valid = stage_valid && lookup_owned;
+  assign owned_sid = lookup_owner;
+  assign owned_slot = stage_slot;
+  assign owned_record = stage_record;
+  assign leave = stage_valid && (lookup_owned ? owned_ready : long_space);
 
   // LONG-ONLY OUTPUT
   logic [SLOT_BITS-1:0]   long_slot;
-  logic                   long_taken;
-  logic [SLOT_BITS-1:0]   long_taken_slot;
 
   daf_assoc_skid #(
     .WIDTH (SLOT_BITS + 64)
@@ -178,55 +207,111 @@ module daf_assoc_scan
     .out_ready (lng_ready)
   );
 
+  // DISPATCHED RECORDS
+  // Transfers are counted a cycle late, and the credit logic adds the ones in flight.
+  logic                  long_taken;
+  logic [SLOT_BITS-1:0]  long_taken_slot;
+  logic                  read_taken;
+  logic [SLOT_BITS-1:0]  read_taken_slot;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       long_taken <= 1'b0;
+      read_taken <= 1'b0;
     end else begin
       long_taken <= lng_valid && lng_ready;
+      read_taken <= read_valid && read_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     long_taken_slot <= long_slot;
+    read_taken_slot <= read_slot;
+  end
+
+  // CREDIT
+  // The ready pins arrive late, so they only gate terms formed from registers: the records of the
+  // retiring slot still outstanding, and which of them sit in the two output registers. The retire
+  // pointer follows from the registered pulse, and the slot after it waits that one cycle.
+  logic [SLOTS-1:0][TALLY_BITS-1:0] decrement;
+  logic [TALLY_BITS-1:0]            outstanding;
+  logic                             retire_open;
+  logic                             long_closing;
+  logic                             read_closing;
+  logic                             done_now;
+  logic                             done_on_long;
+  logic                             done_on_read;
+  logic                             done_on_both;
+  logic                             retire_possible;
+  logic                             retire;
+  logic                             retired;
+
+  assign outstanding = remaining[retire_slot] - decrement[retire_slot];
+  assign retire_open = retire_pointer != lookup_pointer && !retired;
+  assign long_closing = lng_valid && long_slot == retire_slot;
+  assign read_closing = read_valid && read_slot == retire_slot;
+
+  assign done_now = retire_open && outstanding == '0;
+  assign done_on_long = retire_open && outstanding == TALLY_BITS'(1) && long_closing;
+  assign done_on_read = retire_open && outstanding == TALLY_BITS'(1) && read_closing;
+  assign done_on_both = retire_open && outstanding == TALLY_BITS'(2) && long_closing && read_closing;
+  assign retire_possible = done_now || done_on_long || done_on_read || done_on_both;
+
+  assign retire = done_now
+               || (done_on_long && lng_ready)
+               || (done_on_read && read_ready)
+               || (done_on_both && lng_ready && read_ready);
+
+  // EMPTY RESULT CREDITS
+  // These go out only in cycles in which no slot can retire, so they never depend on the pins.
+  logic [SLOT_BITS:0] empty_credits;
+  logic               empty_credit;
+
+  assign empty_credit = !retire_possible && (empty || empty_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty_credits <= '0;
+    end else if (empty && !empty_credit) begin
+      empty_credits <= empty_credits + 1'b1;
+    end else if (!empty && empty_credit) begin
+      empty_credits <= empty_credits - 1'b1;
+    end
   end
 
   // SLOT STATE
-  logic [SLOTS-1:0][TALLY_BITS-1:0] decrement;
-  logic                  retire;
-
-  // A slot retires in the cycle its last record is counted, to keep the credit loop short.
-  assign retire = retire_pointer != lookup_pointer && remaining[retire_slot] == decrement[retire_slot];
-
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       lookup_pointer <= '0;
       retire_pointer <= '0;
+      retired <= 1'b0;
       scan_credit <= 1'b0;
     end else begin
-      if (result_valid) begin
+      if (filled) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (lookup_done) begin
         lookup_pointer <= lookup_pointer + 1'b1;
       end
-      if (retire) begin
+      if (retired) begin
         retire_pointer <= retire_pointer + 1'b1;
       end
-      scan_credit <= retire;
+      retired <= retire;
+      scan_credit <= retire || empty_credit;
     end
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_state
     assign decrement[s] = TALLY_BITS'(long_taken && long_taken_slot == SLOT_BITS'(s))
-                        + TALLY_BITS'(fused_taken && fused_taken_slot == SLOT_BITS'(s));
+                        + TALLY_BITS'(read_taken && read_taken_slot == SLOT_BITS'(s));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         pending[s] <= '0;
         remaining[s] <= '0;
-      end else if (result_valid && write_slot == SLOT_BITS'(s)) begin
-        pending[s] <= hit;
+      end else if (filled && write_slot == SLOT_BITS'(s)) begin
+        pending[s] <= hit & ~(lookup_arriving ? pick_clear : '0);
         remaining[s] <= hit_count;
       end else begin
         if (pick && lookup_slot == SLOT_BITS'(s)) begin
@@ -240,7 +325,7 @@ module daf_assoc_scan
   // ASSERTIONS
   scan_results_within_credit: assert property (
     @(posedge clk) disable iff (reset)
-    !(result_valid)
+    !(filled)
     || ((write_pointer - retire_pointer) < (SLOT_BITS+1)'(SLOTS))
   );
 
@@ -250,5 +335,16 @@ module daf_assoc_scan
       decrement[s] <= remaining[s]
     );
   end
+
+  retired_slot_fully_dispatched: assert property (
+    @(posedge clk) disable iff (reset)
+    !(retire)
+    || (pending[retire_slot] == '0)
+  );
+
+  one_credit_a_cycle: assert property (
+    @(posedge clk) disable iff (reset)
+    !(retire && empty_credit)
+  );
 
 endmodule
