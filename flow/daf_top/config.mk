@@ -1,0 +1,47 @@
+# SYNTHESIS
+# The partitions are black boxes here. Their RTL is read for the ports alone, but the parser
+# still wants every module that it names.
+DESIGN := daf_top
+RTL_FILES := rtl/daf_pkg.sv $(sort $(wildcard rtl/daf_top*.sv rtl/daf_control*.sv rtl/daf_ahb*.sv)) \
+  rtl/daf_sram_256x128.sv rtl/daf_clock_gate.sv rtl/daf_sync2.sv rtl/daf_reset_sync.sv \
+  $(sort $(wildcard rtl/daf_lane*.sv rtl/daf_assoc*.sv)) rtl/daf_sram_256x64.sv rtl/daf_regfile_128x64.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v rtl/macros/fakeregfile_128x64.sv
+SYNTH_BLACKBOXES := daf_lane daf_assoc
+MACROS := fakeram_256x128
+PARTITION_LEF := build/daf_lane/daf_lane.lef build/daf_assoc/daf_assoc.lef
+PARTITION_LIBERTY := build/daf_lane/daf_lane_ss.lib build/daf_assoc/daf_assoc_ss.lib
+CLOCK_PERIOD := 1071.8
+
+# FLOORPLAN
+# Each strip carries all 576 ports of one lane west. M4 (48 nm pitch) and M6 (64 nm, less 7%
+# under the top's own M6 straps) give 35.4 horizontal tracks a micron, so 28.08 um holds 993
+# tracks and the lane fills 58% of them.
+CORE_MARGIN := 1.08
+CHANNEL := 12.0
+BACK_CHANNEL := 4.32
+STRIP := 28.08
+MACRO_HALO := 2.16
+RAM_PIN_ROOM := 21.6
+LANE_ORIENTATIONS := R0 R0 MX R0
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# SCAN
+# The partitions keep their own chains; the top stitches only its own registers.
+SCAN_CHAINS := core_clk:10,11 fabric_clk:12
+SCAN_EXCLUDE := *_sync.stage1
+SCAN_BAND := 4.32
+
+# POWER GRID
+STRAP_PITCH := 10.8
+MESH_PITCH := 21.6
+FEED_PITCH := 43.2
+TOP_SUPPLY_LAYER := M9
+
+# PLACEMENT
+SDC_FUNC := sdc/daf_top_func.sdc
+SDC_SHIFT := sdc/daf_top_shift.sdc
+PLACE_DENSITY := 0.6
+
+export PARTITION_LEF PARTITION_LIBERTY CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
+export LANE_ORIENTATIONS STRAP_PITCH MESH_PITCH FEED_PITCH TOP_SUPPLY_LAYER

@@ -1,0 +1,84 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_x [ord::dbu_to_microns [expr {[$die xMax] / 2}]]
+set notch_y [ord::dbu_to_microns [expr {[$die yMax] / 2}]]
+set channel $::env(CHANNEL)
+set strip $::env(STRIP)
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc size_of {master} {
+  set master [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Placed with its M4 pins and M6 straps on the tracks, fixed, and with a halo that keeps the top's
+# cells off its edges.
+proc place_fixed {name location orientation} {
+  lassign $location x y
+  set y [expr {0.048 * round($y / 0.048)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# LANES
+# Lanes 0 and 1 stand at the south of the north-west quadrant, lane 0 facing the association
+# across one channel and lane 1 behind it. In the south-east quadrant lane 2 turns its pins north
+# to the notch strip and lane 3 south to the strip along the die's edge, their SRAM edges back to
+# back.
+set lanes [instances_of daf_lane]
+lassign [size_of daf_lane] lane_width lane_height
+set west [expr {$notch_x - $channel / 2 - $lane_width}]
+set east [expr {$notch_x + $channel / 2}]
+set locations [list \
+  [list $west [expr {$notch_y + $channel / 2}]] \
+  [list $west [expr {$notch_y + $channel * 1.5 + $lane_height}]] \
+  [list $east [expr {$strip + $lane_height + $::env(BACK_CHANNEL)}]] \
+  [list $east $strip]]
+foreach name $lanes location $locations orientation $::env(LANE_ORIENTATIONS) {
+  place_fixed $name $location $orientation
+}
+
+# ASSOCIATION
+# In the corner of the notch, so that the four candidate buses converge on it from the north and
+# the east.
+set assoc [instances_of daf_assoc]
+lassign [size_of daf_assoc] assoc_width assoc_height
+place_fixed $assoc [list [expr {$notch_x - $channel / 2 - $assoc_width}] \
+  [expr {$notch_y - $channel / 2 - $assoc_height}]] R0
+
+# STAGING SRAMS
+# Both banks stand on the south edge of the south-west quadrant, above the merged pins, with their
+# pin edges facing each other so that the packer and the hold buffers of the M4 pins share the
+# room between them. They keep a strip's width clear west of the channel, where the bus of lane 3
+# turns north to the association.
+set rams [instances_of fakeram_256x128]
+lassign [size_of fakeram_256x128] ram_width ram_height
+set ram_y [expr {$::env(CORE_MARGIN) + 0.024}]
+set ram_east [expr {$notch_x - $channel / 2 - $strip - $::env(MACRO_HALO) - $ram_width}]
+set ram_west [expr {$ram_east - $::env(RAM_PIN_ROOM) - $ram_width}]
+place_fixed [lindex $rams 0] [list $ram_west $ram_y] MY
+place_fixed [lindex $rams 1] [list $ram_east $ram_y] R0
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+foreach name [concat $lanes $assoc $rams] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  puts [format "%-32s %-3s %8.3f %8.3f %8.3f %8.3f" $name [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
