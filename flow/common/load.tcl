@@ -1,0 +1,21 @@
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY)] {
+  read_liberty $lib
+}
+
+if {[file extension $input] eq ".odb"} {
+  read_db $input
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+} else {
+  foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF)] {
+    read_lef $lef
+  }
+  read_verilog $input
+  link_design $::env(DESIGN)
+}
+
+set_dont_use $::env(DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
