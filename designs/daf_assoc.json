@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/daf_assoc/config.mk",
     "sdc": [
-      "sdc/daf_assoc_func.sdc",
-      "sdc/daf_assoc_shift.sdc"
+      "sdc/daf_assoc_func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/daf_lane/config.mk",
     "sdc": [
-      "sdc/daf_lane_func.sdc",
-      "sdc/daf_lane_shift.sdc"
+      "sdc/daf_lane_func.sdc"
     ]
   },
   "goal": {

@@ -101,8 +101,7 @@
   "flow": {
     "config": "flow/daf_top/config.mk",
     "sdc": [
-      "sdc/daf_top_func.sdc",
-      "sdc/daf_top_shift.sdc"
+      "sdc/daf_top_func.sdc"
     ]
   },
   "goal": {

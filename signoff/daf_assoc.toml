@@ -23,3 +23,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Partition port budgets: the transit across the top takes this much of the cycle, the partition the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
