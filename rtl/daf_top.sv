@@ -96,6 +96,7 @@ module daf_top
 
   // INPUT AND HEADERS
   logic                  input_ready;
+  logic                  header_arrival;
   logic                  advance;
   logic                  pipeline_busy;
   logic                  beat_valid;
@@ -114,31 +115,32 @@ module daf_top
   logic [15:0]           error_count;
 
   daf_top_input u_input (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .port_open     (port_open),
-    .det_valid     (det_valid),
-    .det_data      (det_data),
-    .det_first     (det_first),
-    .det_last      (det_last),
-    .det_ready     (input_ready),
-    .advance       (advance),
-    .pipeline_busy (pipeline_busy),
-    .beat_valid    (beat_valid),
-    .beat_short    (beat_short),
-    .beat_slots    (beat_slots),
-    .beat_pair     (beat_pair),
-    .beat_records  (beat_records),
-    .interval      (interval),
-    .speed         (speed),
-    .yaw_term      (yaw_term),
-    .list_busy     (list_busy),
-    .list_open     (list_open),
-    .short_start   (short_start),
-    .list_finish   (list_finish),
-    .short_count   (short_count),
-    .error_count   (error_count)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .port_open      (port_open),
+    .det_valid      (det_valid),
+    .det_data       (det_data),
+    .det_first      (det_first),
+    .det_last       (det_last),
+    .det_ready      (input_ready),
+    .header_arrival (header_arrival),
+    .advance        (advance),
+    .pipeline_busy  (pipeline_busy),
+    .beat_valid     (beat_valid),
+    .beat_short     (beat_short),
+    .beat_slots     (beat_slots),
+    .beat_pair      (beat_pair),
+    .beat_records   (beat_records),
+    .interval       (interval),
+    .speed          (speed),
+    .yaw_term       (yaw_term),
+    .list_busy      (list_busy),
+    .list_open      (list_open),
+    .short_start    (short_start),
+    .list_finish    (list_finish),
+    .short_count    (short_count),
+    .error_count    (error_count)
   );
 
   assign det_ready = input_ready && reset_n;
@@ -423,6 +425,7 @@ module daf_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
+    .header_arrival  (header_arrival),
     .list_open       (list_open),
     .list_finish     (list_finish),
     .list_done       (list_done),

@@ -44,7 +44,9 @@ module daf_top_dispatch
   output logic [1:0]               qry_tag
 );
 
-  localparam int QUIET_CYCLES = 8;
+  // A query must reach a lane's port at least three cycles after the lane's last insert, so that it
+  // finds the insert written. The count covers the two cycles after an insert decision.
+  localparam int QUIET_CYCLES = 2;
 
   // BOUNDARY REGISTERS
   logic ready_seen;
@@ -106,7 +108,7 @@ module daf_top_dispatch
   // CREDITS
   logic [$clog2(REBID_SLOTS+1)-1:0]  reservations;
   logic [$clog2(SCAN_CREDITS+1)-1:0] scan_credits;
-  logic [3:0]                        quiet;
+  logic [1:0]                        quiet;
   logic                              scanning;
   logic                              scan_last;
   logic [7:0]                        bucket;
@@ -182,7 +184,7 @@ module daf_top_dispatch
         scan_credits <= scan_credits + $bits(scan_credits)'(scan_credit_seen) - $bits(scan_credits)'(scan_issue);
       end
       if (ctl_clear || insert0 || insert1) begin
-        quiet <= 4'(QUIET_CYCLES);
+        quiet <= 2'(QUIET_CYCLES);
       end else if (quiet != '0) begin
         quiet <= quiet - 1'b1;
       end

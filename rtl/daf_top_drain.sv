@@ -80,6 +80,7 @@ module daf_top_drain
   logic [7:0]            need_second;
   logic [2:0]            first;
   logic                  found;
+  logic                  more;            // another pair of the group needs a read after this one
   logic                  in_range;
   logic                  room;
   logic                  reading;
@@ -116,6 +117,7 @@ module daf_top_drain
   end
 
   assign found = |need;
+  assign more = (need & (need - 1'b1)) != '0;
   assign in_range = pointer < pair_count;
   assign request = active && in_range && found && room;
   assign pair = {group_index, first};
@@ -131,7 +133,7 @@ module daf_top_drain
         pointer <= '0;
       end else if (active && !in_range) begin
         active <= 1'b0;
-      end else if (active && !found) begin
+      end else if ((active && !found) || (grant && !more)) begin
         pointer <= {1'b0, group_index, 3'd0} + 10'd8;
       end else if (grant) begin
         pointer <= {1'b0, pair} + 1'b1;
@@ -147,22 +149,27 @@ module daf_top_drain
   end
 
   // DRAIN BUFFER
-  logic [1:0]   entry_valid [2];
-  logic [127:0] entry_data [2];
-  logic         write_pointer;
-  logic         read_pointer;
+  // Three entries let one read go out every cycle while the packer takes the entry read two cycles
+  // before. The packer sees the first two records left in the two oldest entries, so entries with one
+  // record each still leave two records a cycle.
+  localparam int ENTRIES = 3;
+
+  logic [1:0]   entry_valid [ENTRIES];
+  logic [127:0] entry_data [ENTRIES];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [1:0]   next_pointer;
   logic [1:0]   fill;
-  logic [1:0]   taken;
-  logic         pop;
+  logic [1:0]   taken;             // records of the oldest entry already taken
 
-  assign room = fill + 2'(reading) < 2'd2;
+  assign room = 3'(fill) + 3'(reading) < 3'(ENTRIES);
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
 
     daf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reading && write_pointer == 1'(i)),
+      .enable      (reading && write_pointer == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -179,28 +186,62 @@ module daf_top_drain
     assign entry_data[i] = data;
   end
 
-  assign out_valid = fill != '0 ? entry_valid[read_pointer] & ~taken : 2'b00;
-  assign out_record[0] = entry_data[read_pointer][63:0];
-  assign out_record[1] = entry_data[read_pointer][127:64];
-  assign pop = fill != '0 && (out_valid & ~take) == 2'b00;
+  // OLDEST TWO ENTRIES
+  // Every entry holds at least one record, so the oldest entry offers one while it is there.
+  logic [1:0]   head_valid;
+  logic [127:0] head_data;
+  logic [1:0]   next_valid;
+  logic [127:0] next_data;
+  logic         head_both;
+  logic [63:0]  head_first;
+  logic [63:0]  next_first;
+  logic [1:0]   head_left;
+  logic [1:0]   used;
+  logic [1:0]   pops;
+  logic         next_taken;
+
+  assign next_pointer = read_pointer == 2'(ENTRIES - 1) ? '0 : read_pointer + 1'b1;
+  assign head_valid = fill != '0 ? entry_valid[read_pointer] & ~taken : 2'b00;
+  assign head_data = entry_data[read_pointer];
+  assign next_valid = fill > 2'd1 ? entry_valid[next_pointer] : 2'b00;
+  assign next_data = entry_data[next_pointer];
+  assign head_both = head_valid == 2'b11;
+  assign head_first = head_valid[0] ? head_data[63:0] : head_data[127:64];
+  assign next_first = next_valid[0] ? next_data[63:0] : next_data[127:64];
+
+  assign out_valid = {head_both || (head_valid != '0 && next_valid != '0), head_valid != '0};
+  assign out_record[0] = head_first;
+  assign out_record[1] = head_both ? head_data[127:64] : next_first;
+
+  // A take of both records can empty the two oldest entries at once.
+  assign head_left = 2'(head_valid[0]) + 2'(head_valid[1]);
+  assign used = 2'(take[0]) + 2'(take[1]);
+  assign next_taken = used > head_left;
+  assign pops = used == '0 || used < head_left ? 2'd0 : 2'd1 + 2'(next_taken && next_valid != 2'b11);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
       fill <= '0;
       taken <= '0;
     end else begin
       if (reading) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer == 2'(ENTRIES - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-        taken <= '0;
+      if (pops == 2'd1) begin
+        read_pointer <= next_pointer;
+      end else if (pops == 2'd2) begin
+        read_pointer <= next_pointer == 2'(ENTRIES - 1) ? '0 : next_pointer + 1'b1;
+      end
+      if (pops == 2'd0) begin
+        taken <= taken | (take[0] ? (head_valid & ~(head_valid - 1'b1)) : 2'b00);
+      end else if (pops == 2'd1 && next_taken) begin
+        taken <= next_valid & ~(next_valid - 1'b1);
       end else begin
-        taken <= taken | take;
+        taken <= '0;
       end
-      fill <= fill + 2'(reading) - 2'(pop);
+      fill <= fill + 2'(reading) - pops;
     end
   end
 

@@ -6,6 +6,7 @@ module daf_top_frame
   input  logic                  rst_n,
   input  logic                  scan_en,
   // LIST EVENTS
+  input  logic                  header_arrival,
   input  logic                  list_open,
   input  logic                  list_finish,
   input  logic                  list_done,
@@ -49,11 +50,13 @@ module daf_top_frame
     FINISH          // last records and the mrg_last beat
   } phase_t;
 
-  phase_t phase;
-  logic [6:0] merges;
-  logic   active;
+  phase_t      phase;
+  logic [6:0]  merges;
+  logic        active;
+  logic        opening;
   logic [15:0] cycles;
 
+  assign opening = (header_arrival || list_open) && !active;
   assign list_busy = phase != IDLE;
   assign core_idle = !active;
   assign scan_start = phase == SETTLE && settled;
@@ -106,14 +109,17 @@ module daf_top_frame
         end
       endcase
 
-      if (list_open) begin
+      // A header taken at the port while no list is open will open one, so the count starts at its
+      // transfer. One that ends a stored list first waits in the input, and its count starts when it
+      // opens its own list.
+      if (opening) begin
         active <= 1'b1;
       end else if (list_done) begin
         active <= 1'b0;
       end
       ctl_clear <= list_open;
 
-      if (list_open) begin
+      if (opening) begin
         cycles <= 16'd1;
       end else if (active && cycles != 16'hFFFF) begin
         cycles <= cycles + 1'b1;

@@ -12,6 +12,7 @@ module daf_top_input
   input  logic                  det_first,
   input  logic                  det_last,
   output logic                  det_ready,
+  output logic                  header_arrival,   // a header beat taken at the port
   // BEAT PIPELINE
   input  logic                  advance,
   input  logic                  pipeline_busy,    // records in E1 or E2
@@ -58,15 +59,28 @@ module daf_top_input
   assign spare_load = push && fill != 2'd0 && !(fill == 2'd1 && pop);
   assign fill_next = fill + 2'(push) - 2'(pop);
 
+  // BOUNDARY HOLD
+  // A beat with det_first or det_last can end a list, and the beat after it may be a header that must
+  // not enter the buffer before that list's mrg_last. The port closes on such a beat and opens again
+  // once the buffer has emptied and no list is being finished.
+  logic hold;
+  logic hold_next;
+
+  assign hold_next = (push && (det_first || det_last)) || (hold && (fill != '0 || list_busy));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
+      hold <= 1'b0;
       buffer_ready <= 1'b0;
     end else begin
       fill <= fill_next;
-      buffer_ready <= fill_next != 2'd2;
+      hold <= hold_next;
+      buffer_ready <= fill_next != 2'd2 && !hold_next;
     end
   end
+
+  assign header_arrival = push && det_first;
 
   daf_clock_gate u_head_gate (
     .clk         (clk),

@@ -22,11 +22,15 @@ module daf_top_overflow
   output logic                  empty
 );
 
-  localparam int BANK_DEPTH = 4;
+  localparam int BANK_DEPTH = 7;
   localparam int ENTRIES = 2 * BANK_DEPTH;
+  localparam int POINTER_BITS = $clog2(BANK_DEPTH);
+  localparam int BANK_FILL_BITS = $clog2(BANK_DEPTH + 1);
 
   // Every insert holds one entry from its issue until its outcome is known, so a buffer that the packer
-  // does not empty while mrg_ready is low can never overflow.
+  // does not empty while mrg_ready is low can never overflow. The outcome is known five cycles after the
+  // issue, so two inserts a cycle keep ten entries reserved, and the other four take records that wait
+  // for the packer.
 
   // INSERT OUTCOMES
   // The buffer entries are the boundary registers for the returns. An insert's outcome is at the lane's
@@ -101,11 +105,11 @@ module daf_top_overflow
   assign bank_data[1] = write_bank ? first_record : second_record;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [63:0] entry [BANK_DEPTH];
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic [2:0]  fill;
-    logic        bank_pop;
+    logic [63:0]               entry [BANK_DEPTH];
+    logic [POINTER_BITS-1:0]   write_pointer;
+    logic [POINTER_BITS-1:0]   read_pointer;
+    logic [BANK_FILL_BITS-1:0] fill;
+    logic                      bank_pop;
 
     assign bank_pop = pop && read_bank == 1'(bank);
 
@@ -114,7 +118,7 @@ module daf_top_overflow
 
       daf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (bank_push[bank] && write_pointer == 2'(i)),
+        .enable      (bank_push[bank] && write_pointer == POINTER_BITS'(i)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -134,9 +138,13 @@ module daf_top_overflow
         read_pointer <= '0;
         fill <= '0;
       end else begin
-        write_pointer <= write_pointer + 2'(bank_push[bank]);
-        read_pointer <= read_pointer + 2'(bank_pop);
-        fill <= fill + 3'(bank_push[bank]) - 3'(bank_pop);
+        if (bank_push[bank]) begin
+          write_pointer <= write_pointer == POINTER_BITS'(BANK_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+        end
+        if (bank_pop) begin
+          read_pointer <= read_pointer == POINTER_BITS'(BANK_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        end
+        fill <= fill + BANK_FILL_BITS'(bank_push[bank]) - BANK_FILL_BITS'(bank_pop);
       end
     end
 
