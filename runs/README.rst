@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run that decided something. Commits name the RTL and flow the run used. Timing is setup and
+hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views, 32 ps setup and
+8 ps hold uncertainty and ideal clocks, so every figure before clock tree synthesis is an estimate. Overflow is
+global-route overflow and DRC the router's count; both are empty until a level is routed. Area is the placed
+standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um^2
+     - record
+   * - P1
+     - `daf_lane`
+     - 5c0e00f
+     - placement
+     - -42.7
+     - -2,292
+     - +11.8
+     -
+     -
+     - 2,993
+     - `lane_first_placement.rst`
+   * - P2
+     - `daf_assoc`
+     - after 14249c4
+     - placement
+     - -336.5
+     -
+     -
+     -
+     -
+     -
+     - `assoc_placement.rst`
+   * - P3
+     - `daf_assoc`
+     - 965c56a
+     - placement
+     - +0.6
+     - 0
+     - +11.8
+     -
+     -
+     - 6,097
+     - `assoc_placement.rst`
+   * - P4
+     - `daf_top`
+     - 6afc16c
+     - placement (temporary partition outlines)
+     - +9.3
+     - 0
+     - +13.5
+     -
+     -
+     -
+     - `top_first_placement.rst`
+   * - B1
+     - `daf_top`
+     - 41a0f8b
+     - bench, workload run
+     - frame 5,123 cycles
+     -
+     -
+     -
+     -
+     -
+     - `workload_frame.rst`

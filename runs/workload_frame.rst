@@ -1,0 +1,44 @@
+Workload frame cycles
+=====================
+
+The bench's workload run sends four back-to-back frames of 1,024 short against 1,024 long detections with the
+consumer always ready. The limit is 4,096 cycles a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - worst frame
+     - note
+   * - 9c99a13
+     - 6,012
+     - header taken before the previous list ended; a duplicated record
+   * - 41a0f8b (B1)
+     - 5,123
+     - lists exact; overflow buffer 8 -> 14 entries, drain buffer 2 -> 3
+
+Frame 0 at 41a0f8b, by phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - long-range ingest
+     - 654
+   * - short-range ingest and auction (1,024 queries, 1,899 rebid queries)
+     - 2,860
+   * - issue tail and settle
+     - 127
+   * - scan
+     - 904
+   * - drain
+     - 439
+   * - total
+     - 4,993
+
+The auction is the cause. Every loser was queried again through the lanes, one bid a cycle, so a list of
+about 2,500 bids took about 2,900 query cycles. The model shows that the number of bids does not depend on the
+schedule, so the fix is to serve losses without a query and bid more than once a cycle: per-bank price
+pipelines and retry contexts in the association (specification, Auction). The change was reviewed before it
+was built.
