@@ -193,13 +193,13 @@ module daf_assoc
   end
 
   // REBID QUEUE
-  logic                  enqueue_valid;
-  logic [ID_BITS-1:0]    enqueue_sid;
-  logic [COST_BITS-1:0]  enqueue_cost;
-  logic [ID_BITS-1:0]    enqueue_lid;
-  logic [ID_BITS-1:0]    floor_sid;
-  logic [COST_BITS-1:0]  floor_cost;
-  logic [ID_BITS-1:0]    floor_lid;
+  logic [1:0]                   enqueue_valid;
+  logic [1:0][ID_BITS-1:0]      enqueue_sid;
+  logic [1:0][COST_BITS-1:0]    enqueue_cost;
+  logic [1:0][ID_BITS-1:0]      enqueue_lid;
+  logic [ID_BITS-1:0]           floor_sid;
+  logic [COST_BITS-1:0]         floor_cost;
+  logic [ID_BITS-1:0]           floor_lid;
 
   daf_assoc_rebid u_rebid (
     .clk           (core_clk),
@@ -225,6 +225,10 @@ module daf_assoc
   logic [ID_BITS-1:0]    bid_sid;
   logic [COST_BITS-1:0]  bid_cost;
   logic [ID_BITS-1:0]    bid_lid;
+  logic                  next_found;
+  logic [COST_BITS-1:0]  next_cost;
+  logic [ID_BITS-1:0]    next_lid;
+  logic                  more;
 
   daf_assoc_select u_select (
     .clk         (core_clk),
@@ -241,10 +245,14 @@ module daf_assoc
     .bid_found   (bid_found),
     .bid_sid     (bid_sid),
     .bid_cost    (bid_cost),
-    .bid_lid     (bid_lid)
+    .bid_lid     (bid_lid),
+    .next_found  (next_found),
+    .next_cost   (next_cost),
+    .next_lid    (next_lid),
+    .more        (more)
   );
 
-  // PRICE TABLE
+  // PRICE TABLE AND RETRIES
   logic                lookup_valid;
   logic [ID_BITS-1:0]  lookup_lid;
   logic                lookup_owned;
@@ -255,12 +263,17 @@ module daf_assoc
     .reset         (reset),
     .scan_en       (scan_en),
     .clear_request (ctl_clear),
+    .flush         (clear),
     .table_ready   (ctl_ready),
     .bid_valid     (bid_valid),
     .bid_found     (bid_found),
     .bid_sid       (bid_sid),
     .bid_cost      (bid_cost),
     .bid_lid       (bid_lid),
+    .next_found    (next_found),
+    .next_cost     (next_cost),
+    .next_lid      (next_lid),
+    .more          (more),
     .credit        (rbd_credit),
     .enqueue_valid (enqueue_valid),
     .enqueue_sid   (enqueue_sid),

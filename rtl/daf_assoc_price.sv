@@ -1,48 +1,39 @@
-// Price-and-owner table with its bid read-modify-write, clear and scan lookup.
+// Price table of four bank pipelines fed by first bids and retries, with the outcome of every bid.
 module daf_assoc_price
   import daf_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic                  clear_request,   // ctl_clear pin
-  output logic                  table_ready,
-  // BID IN
-  input  logic                  bid_valid,
-  input  logic                  bid_found,
-  input  logic [ID_BITS-1:0]    bid_sid,
-  input  logic [COST_BITS-1:0]  bid_cost,
-  input  logic [ID_BITS-1:0]    bid_lid,
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+  input  logic                        clear_request,   // ctl_clear pin
+  input  logic                        flush,           // ctl_clear, registered
+  output logic                        table_ready,
+  // FIRST BID IN
+  input  logic                        bid_valid,
+  input  logic                        bid_found,
+  input  logic [ID_BITS-1:0]          bid_sid,
+  input  logic [COST_BITS-1:0]        bid_cost,
+  input  logic [ID_BITS-1:0]          bid_lid,
+  input  logic                        next_found,
+  input  logic [COST_BITS-1:0]        next_cost,
+  input  logic [ID_BITS-1:0]          next_lid,
+  input  logic                        more,
   // OUTCOME
-  output logic                  credit,
-  output logic                  enqueue_valid,
-  output logic [ID_BITS-1:0]    enqueue_sid,
-  output logic [COST_BITS-1:0]  enqueue_cost,
-  output logic [ID_BITS-1:0]    enqueue_lid,
+  output logic                        credit,          // rbd_credit pin
+  output logic [1:0]                  enqueue_valid,   // first-bid outcome, retry outcome
+  output logic [1:0][ID_BITS-1:0]     enqueue_sid,
+  output logic [1:0][COST_BITS-1:0]   enqueue_cost,
+  output logic [1:0][ID_BITS-1:0]     enqueue_lid,
   // SCAN LOOKUP
-  input  logic                  lookup_valid,
-  input  logic [ID_BITS-1:0]    lookup_lid,
-  output logic                  lookup_owned,    // valid the cycle after
-  output logic [ID_BITS-1:0]    lookup_owner
+  input  logic                        lookup_valid,
+  input  logic [ID_BITS-1:0]          lookup_lid,
+  output logic                        lookup_owned,    // valid the cycle after
+  output logic [ID_BITS-1:0]          lookup_owner
 );
 
   localparam int BANKS = 4;
   localparam int WORD_BITS = 7;
-  localparam int ENTRY_BITS = 1 + COST_BITS + ID_BITS;
-
-  typedef struct packed {
-    logic                 valid;
-    logic [COST_BITS-1:0] cost;
-    logic [ID_BITS-1:0]   owner;
-  } entry_t;
-
-  logic [BANKS-1:0]           read_enable;
-  logic [WORD_BITS-1:0]       read_address;
-  logic [BANKS-1:0][63:0]     read_data;
-  logic [BANKS-1:0]           write_enable;
-  logic [WORD_BITS-1:0]       write_address;
-  logic [63:0]                write_data;
-  logic [63:0]                write_mask;
+  localparam int INDEX_BITS = WORD_BITS + 1;
 
   // CLEAR SEQUENCE
   logic [WORD_BITS-1:0] clear_word;
@@ -65,194 +56,293 @@ module daf_assoc_price
     end
   end
 
-  // READ PORTS
-  logic [1:0] read_bank;
-  logic       read_half;
-  entry_t     entry_read;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      read_enable[b] = (bid_found && bid_lid[1:0] == 2'(b)) || (lookup_valid && lookup_lid[1:0] == 2'(b));
-    end
-  end
-
-  assign read_address = bid_found ? bid_lid[ID_BITS-1:3] : lookup_lid[ID_BITS-1:3];
-
-  always_ff @(posedge clk) begin
-    if (bid_found) begin
-      read_bank <= bid_lid[1:0];
-      read_half <= bid_lid[2];
-    end else if (lookup_valid) begin
-      read_bank <= lookup_lid[1:0];
-      read_half <= lookup_lid[2];
-    end
-  end
-
-  // The bits above each entry are zero and are not read.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] bank_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign bank_data = read_data[read_bank];
-  assign entry_read = read_half ? bank_data[32+:ENTRY_BITS] : bank_data[0+:ENTRY_BITS];
-  assign lookup_owned = entry_read.valid;
-  assign lookup_owner = entry_read.owner;
-
-  // COMPARE STAGE
-  logic                 compare_active;
-  logic                 compare_found;
-  logic [ID_BITS-1:0]   compare_sid;
-  logic [COST_BITS-1:0] compare_cost;
-  logic [ID_BITS-1:0]   compare_lid;
-  logic                 match_write;     // bid one ahead, unwritten
-  logic                 match_last;      // bid two ahead, just written
-  logic                 clk_compare;
-
-  logic                 write_found;
-  logic                 write_win;
-  entry_t               write_winner;
-  logic [ID_BITS-1:0]   write_lid;
-  entry_t               last_winner;
+  // ISSUE STAGE
+  logic                  issue_active;
+  logic                  issue_found;
+  logic [ID_BITS-1:0]    issue_sid;
+  logic [COST_BITS-1:0]  issue_cost;
+  logic [ID_BITS-1:0]    issue_lid;
+  logic                  issue_next_found;
+  logic [COST_BITS-1:0]  issue_next_cost;
+  logic [ID_BITS-1:0]    issue_next_lid;
+  logic                  issue_more;
+  logic                  clk_issue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      compare_active <= 1'b0;
-      compare_found <= 1'b0;
+      issue_active <= 1'b0;
+      issue_found <= 1'b0;
     end else begin
-      compare_active <= bid_valid;
-      compare_found <= bid_found;
+      issue_active <= bid_valid;
+      issue_found <= bid_found;
     end
   end
 
-  daf_clock_gate u_gate_compare (
+  daf_clock_gate u_gate_issue (
     .clk         (clk),
-    .enable      (bid_valid),
+    .enable      (bid_found),
     .test_enable (scan_en),
-    .gated_clk   (clk_compare)
+    .gated_clk   (clk_issue)
   );
 
-  always_ff @(posedge clk_compare) begin
-    compare_sid <= bid_sid;
-    compare_cost <= bid_cost;
-    compare_lid <= bid_lid;
-    match_write <= compare_found && compare_lid == bid_lid;
-    match_last <= write_found && write_lid == bid_lid;
+  always_ff @(posedge clk_issue) begin
+    issue_sid <= bid_sid;
+    issue_cost <= bid_cost;
+    issue_lid <= bid_lid;
+    issue_next_found <= next_found;
+    issue_next_cost <= next_cost;
+    issue_next_lid <= next_lid;
+    issue_more <= more;
   end
 
-  // Keep this loop to the bypass mux, one compare and the winner mux, since it closes in one cycle.
-  entry_t seen;
-  entry_t bid_entry;
-  entry_t winner;
-  logic   win;
+  // RETRY CONTEXTS
+  logic                  allocate;
+  logic [ID_BITS-1:0]    allocate_sid;
+  logic                  context_space;
+  logic                  retry_valid;
+  logic [ID_BITS-1:0]    retry_sid;
+  logic [COST_BITS-1:0]  retry_cost;
+  logic [ID_BITS-1:0]    retry_lid;
+  logic                  retry_more;
+  logic                  first_next_found;
+  logic [COST_BITS-1:0]  first_next_cost;
+  logic [ID_BITS-1:0]    first_next_lid;
+  logic                  first_more;
 
-  assign seen = match_write ? write_winner : (match_last ? last_winner : entry_read);
-  assign bid_entry = {1'b1, compare_cost, compare_sid};
-  assign win = !seen.valid || {compare_cost, compare_sid} < {seen.cost, seen.owner};
-  assign winner = win ? bid_entry : seen;
-
-  // WRITE STAGE
-  logic clk_write;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_found <= 1'b0;
-      enqueue_valid <= 1'b0;
-      credit <= 1'b0;
-    end else begin
-      write_found <= compare_found;
-      enqueue_valid <= compare_found && (!win || seen.valid);
-      credit <= compare_active && (!compare_found || !seen.valid);
-    end
-  end
-
-  daf_clock_gate u_gate_write (
-    .clk         (clk),
-    .enable      (compare_found),
-    .test_enable (scan_en),
-    .gated_clk   (clk_write)
+  daf_assoc_retry u_retry (
+    .clk           (clk),
+    .reset         (reset),
+    .flush         (flush),
+    .scan_en       (scan_en),
+    .allocate      (allocate),
+    .allocate_sid  (allocate_sid),
+    .allocate_cost (first_next_cost),
+    .allocate_lid  (first_next_lid),
+    .allocate_more (first_more),
+    .space         (context_space),
+    .blocked_valid (issue_found),
+    .blocked_bank  (issue_lid[1:0]),
+    .retry_valid   (retry_valid),
+    .retry_sid     (retry_sid),
+    .retry_cost    (retry_cost),
+    .retry_lid     (retry_lid),
+    .retry_more    (retry_more)
   );
-
-  always_ff @(posedge clk_write) begin
-    write_win <= win;
-    write_winner <= winner;
-    write_lid <= compare_lid;
-    enqueue_sid <= win ? seen.owner : compare_sid;
-    enqueue_cost <= win ? seen.cost : compare_cost;
-  end
-
-  assign enqueue_lid = write_lid;
-
-  // LAST WRITE
-  logic clk_last;
-
-  daf_clock_gate u_gate_last (
-    .clk         (clk),
-    .enable      (write_found),
-    .test_enable (scan_en),
-    .gated_clk   (clk_last)
-  );
-
-  always_ff @(posedge clk_last) begin
-    last_winner <= write_winner;
-  end
-
-  // WRITE PORTS
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      write_enable[b] = clearing || (write_found && write_win && write_lid[1:0] == 2'(b));
-    end
-  end
-
-  assign write_address = clearing ? clear_word : write_lid[ID_BITS-1:3];
-  assign write_data = clearing ? '0 : {2{5'b0, write_winner}};
-
-  always_comb begin
-    if (clearing) begin
-      write_mask = '1;
-    end else if (write_lid[2]) begin
-      write_mask = {32'hFFFF_FFFF, 32'h0};
-    end else begin
-      write_mask = {32'h0, 32'hFFFF_FFFF};
-    end
-  end
 
   // BANKS
+  logic [BANKS-1:0]                   bank_bid;
+  logic [BANKS-1:0]                   bank_lookup;
+  logic [INDEX_BITS-1:0]              lookup_index;
+  logic [BANKS-1:0]                   bank_owned;
+  logic [BANKS-1:0][ID_BITS-1:0]      bank_owner;
+  logic [BANKS-1:0]                   write_valid;
+  logic [BANKS-1:0]                   write_win;
+  logic [BANKS-1:0]                   write_displaced;
+  logic [BANKS-1:0][ID_BITS-1:0]      write_sid;
+  logic [BANKS-1:0][COST_BITS-1:0]    write_cost;
+  logic [BANKS-1:0][INDEX_BITS-1:0]   write_index;
+
+  assign lookup_index = lookup_lid[ID_BITS-1:2];
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    daf_regfile_128x64 u_bank (
-      .clk           (clk),
-      .read_enable   (read_enable[b]),
-      .read_address  (read_address),
-      .read_data     (read_data[b]),
-      .write_enable  (write_enable[b]),
-      .write_address (write_address),
-      .write_data    (write_data),
-      .write_mask    (write_mask)
+    logic                  first_here;
+    logic [ID_BITS-1:0]    sid;
+    logic [COST_BITS-1:0]  cost;
+    logic [INDEX_BITS-1:0] index;
+
+    // A retry never meets a first bid in its bank, so the first bid steers the mux.
+    assign first_here = issue_found && issue_lid[1:0] == 2'(b);
+    assign bank_bid[b] = first_here || (retry_valid && retry_lid[1:0] == 2'(b));
+    assign bank_lookup[b] = lookup_valid && lookup_lid[1:0] == 2'(b);
+    assign sid = first_here ? issue_sid : retry_sid;
+    assign cost = first_here ? issue_cost : retry_cost;
+    assign index = first_here ? issue_lid[ID_BITS-1:2] : retry_lid[ID_BITS-1:2];
+
+    daf_assoc_bank u_bank (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .clearing        (clearing),
+      .clear_word      (clear_word),
+      .bid_valid       (bank_bid[b]),
+      .bid_sid         (sid),
+      .bid_cost        (cost),
+      .bid_index       (index),
+      .lookup_valid    (bank_lookup[b]),
+      .lookup_index    (lookup_index),
+      .lookup_owned    (bank_owned[b]),
+      .lookup_owner    (bank_owner[b]),
+      .write_valid     (write_valid[b]),
+      .write_win       (write_win[b]),
+      .write_displaced (write_displaced[b]),
+      .write_sid       (write_sid[b]),
+      .write_cost      (write_cost[b]),
+      .write_index     (write_index[b])
     );
   end
 
+  // SCAN LOOKUP RESULT
+  logic [1:0] lookup_bank;
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      lookup_bank <= lookup_lid[1:0];
+    end
+  end
+
+  assign lookup_owned = bank_owned[lookup_bank];
+  assign lookup_owner = bank_owner[lookup_bank];
+
+  // OUTCOME TRACKING
+  // The bank and the second candidate of each bid follow it through the compare and write stages.
+  logic                  compare_first_active;
+  logic                  compare_first_found;
+  logic [1:0]            compare_first_bank;
+  logic                  compare_next_found;
+  logic [COST_BITS-1:0]  compare_next_cost;
+  logic [ID_BITS-1:0]    compare_next_lid;
+  logic                  compare_more;
+  logic                  compare_retry;
+  logic [1:0]            compare_retry_bank;
+  logic                  compare_retry_more;
+  logic                  first_active;
+  logic                  first_found;
+  logic [1:0]            first_bank;
+  logic                  retry_done;
+  logic [1:0]            retry_bank;
+  logic                  retry_done_more;
+  logic                  clk_compare_first;
+  logic                  clk_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_first_active <= 1'b0;
+      compare_first_found <= 1'b0;
+      compare_retry <= 1'b0;
+      first_active <= 1'b0;
+      first_found <= 1'b0;
+      retry_done <= 1'b0;
+    end else begin
+      compare_first_active <= issue_active;
+      compare_first_found <= issue_found;
+      compare_retry <= retry_valid;
+      first_active <= compare_first_active;
+      first_found <= compare_first_found;
+      retry_done <= compare_retry;
+    end
+  end
+
+  daf_clock_gate u_gate_compare_first (
+    .clk         (clk),
+    .enable      (issue_found),
+    .test_enable (scan_en),
+    .gated_clk   (clk_compare_first)
+  );
+
+  daf_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (compare_first_found),
+    .test_enable (scan_en),
+    .gated_clk   (clk_first)
+  );
+
+  always_ff @(posedge clk_compare_first) begin
+    compare_first_bank <= issue_lid[1:0];
+    compare_next_found <= issue_next_found;
+    compare_next_cost <= issue_next_cost;
+    compare_next_lid <= issue_next_lid;
+    compare_more <= issue_more;
+  end
+
+  always_ff @(posedge clk_first) begin
+    first_bank <= compare_first_bank;
+    first_next_found <= compare_next_found;
+    first_next_cost <= compare_next_cost;
+    first_next_lid <= compare_next_lid;
+    first_more <= compare_more;
+  end
+
+  // Three bits each, loaded every cycle.
+  always_ff @(posedge clk) begin
+    compare_retry_bank <= retry_lid[1:0];
+    compare_retry_more <= retry_more;
+    retry_bank <= compare_retry_bank;
+    retry_done_more <= compare_retry_more;
+  end
+
+  // OUTCOMES
+  logic first_win;
+  logic first_displaced;
+  logic retry_win;
+  logic retry_displaced;
+  logic first_credit;
+  logic retry_credit;
+  logic first_lost_to_context;
+
+  assign first_win = write_win[first_bank];
+  assign first_displaced = write_displaced[first_bank];
+  assign retry_win = write_win[retry_bank];
+  assign retry_displaced = write_displaced[retry_bank];
+
+  // A loser with a second candidate takes a context, or a rebid when every context is held.
+  assign first_lost_to_context = first_found && !first_win && first_next_found && context_space;
+  assign allocate = first_lost_to_context;
+  assign allocate_sid = write_sid[first_bank];
+
+  assign first_credit = first_active
+                     && (!first_found || (first_win && !first_displaced) || (!first_win && !first_next_found));
+  assign retry_credit = retry_done && ((retry_win && !retry_displaced) || (!retry_win && !retry_done_more));
+
+  assign enqueue_valid[0] = first_found && (first_displaced || (!first_win && first_next_found && !context_space));
+  assign enqueue_sid[0] = write_sid[first_bank];
+  assign enqueue_cost[0] = write_cost[first_bank];
+  assign enqueue_lid[0] = {write_index[first_bank], first_bank};
+
+  assign enqueue_valid[1] = retry_done && (retry_displaced || (!retry_win && retry_done_more));
+  assign enqueue_sid[1] = write_sid[retry_bank];
+  assign enqueue_cost[1] = write_cost[retry_bank];
+  assign enqueue_lid[1] = {write_index[retry_bank], retry_bank};
+
+  // RETURNED RESERVATIONS
+  // Up to two come back a cycle and leave one a cycle, so the count never exceeds the reservations.
+  localparam int RETURN_BITS = $clog2(REBID_SLOTS + 1);
+
+  logic [RETURN_BITS-1:0] returned;
+  logic [RETURN_BITS-1:0] returned_total;
+
+  assign returned_total = returned + RETURN_BITS'(first_credit) + RETURN_BITS'(retry_credit);
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      returned <= '0;
+      credit <= 1'b0;
+    end else begin
+      credit <= returned_total != '0;
+      returned <= returned_total - RETURN_BITS'(returned_total != '0);
+    end
+  end
+
   // ASSERTIONS
-  bids_in_consecutive_cycles_see_each_other: assert property (
-    @(posedge clk) disable iff (reset)
-    !(compare_found && $past(compare_found) && compare_lid == $past(compare_lid))
-    || (seen == $past(winner))
-  );
-
-  bids_two_cycles_apart_see_each_other: assert property (
-    @(posedge clk) disable iff (reset)
-    !(compare_found && $past(compare_found, 2) && compare_lid == $past(compare_lid, 2)
-      && !($past(compare_found) && compare_lid == $past(compare_lid)))
-    || (seen == $past(winner, 2))
-  );
-
-  read_port_shared_by_one_user: assert property (
-    @(posedge clk) disable iff (reset)
-    !(bid_found && lookup_valid)
-  );
-
   bids_only_on_a_clear_table: assert property (
     @(posedge clk) disable iff (reset)
     !(bid_valid)
     || (table_ready)
+  );
+
+  one_bid_a_bank: assert property (
+    @(posedge clk) disable iff (reset)
+    !(issue_found && retry_valid && issue_lid[1:0] == retry_lid[1:0])
+  );
+
+  outcomes_match_bank_pipelines: assert property (
+    @(posedge clk) disable iff (reset)
+    (!first_found || write_valid[first_bank]) && (!retry_done || write_valid[retry_bank])
+    && !(first_found && retry_done && first_bank == retry_bank)
+  );
+
+  returned_reservations_bounded: assert property (
+    @(posedge clk) disable iff (reset)
+    returned_total <= RETURN_BITS'(REBID_SLOTS)
   );
 
 endmodule

@@ -6,10 +6,10 @@ module daf_assoc_rebid
   input  logic                  reset,
   input  logic                  flush,          // ctl_clear
   input  logic                  scan_en,
-  input  logic                  enqueue_valid,
-  input  logic [ID_BITS-1:0]    enqueue_sid,
-  input  logic [COST_BITS-1:0]  enqueue_cost,
-  input  logic [ID_BITS-1:0]    enqueue_lid,
+  input  logic [1:0]            enqueue_valid,   // first-bid and retry outcomes
+  input  logic [1:0][ID_BITS-1:0]    enqueue_sid,
+  input  logic [1:0][COST_BITS-1:0]  enqueue_cost,
+  input  logic [1:0][ID_BITS-1:0]    enqueue_lid,
   input  logic                  retire,         // rebid result arrived
   output logic [ID_BITS-1:0]    floor_sid,
   output logic [COST_BITS-1:0]  floor_cost,
@@ -26,6 +26,7 @@ module daf_assoc_rebid
   logic [INDEX_BITS:0]   issue_pointer;
   logic [INDEX_BITS:0]   retire_pointer;
   logic [INDEX_BITS:0]   occupancy;
+  logic [INDEX_BITS:0]   pushes;
   logic                  issue;
   logic                  issue_ready;
 
@@ -34,6 +35,7 @@ module daf_assoc_rebid
   logic [ID_BITS-1:0]    entry_lid  [REBID_SLOTS];
 
   assign occupancy = write_pointer - retire_pointer;
+  assign pushes = (INDEX_BITS+1)'(enqueue_valid[0]) + (INDEX_BITS+1)'(enqueue_valid[1]);
   assign issue = issue_pointer != write_pointer && issue_ready;
 
   // POINTERS
@@ -43,9 +45,7 @@ module daf_assoc_rebid
       issue_pointer <= '0;
       retire_pointer <= '0;
     end else begin
-      if (enqueue_valid) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
+      write_pointer <= write_pointer + pushes;
       if (issue) begin
         issue_pointer <= issue_pointer + 1'b1;
       end
@@ -55,13 +55,42 @@ module daf_assoc_rebid
     end
   end
 
+  // PUSH ORDER
+  // The earlier push goes to the write pointer and the later one after it. Entries of even and odd
+  // index each take one input, so only the two inputs are steered, not every entry.
+  logic                               leading_retry;    // only the retry outcome pushes
+  logic [1:0][ID_BITS+COST_BITS+ID_BITS-1:0] push_data;
+  logic [ID_BITS+COST_BITS+ID_BITS-1:0] leading_data;
+  logic [1:0][ID_BITS+COST_BITS+ID_BITS-1:0] parity_data;
+  logic [1:0]                         parity_valid;
+  logic                               odd_start;
+
+  assign leading_retry = !enqueue_valid[0];
+  assign push_data[0] = {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
+  assign push_data[1] = {enqueue_sid[1], enqueue_cost[1], enqueue_lid[1]};
+  assign leading_data = leading_retry ? push_data[1] : push_data[0];
+  assign odd_start = write_pointer[0];
+  assign parity_data[0] = odd_start ? push_data[1] : leading_data;
+  assign parity_data[1] = odd_start ? leading_data : push_data[1];
+  assign parity_valid[0] = odd_start ? &enqueue_valid : |enqueue_valid;
+  assign parity_valid[1] = odd_start ? |enqueue_valid : &enqueue_valid;
+
   // ENTRIES
   for (genvar i = 0; i < REBID_SLOTS; i++) begin : g_entry
     logic clk_entry;
+    logic load;
+
+    // An entry of the leading parity is at the write pointer, one of the other parity just after it.
+    if (i % 2 == 0) begin : g_even
+      assign load = parity_valid[0]
+                 && write_pointer[INDEX_BITS-1:1] + (INDEX_BITS-1)'(odd_start) == (INDEX_BITS-1)'(i / 2);
+    end else begin : g_odd
+      assign load = parity_valid[1] && write_pointer[INDEX_BITS-1:1] == (INDEX_BITS-1)'(i / 2);
+    end
 
     daf_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (enqueue_valid && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -71,9 +100,7 @@ module daf_assoc_rebid
     logic [ID_BITS-1:0]   lid;
 
     always_ff @(posedge clk_entry) begin
-      sid <= enqueue_sid;
-      cost <= enqueue_cost;
-      lid <= enqueue_lid;
+      {sid, cost, lid} <= parity_data[i % 2];
     end
 
     assign entry_sid[i] = sid;
@@ -82,9 +109,17 @@ module daf_assoc_rebid
   end
 
   // FLOOR OF THE RETURNING REBID
-  assign floor_sid = entry_sid[retire_pointer[INDEX_BITS-1:0]];
-  assign floor_cost = entry_cost[retire_pointer[INDEX_BITS-1:0]];
-  assign floor_lid = entry_lid[retire_pointer[INDEX_BITS-1:0]];
+  // The floor is registered from the entry the retire pointer reaches next, so the candidate compare
+  // starts from flops. An entry is written long before its rebid result returns.
+  logic [INDEX_BITS-1:0] floor_index;
+
+  assign floor_index = retire_pointer[INDEX_BITS-1:0] + INDEX_BITS'(retire);
+
+  always_ff @(posedge clk) begin
+    floor_sid <= entry_sid[floor_index];
+    floor_cost <= entry_cost[floor_index];
+    floor_lid <= entry_lid[floor_index];
+  end
 
   // HEAD TO THE TOP
   daf_assoc_skid #(
@@ -104,8 +139,7 @@ module daf_assoc_rebid
   // ASSERTIONS
   rebid_queue_never_overflows: assert property (
     @(posedge clk) disable iff (reset)
-    !(enqueue_valid)
-    || (occupancy < (INDEX_BITS+1)'(REBID_SLOTS))
+    (occupancy + pushes) <= (INDEX_BITS+1)'(REBID_SLOTS)
   );
 
   rebid_result_has_an_issued_entry: assert property (

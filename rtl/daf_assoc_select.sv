@@ -1,4 +1,4 @@
-// Cheapest candidate above the floor of each query, in (cost, long id) order.
+// Cheapest and second cheapest candidates above the floor of each query, in (cost, long id) order.
 module daf_assoc_select
   import daf_pkg::*;
 #(
@@ -18,7 +18,11 @@ module daf_assoc_select
   output logic                                  bid_found,
   output logic [ID_BITS-1:0]                    bid_sid,
   output logic [COST_BITS-1:0]                  bid_cost,
-  output logic [ID_BITS-1:0]                    bid_lid
+  output logic [ID_BITS-1:0]                    bid_lid,
+  output logic                                  next_found,      // second cheapest
+  output logic [COST_BITS-1:0]                  next_cost,
+  output logic [ID_BITS-1:0]                    next_lid,
+  output logic                                  more            // a third candidate exists
 );
 
   localparam int TOTAL_LEVELS = $clog2(CANDIDATES);
@@ -33,6 +37,8 @@ module daf_assoc_select
   logic [PADDED-1:0][KEY_BITS-1:0]  key;
   logic [FIRST_OUTPUTS-1:0]         first_found;
   logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] first_key;
+  logic [FIRST_OUTPUTS-1:0]         first_second_found;
+  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] first_second_key;
 
   always_comb begin
     found = '0;
@@ -48,10 +54,14 @@ module daf_assoc_select
     .LEVELS   (1),
     .KEY_BITS (KEY_BITS)
   ) u_first (
-    .in_found  (found),
-    .in_key    (key),
-    .out_found (first_found),
-    .out_key   (first_key)
+    .in_found         (found),
+    .in_key           (key),
+    .in_second_found  ('0),
+    .in_second_key    ('0),
+    .out_found        (first_found),
+    .out_key          (first_key),
+    .out_second_found (first_second_found),
+    .out_second_key   (first_second_key)
   );
 
   // STAGE ONE
@@ -59,6 +69,8 @@ module daf_assoc_select
   logic [ID_BITS-1:0]                     stage_one_sid;
   logic [FIRST_OUTPUTS-1:0]               stage_one_found;
   logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] stage_one_key;
+  logic [FIRST_OUTPUTS-1:0]               stage_one_second_found;
+  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] stage_one_second_key;
   logic                                   clk_stage_one;
 
   always_ff @(posedge clk) begin
@@ -80,21 +92,40 @@ module daf_assoc_select
     stage_one_sid <= query_sid;
     stage_one_found <= first_found;
     stage_one_key <= first_key;
+    stage_one_second_found <= first_second_found;
+    stage_one_second_key <= first_second_key;
+  end
+
+  // CANDIDATES BEYOND THE SECOND
+  logic [$clog2(CANDIDATES+1)-1:0] found_count;
+
+  always_comb begin
+    found_count = '0;
+    for (int i = 0; i < FIRST_OUTPUTS; i++) begin
+      found_count = found_count + $bits(found_count)'(stage_one_found[i])
+                  + $bits(found_count)'(stage_one_second_found[i]);
+    end
   end
 
   // SECOND LEVELS
   logic [SECOND_OUTPUTS-1:0]               second_found;
   logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] second_key;
+  logic [SECOND_OUTPUTS-1:0]               second_second_found;
+  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] second_second_key;
 
   daf_assoc_minimum #(
     .COUNT    (FIRST_OUTPUTS),
     .LEVELS   (SECOND_LEVELS),
     .KEY_BITS (KEY_BITS)
   ) u_second (
-    .in_found  (stage_one_found),
-    .in_key    (stage_one_key),
-    .out_found (second_found),
-    .out_key   (second_key)
+    .in_found         (stage_one_found),
+    .in_key           (stage_one_key),
+    .in_second_found  (stage_one_second_found),
+    .in_second_key    (stage_one_second_key),
+    .out_found        (second_found),
+    .out_key          (second_key),
+    .out_second_found (second_second_found),
+    .out_second_key   (second_second_key)
   );
 
   // STAGE TWO
@@ -102,6 +133,9 @@ module daf_assoc_select
   logic [ID_BITS-1:0]                      stage_two_sid;
   logic [SECOND_OUTPUTS-1:0]               stage_two_found;
   logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] stage_two_key;
+  logic [SECOND_OUTPUTS-1:0]               stage_two_second_found;
+  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] stage_two_second_key;
+  logic                                    stage_two_more;
   logic                                    clk_stage_two;
 
   always_ff @(posedge clk) begin
@@ -123,21 +157,30 @@ module daf_assoc_select
     stage_two_sid <= stage_one_sid;
     stage_two_found <= second_found;
     stage_two_key <= second_key;
+    stage_two_second_found <= second_second_found;
+    stage_two_second_key <= second_second_key;
+    stage_two_more <= found_count > $bits(found_count)'(2);
   end
 
   // FINAL LEVELS
   logic                found_final;
   logic [KEY_BITS-1:0] key_final;
+  logic                second_found_final;
+  logic [KEY_BITS-1:0] second_key_final;
 
   daf_assoc_minimum #(
     .COUNT    (SECOND_OUTPUTS),
     .LEVELS   (FINAL_LEVELS),
     .KEY_BITS (KEY_BITS)
   ) u_final (
-    .in_found  (stage_two_found),
-    .in_key    (stage_two_key),
-    .out_found (found_final),
-    .out_key   (key_final)
+    .in_found         (stage_two_found),
+    .in_key           (stage_two_key),
+    .in_second_found  (stage_two_second_found),
+    .in_second_key    (stage_two_second_key),
+    .out_found        (found_final),
+    .out_key          (key_final),
+    .out_second_found (second_found_final),
+    .out_second_key   (second_key_final)
   );
 
   assign bid_valid = stage_two_valid;
@@ -145,5 +188,9 @@ module daf_assoc_select
   assign bid_sid = stage_two_sid;
   assign bid_cost = key_final[KEY_BITS-1:ID_BITS];
   assign bid_lid = key_final[ID_BITS-1:0];
+  assign next_found = stage_two_valid && second_found_final;
+  assign next_cost = second_key_final[KEY_BITS-1:ID_BITS];
+  assign next_lid = second_key_final[ID_BITS-1:0];
+  assign more = stage_two_more;
 
 endmodule
