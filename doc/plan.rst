@@ -176,11 +176,13 @@ The loop is three cycles: read address, read data compared with the bid after th
 flight, write. Two bids on one entry always meet in one bank's pipeline, so a bid on an entry that the two
 bids before it wrote sees their results.
 
-Two sources bid. The first bid of each arriving candidate set goes to its bank at once. A loser keeps its
-candidate set in one of `RETRY_CONTEXTS` retry contexts in the association, which selects its next candidate
-above the new floor. At most one retry bids a cycle, and only into a bank that has no first bid in that cycle,
-so a loss costs no query. A loser that finds every retry context taken, and every displaced owner, is queued
-for a rebid query instead. At most two outcomes arise in a cycle (a first bid or an empty candidate set, and a
+Two sources bid. The selection keeps the two cheapest candidates above the floor of each arriving set. The
+first bid goes to its bank at once. A loser keeps its second candidate in one of `RETRY_CONTEXTS` retry contexts
+in the association and bids on it in a cycle when that bank has no first bid, so its first loss costs no query.
+At most one retry bids a cycle, the oldest first. A retry that loses while a third candidate exists, a loser
+that finds every retry context taken, and every displaced owner are queued for a rebid query with the floor of
+their last lost or held object. Holding one candidate rather than the whole set keeps a context to about 40
+bits. At most two outcomes arise in a cycle (a first bid or an empty candidate set, and a
 retry), so the rebid queue takes up to two entries a cycle. Returned reservations are counted in the
 association and leave one a cycle on `rbd_credit`. The queue holds `REBID_SLOTS` entries, as many as there are
 reservations, so it can never overflow. The number of bids in a
