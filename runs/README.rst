@@ -76,3 +76,14 @@ standard-cell area.
      -
      -
      - `workload_frame.rst`
+   * - B2
+     - `daf_top`
+     - 320c25e
+     - bench, workload run
+     - frame 3,925 cycles
+     -
+     -
+     -
+     -
+     -
+     - `workload_frame.rst`

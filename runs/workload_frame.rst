@@ -16,6 +16,9 @@ consumer always ready. The limit is 4,096 cycles a frame.
    * - 41a0f8b (B1)
      - 5,123
      - lists exact; overflow buffer 8 -> 14 entries, drain buffer 2 -> 3
+   * - 320c25e (B2)
+     - 3,925
+     - per-bank price pipelines, retry of the second candidate; frames 3,831 to 3,925
 
 Frame 0 at 41a0f8b, by phase:
 
@@ -42,3 +45,14 @@ about 2,500 bids took about 2,900 query cycles. The model shows that the number 
 schedule, so the fix is to serve losses without a query and bid more than once a cycle: per-bank price
 pipelines and retry contexts in the association (specification, Auction). The change was reviewed before it
 was built.
+
+After the change (B2) the association's query phase fell from about 2,975 to about 1,823 cycles in its own
+unit run, the rebid queries from 1,899 to 749 a list, with 1.31 bids a cycle. The bench prints::
+
+    frame 3: 3925 cycles
+    FIGURE frame_cycles 3925
+    gated candidates per query: 4.10 (4203 over 1024 queries)
+    overflow records: 406
+
+The margin is 171 cycles. The association after this change is over its cell limit (41,318 against 40,050 in
+the size check) and misses placed timing by 170.9 ps on the scan credit's ready paths; both are open.
