@@ -32,10 +32,12 @@
       "rtl/daf_regfile_128x64.sv",
       "rtl/daf_assoc.sv",
       "rtl/daf_assoc_average.sv",
+      "rtl/daf_assoc_bank.sv",
       "rtl/daf_assoc_merge.sv",
       "rtl/daf_assoc_minimum.sv",
       "rtl/daf_assoc_price.sv",
       "rtl/daf_assoc_rebid.sv",
+      "rtl/daf_assoc_retry.sv",
       "rtl/daf_assoc_scan.sv",
       "rtl/daf_assoc_select.sv",
       "rtl/daf_assoc_skid.sv",
