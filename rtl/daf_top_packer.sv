@@ -196,7 +196,16 @@ module daf_top_packer
   );
 
   always_ff @(posedge output_clk) begin
-    {mrg_first, mrg_last, mrg_kind, mrg_data} <= skid_valid ? skid : beat;
+    mrg_data <= skid_valid ? skid[127:0] : beat[127:0];
+  end
+
+  // The list marks and kinds are reset, so they are never unknown even while mrg_valid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {mrg_first, mrg_last, mrg_kind} <= '0;
+    end else if (output_load && (skid_valid || emit)) begin
+      {mrg_first, mrg_last, mrg_kind} <= skid_valid ? skid[133:128] : beat[133:128];
+    end
   end
 
   assign list_done = transfer && mrg_last;
