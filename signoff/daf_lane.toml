@@ -17,6 +17,15 @@ sdc = ["sdc/daf_lane_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Macros of the rest of the engine, which the top's bench simulates around the lane
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
