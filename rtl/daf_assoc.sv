@@ -94,13 +94,11 @@ module daf_assoc
 
   // CANDIDATE REGISTERS
   logic [LANES-1:0]                           lane_valid;
-  logic [LANES-1:0][1:0]                      lane_tag;
   logic [LANES-1:0][HASH_WAYS-1:0]            lane_hit;
   logic [LANES-1:0][ID_BITS*HASH_WAYS-1:0]    lane_lid;
   logic [LANES-1:0][64*HASH_WAYS-1:0]         lane_data;
 
   assign lane_valid = {cand3_valid, cand2_valid, cand1_valid, cand0_valid};
-  assign lane_tag = {cand3_tag, cand2_tag, cand1_tag, cand0_tag};
   assign lane_hit = {cand3_hit, cand2_hit, cand1_hit, cand0_hit};
   assign lane_lid = {cand3_lid, cand2_lid, cand1_lid, cand0_lid};
   assign lane_data = {cand3_data, cand2_data, cand1_data, cand0_data};
@@ -110,7 +108,10 @@ module daf_assoc
   logic [ID_BITS-1:0]                         result_sid;
   logic [CANDIDATES-1:0]                      hit;
   logic [CANDIDATES-1:0][ID_BITS-1:0]         lid;
-  logic [CANDIDATES-1:0][63:0]                record;   // query cost in bits 15:0
+  logic [CANDIDATES-1:0][COST_BITS-1:0]       cost;
+  logic                                       scan_arrive;
+  logic [CANDIDATES-1:0][ID_BITS-1:0]         arrive_lid;
+  logic [CANDIDATES-1:0][63:0]                arrive_record;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -120,10 +121,11 @@ module daf_assoc
     end
   end
 
-  // Each lane's registers sit at its own pins, and the upper record bits load only for a scan.
+  // Each lane's registers sit at its own pins. Scan records go straight into the scan slots.
+  assign scan_arrive = cand0_valid && cand0_tag == TAG_SCAN;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic clk_lane;
-    logic clk_upper;
 
     daf_clock_gate u_gate_lane (
       .clk         (core_clk),
@@ -132,36 +134,24 @@ module daf_assoc
       .gated_clk   (clk_lane)
     );
 
-    daf_clock_gate u_gate_upper (
-      .clk         (core_clk),
-      .enable      (lane_valid[lane] && lane_tag[lane] == TAG_SCAN),
-      .test_enable (scan_en),
-      .gated_clk   (clk_upper)
-    );
-
     logic [HASH_WAYS-1:0]                  way_hit;
     logic [HASH_WAYS-1:0][ID_BITS-1:0]     way_lid;
-    logic [HASH_WAYS-1:0][COST_BITS-1:0]   way_lower;
-    logic [HASH_WAYS-1:0][63-COST_BITS:0]  way_upper;
+    logic [HASH_WAYS-1:0][COST_BITS-1:0]   way_cost;
 
     always_ff @(posedge clk_lane) begin
       way_hit <= lane_hit[lane];
       way_lid <= lane_lid[lane];
       for (int way = 0; way < HASH_WAYS; way++) begin
-        way_lower[way] <= lane_data[lane][64*way+:COST_BITS];
-      end
-    end
-
-    always_ff @(posedge clk_upper) begin
-      for (int way = 0; way < HASH_WAYS; way++) begin
-        way_upper[way] <= lane_data[lane][64*way+COST_BITS+:64-COST_BITS];
+        way_cost[way] <= lane_data[lane][64*way+:COST_BITS];
       end
     end
 
     for (genvar way = 0; way < HASH_WAYS; way++) begin : g_way
       assign hit[lane*HASH_WAYS+way] = way_hit[way];
       assign lid[lane*HASH_WAYS+way] = way_lid[way];
-      assign record[lane*HASH_WAYS+way] = {way_upper[way], way_lower[way]};
+      assign cost[lane*HASH_WAYS+way] = way_cost[way];
+      assign arrive_lid[lane*HASH_WAYS+way] = lane_lid[lane][ID_BITS*way+:ID_BITS];
+      assign arrive_record[lane*HASH_WAYS+way] = lane_data[lane][64*way+:64];
     end
   end
 
@@ -182,15 +172,10 @@ module daf_assoc
   logic query_valid;
   logic query_rebid;
   logic scan_valid;
-  logic [CANDIDATES-1:0][COST_BITS-1:0] cost;
 
   assign query_valid = result_valid && (result_tag == TAG_QUERY || result_tag == TAG_REBID);
   assign query_rebid = result_valid && result_tag == TAG_REBID;
   assign scan_valid = result_valid && result_tag == TAG_SCAN;
-
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_cost
-    assign cost[i] = record[i][COST_BITS-1:0];
-  end
 
   // REBID QUEUE
   logic [1:0]                   enqueue_valid;
@@ -298,10 +283,11 @@ module daf_assoc
     .clk              (core_clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .arrive           (scan_arrive),
+    .arrive_lid       (arrive_lid),
+    .arrive_record    (arrive_record),
     .result_valid     (scan_valid),
     .hit              (hit),
-    .lid              (lid),
-    .record           (record),
     .lookup_valid     (lookup_valid),
     .lookup_lid       (lookup_lid),
     .lookup_owned     (lookup_owned),

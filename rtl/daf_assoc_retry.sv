@@ -28,10 +28,10 @@ module daf_assoc_retry
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
 
   logic [CONTEXTS-1:0]                  held;
-  logic [CONTEXTS-1:0][CONTEXTS-1:0]    older;     // [i][j]: context i was taken before context j
+  logic [CONTEXTS-1:0]                  older [CONTEXTS];    // [i][j]: context i was taken before context j
   logic [CONTEXTS-1:0][ID_BITS-1:0]     sid;
   logic [CONTEXTS-1:0][COST_BITS-1:0]   cost;
-  logic [CONTEXTS-1:0][ID_BITS-1:0]     lid;
+  logic [ID_BITS-1:0]                   lid [CONTEXTS];
   logic [CONTEXTS-1:0]                  more;
 
   // FREE CONTEXT

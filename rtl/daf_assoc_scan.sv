@@ -2,17 +2,17 @@
 module daf_assoc_scan
   import daf_pkg::*;
 #(
-  localparam int SLOT_BITS = $clog2(SCAN_CREDITS),
-  localparam int INDEX_BITS = $clog2(CANDIDATES)
+  localparam int SLOT_BITS = $clog2(SCAN_CREDITS)
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  scan_en,
   // SCAN RESULT
-  input  logic                                  result_valid,
+  input  logic                                  arrive,            // from the candidate pins
+  input  logic [CANDIDATES-1:0][ID_BITS-1:0]    arrive_lid,
+  input  logic [CANDIDATES-1:0][63:0]           arrive_record,
+  input  logic                                  result_valid,      // registered
   input  logic [CANDIDATES-1:0]                 hit,
-  input  logic [CANDIDATES-1:0][ID_BITS-1:0]    lid,
-  input  logic [CANDIDATES-1:0][63:0]           record,
   // OWNER LOOKUP
   output logic                                  lookup_valid,
   output logic [ID_BITS-1:0]                    lookup_lid,
@@ -66,19 +66,22 @@ module daf_assoc_scan
   end
 
   // SLOT STORAGE
-  // An empty result takes no slot and returns its credit at once.
-  logic filled;
-  logic empty;
+  // The slots take the record bits straight from the candidate pins, so they double as the input
+  // registers. Every scan result loads the next free slot, and an empty one is simply overwritten.
+  logic                   filled;
+  logic                   empty;
+  logic [SLOT_BITS-1:0]   load_slot;
 
   assign filled = result_valid && hit != '0;
   assign empty = result_valid && hit == '0;
+  assign load_slot = write_slot + SLOT_BITS'(filled);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic clk_slot;
 
     daf_clock_gate u_gate_slot (
       .clk         (clk),
-      .enable      (filled && write_slot == SLOT_BITS'(s)),
+      .enable      (arrive && load_slot == SLOT_BITS'(s)),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
@@ -87,8 +90,8 @@ module daf_assoc_scan
     logic [CANDIDATES-1:0][63:0]        stored_record;
 
     always_ff @(posedge clk_slot) begin
-      stored_lid <= lid;
-      stored_record <= record;
+      stored_lid <= arrive_lid;
+      stored_record <= arrive_record;
     end
 
     assign slot_lid[s] = stored_lid;
@@ -96,61 +99,79 @@ module daf_assoc_scan
   end
 
   // PICK NEXT RECORD
-  // With no older slot left to look up, a result is picked from the input registers in the cycle it
-  // arrives, which takes one cycle out of the credit loop.
-  logic                       lookup_allocated;
-  logic                       lookup_arriving;
-  logic [CANDIDATES-1:0]      lookup_pending;
-  logic [CANDIDATES-1:0]      stored_pending;
-  logic [INDEX_BITS-1:0]      arriving_index;
-  logic [INDEX_BITS-1:0]      stored_index;
-  logic [INDEX_BITS-1:0]      pick_index;
-  logic [CANDIDATES-1:0]      pick_onehot;
-  logic [CANDIDATES-1:0]      pick_clear;
-  logic                       pick;
-  logic                       lookup_done;
+  // With no older slot left to look up, a result is picked in the cycle it arrives, which takes one
+  // cycle out of the credit loop. Each slot finds its first pending record in parallel, and the pick
+  // is a one-hot select over slots and positions, so the reads below are AND-OR trees.
+  logic                                  lookup_allocated;
+  logic                                  lookup_arriving;
+  logic [SLOTS-1:0]                      lookup_onehot;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      source;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      first;
+  logic [SLOTS-1:0][CANDIDATES-1:0]      pick_select;
+  logic [CANDIDATES-1:0]                 lookup_pending;
+  logic [CANDIDATES-1:0]                 lookup_first;
+  logic                                  pick;
+  logic                                  lookup_done;
 
   assign lookup_allocated = lookup_pointer != write_pointer;
   assign lookup_arriving = !lookup_allocated && filled;
 
-  assign stored_pending = lookup_allocated ? pending[lookup_slot] : '0;
-  assign lookup_pending = lookup_arriving ? hit : stored_pending;
-
-  // Both sources are encoded in parallel, so the choice between them comes last on the address path.
   always_comb begin
-    arriving_index = '0;
-    stored_index = '0;
-    for (int i = CANDIDATES - 1; i >= 0; i--) begin
-      if (hit[i]) begin
-        arriving_index = INDEX_BITS'(i);
-      end
-      if (stored_pending[i]) begin
-        stored_index = INDEX_BITS'(i);
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      lookup_onehot[s] = lookup_slot == SLOT_BITS'(s);
+      source[s] = lookup_arriving ? hit : (lookup_allocated ? pending[s] : '0);
+      first[s] = source[s] & (~source[s] + 1'b1);
     end
   end
 
-  assign pick_index = lookup_arriving ? arriving_index : stored_index;
-
-  assign pick_onehot = CANDIDATES'(1) << pick_index;
-  assign pick_clear = pick ? pick_onehot : '0;
+  always_comb begin
+    lookup_pending = '0;
+    lookup_first = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_select[s] = lookup_onehot[s] ? first[s] : '0;
+      lookup_pending = lookup_pending | (lookup_onehot[s] ? source[s] : '0);
+      lookup_first = lookup_first | pick_select[s];
+    end
+  end
 
   // LOOKUP STAGE
-  logic                   stage_valid;
-  logic [SLOT_BITS-1:0]   stage_slot;
-  logic [INDEX_BITS-1:0]  stage_index;
-  logic [ID_BITS-1:0]     stage_lid;
-  logic [ID_BITS-1:0]     pick_lid;
-  logic                   long_space;
-  logic                   advance;
-  logic                   leave;
-  logic                   clk_stage;
+  logic                               stage_valid;
+  logic [SLOT_BITS-1:0]               stage_slot;
+  logic [SLOTS-1:0][CANDIDATES-1:0]   stage_select;
+  logic [ID_BITS-1:0]                 stage_lid;
+  logic [ID_BITS-1:0]                 pick_lid;
+  logic                               long_space;
+  logic                               advance;
+  logic                               leave;
+  logic                               clk_stage;
 
   // Pick only when the record in the stage leaves whatever its owner, so the pick never waits on read data.
   assign advance = !stage_valid || (long_space && owned_ready);
   assign pick = advance && |lookup_pending;
-  assign lookup_done = (lookup_allocated || lookup_arriving) && (lookup_pending & ~pick_clear) == '0;
-  assign pick_lid = lookup_arriving ? lid[arriving_index] : slot_lid[lookup_slot][stored_index];
+  assign lookup_done = (lookup_allocated || lookup_arriving)
+                    && (lookup_pending & ~(pick ? lookup_first : '0)) == '0;
+
+  logic [SLOTS-1:0][ID_BITS-1:0] pick_part;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_pick_part
+    logic [CANDIDATES-1:0][ID_BITS-1:0] candidates;
+
+    assign candidates = slot_lid[s];
+
+    always_comb begin
+      pick_part[s] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        pick_part[s] = pick_part[s] | (pick_select[s][i] ? candidates[i] : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    pick_lid = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_lid = pick_lid | pick_part[s];
+    end
+  end
 
   // A stalled record reads its entry again, since read data is valid for one cycle only.
   assign lookup_valid = advance ? pick : stage_valid;
@@ -175,14 +196,34 @@ module daf_assoc_scan
 
   always_ff @(posedge clk_stage) begin
     stage_slot <= lookup_slot;
-    stage_index <= pick_index;
+    stage_select <= pick_select;
     stage_lid <= pick_lid;
   end
 
-  // The record stays in its slot until the slot retires, so it is selected here by registered indices.
+  // The record stays in its slot until the slot retires, so it is read here through the registered select.
   logic [63:0] stage_record;
 
-  assign stage_record = slot_record[stage_slot][stage_index];
+  logic [SLOTS-1:0][63:0] stage_part;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_stage_part
+    logic [CANDIDATES-1:0][63:0] candidates;
+
+    assign candidates = slot_record[s];
+
+    always_comb begin
+      stage_part[s] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        stage_part[s] = stage_part[s] | (stage_select[s][i] ? candidates[i] : '0);
+      end
+    end
+  end
+
+  always_comb begin
+    stage_record = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      stage_record = stage_record | stage_part[s];
+    end
+  end
 
   assign owned_valid = stage_valid && lookup_owned;
   assign owned_sid = lookup_owner;
@@ -230,18 +271,19 @@ module daf_assoc_scan
   end
 
   // CREDIT
-  // The ready pins arrive late, so they only gate terms formed from registers: the records of the
-  // retiring slot still outstanding, and which of them sit in the two output registers. The retire
-  // pointer follows from the registered pulse, and the slot after it waits that one cycle.
+  // The ready pins arrive late. The terms they gate are formed from registers alone: the records of
+  // the retiring slot still outstanding, and which of them sit in the two output registers. The terms
+  // are kept as nets, so that synthesis cannot fold the pins into the deep logic behind them. The
+  // retire pointer follows from the registered pulse, and the slot after it waits that one cycle.
   logic [SLOTS-1:0][TALLY_BITS-1:0] decrement;
   logic [TALLY_BITS-1:0]            outstanding;
   logic                             retire_open;
   logic                             long_closing;
   logic                             read_closing;
-  logic                             done_now;
-  logic                             done_on_long;
-  logic                             done_on_read;
-  logic                             done_on_both;
+  (* keep *) logic                  done_now;
+  (* keep *) logic                  done_on_long;
+  (* keep *) logic                  done_on_read;
+  (* keep *) logic                  done_on_both;
   logic                             retire_possible;
   logic                             retire;
   logic                             retired;
@@ -265,7 +307,7 @@ module daf_assoc_scan
   // EMPTY RESULT CREDITS
   // These go out only in cycles in which no slot can retire, so they never depend on the pins.
   logic [SLOT_BITS:0] empty_credits;
-  logic               empty_credit;
+  (* keep *) logic    empty_credit;
 
   assign empty_credit = !retire_possible && (empty || empty_credits != '0);
 
@@ -311,11 +353,11 @@ module daf_assoc_scan
         pending[s] <= '0;
         remaining[s] <= '0;
       end else if (filled && write_slot == SLOT_BITS'(s)) begin
-        pending[s] <= hit & ~(lookup_arriving ? pick_clear : '0);
+        pending[s] <= hit & ~(lookup_arriving && pick ? lookup_first : '0);
         remaining[s] <= hit_count;
       end else begin
-        if (pick && lookup_slot == SLOT_BITS'(s)) begin
-          pending[s] <= pending[s] & ~pick_onehot;
+        if (pick && lookup_onehot[s]) begin
+          pending[s] <= pending[s] & ~first[s];
         end
         remaining[s] <= remaining[s] - decrement[s];
       end
@@ -325,8 +367,8 @@ module daf_assoc_scan
   // ASSERTIONS
   scan_results_within_credit: assert property (
     @(posedge clk) disable iff (reset)
-    !(filled)
-    || ((write_pointer - retire_pointer) < (SLOT_BITS+1)'(SLOTS))
+    !(arrive)
+    || ((write_pointer + (SLOT_BITS+1)'(filled) - retire_pointer) < (SLOT_BITS+1)'(SLOTS))
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
