@@ -377,8 +377,15 @@ Floorplan
 The outline is an L: the bounding rectangle less its north-east quarter, which holds the safety island's
 lockstep MCU. The three remaining quadrants are equal. The partitions are hardened once each, and the lane is
 placed four times in two orientations (R0 and MX), mirrors only, since a rotation would turn the partition's
-routing layers across their preferred direction. The sizes below are from the architecture's first sizing
-and are re-derived from the first synthesis.
+routing layers across their preferred direction.
+
+`HASH_WAYS` stays at 4. The first synthesis gave 22,993 lane cells at four ways, the nearest of 3 to 6 to the
+21,000 planned (three ways would give about 18,000, five about 28,000). The workload's overflow weighs the
+other way: the model gives 427 to 437 overflow records a list at four ways, 354 to 369 at five and 290 to 310
+at six, with 3.8, 4.4 and 5.0 gated candidates a query. At this density about a fifth to two fifths of the
+long records overflow at any width the cell count allows, as the review expected, so the cell count decided.
+
+The sizes from synthesis and the floorplans:
 
 .. list-table::
    :header-rows: 1
@@ -388,17 +395,24 @@ and are re-derived from the first synthesis.
      - utilization
      - outline
    * - `daf_lane`
-     - about 21,000 cells, 4 x 702 um^2 SRAM
+     - 22,993 cells, 4 x 702 um^2 SRAM
      - 53%
-     - about 144 x 76 um
+     - 144.288 x 77.760 um
    * - `daf_assoc`
-     - about 20,000 cells, 4 x 281 um^2 register file
+     - 34,503 cells, 4 x 281 um^2 register file
      - 52%
-     - about 87 x 87 um
+     - 118.368 x 118.800 um
    * - `daf_top`
-     - about 12,000 cells, 2 x 1,404 um^2 SRAM
+     - 22,570 cells of its own, 2 x 1,404 um^2 SRAM
      -
-     - about 320 x 364 um bounding
+     - 307.152 x 432.000 um bounding, quadrants 153.576 x 216.000 um
+
+The association is 1.7 times its planned size, mostly registers: the scan result slots, the rebid queue, the
+staging wait buffer and the candidate set. Its larger outline moved the staging SRAMs from under it to the
+south edge, under the `mrg_` pins. The quadrant height is set by the south-east stack: a 28.08 um south strip,
+`u_lane3`, a 4.32 um back channel, `u_lane2` and a 28.08 um notch strip. Each strip carries one lane's 576
+ports west. M4 (48 nm pitch) and M6 (64 nm, less 7% under the top's M6 straps) give 35.4 horizontal tracks a
+micron, so 28.08 um holds 993 tracks and a lane fills 58% of them.
 
 * The lane's pins are on one long edge, south in R0. Its SRAMs stand along the opposite edge with their pin
   edges toward the logic, and each way's distance pipeline sits between its SRAM and the pin edge.
@@ -417,6 +431,13 @@ Layers are M1 to M6 in the partitions and M1 to M7 for signals at the top, with 
 partitions' grids end in M6 straps, their supply pins, which the top joins with M7 straps under its M8 and M9
 meshes. The static drop limit of 3% a rail is shared: 0.75% within each partition and 2.25% at the top, since
 the drops add. For IR each 256x64 SRAM draws 5 mW, each 128x64 register file 4 mW and each 256x128 SRAM 8 mW.
+At the top each partition instance draws its own run's power (SRAM figures plus logic at the workload's
+activity), so the top's share is judged with all the current that flows through its grid.
+
+The top's grid has M7 straps of 0.544 um at a 10.8 um pitch, and M8 and M9 meshes of 1.6 um straps at a
+21.6 um pitch. The SoC feeds it at M9 points 43.2 um apart on each rail, VDD and VSS staggered by 21.6 um, each
+feed the M9 strap under a 16 um pad; the integration notes repeat this pitch. A grid fed at every strap would
+show no drop and prove nothing.
 
 Top-level transit. A candidate bit leaves a lane's output register and enters the association's input
 register, so the whole cycle less clock-to-output, setup and uncertainty is available to the wire:
