@@ -71,7 +71,8 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
        the reservations run out and the dispatcher must wait
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
-       7 in each dimension
+       7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost
+       saturates, and a pair whose distance terms carry into bit 10 of the sum, both just outside the gate
    * - `empty`
      - empty short list against a stored long list, both lists empty, single-detection sub-frames
    * - `order`
@@ -91,6 +92,10 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
        default configuration, whole, and never a mix
    * - `config`
      - a commit during a frame, which takes effect for the next frame only
+
+Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
+rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound
+that the `auction` case forces (its displacements) and the gated candidates less the fused records.
 
 Assertions in the RTL: every query's four lane results arrive together, at most 10 cycles after issue (top);
 two bids on one price entry in consecutive cycles see each other (association).

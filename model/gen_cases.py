@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from daf_model import (DEFAULT_CONFIG, HASH_WAYS, HEADER_LONG, HEADER_SHORT, KIND_FUSED, KIND_LONG, KIND_SHORT,
-                       MAX_RECORDS, Config, Detection, Header, clamp, fuse, ingest_long, merge_frame,
-                       propagate_long, run_engine)
+                       MAX_RECORDS, Config, Detection, Header, clamp, cost, fuse, ingest_long, lane_and_bucket,
+                       merge_frame, propagate_long, run_engine)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEED = 5113
@@ -547,6 +547,54 @@ def merge_case(rng):
     return case
 
 
+def distance_pairs(rng, lane, row, column):
+    """Cells and base record of a long in the given lane, inside one region of 4 by 4 cells."""
+    range_cell = 4 * row + (1 if lane >> 1 else 2)
+    azimuth_cell = 4 * column + (1 if lane & 1 else 2)
+    base = record(64 * range_cell + 30, rng.randrange(-400, 400), 32 * azimuth_cell + 20 - 1024,
+                  rng.randrange(-200, 200), rng.randrange(0, 64))
+    return range_cell, azimuth_cell, base
+
+
+def distance_case(rng):
+    beats = []
+
+    # one frame a way, the long behind as many blockers of saturated cost in its bucket
+    kinds = ("alias", "carry", "at_gate", "above_gate")
+    expected_costs = {"alias": 65535, "carry": 1060, "at_gate": 64, "above_gate": 65}
+    for way in range(HASH_WAYS):
+        blockers, longs, shorts = [], [], []
+        for lane in range(4):
+            for index, kind in enumerate(kinds):
+                row, column = (lane + way) % 4 + 4 * (index // 2), 2 * (index % 2) + (lane + way) // 4
+                range_cell, azimuth_cell, long = distance_pairs(rng, lane, row, column)
+                if kind == "alias":
+                    short = moved(long, r=long.r + 2, v=long.v + 3, a=long.a + 1024)
+                elif kind == "carry":
+                    long = moved(long, a=32 * azimuth_cell + 31 - 1024)
+                    short = moved(long, r=long.r + 3, v=long.v + 46, a=long.a - 46)
+                elif kind == "at_gate":
+                    short = moved(long, v=long.v + 16)
+                else:
+                    short = moved(long, r=long.r + 2, v=long.v - 16)
+                short = moved(short, e=rng.randrange(-200, 200), snr=rng.randrange(0, 64))
+                blockers += [moved(long, v=long.v + 1200 + 50 * blocker) for blocker in range(way)]
+                longs.append(long)
+                shorts.append(short)
+                assert cost(short, long, DEFAULT_CONFIG) == expected_costs[kind], kind
+                assert lane_and_bucket(range_cell, azimuth_cell)[0] == lane
+        order = list(range(len(shorts)))
+        rng.shuffle(order)
+        beats += frame(blockers + longs, [shorts[index] for index in order])
+
+    case = Case("distance", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    for way, merged in enumerate(lists):
+        assert merged.overflow == 0 and merged.fused == 4, (way, merged.overflow, merged.fused)
+        assert merged.gated == 4
+    return case
+
+
 def empty_case(rng):
     beats = []
     longs, shorts = close_pairs(rng, 12)
@@ -737,7 +785,7 @@ def config_case(rng):
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
-                 core_reset_case, fabric_reset_case, reset_length_case, config_case)
+                 core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case)
 
 
 def case_random(builder):

@@ -173,7 +173,7 @@ module daf_top_input
   always_comb begin
     errors = 2'd0;
     if (close_early) begin
-      errors = 2'd1 + 2'(received < count);
+      errors = 2'd1;
     end else if (force_finish) begin
       errors = 2'd1 + 2'(header_over);
     end else if (take_header) begin

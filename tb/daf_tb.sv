@@ -153,7 +153,7 @@ module daf_tb;
 
   // RUN STATE
   string test;
-  string prefix;
+  string cases;
   int unsigned seed = 1;
   int unsigned random_state;
   logic [31:0] meta [0:15];
@@ -167,6 +167,8 @@ module daf_tb;
   bit stall_output = 1'b0;
   bit stall_input = 1'b0;
   int output_stall = 0;
+  int carried_errors = 0;                    // input errors of an earlier case in the same run
+  int least_rebids = 0;                      // rebid queries that the last list forces
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: %0t %s", $realtime, message);
@@ -386,31 +388,45 @@ module daf_tb;
 
   // STIMULUS WALK
   // Follows the sub-frame rules of the specification over beats [0, upto): the lists that those beats
-  // complete, and whether any of them is unexpected input. A flag restarts the engine before its beat.
-  function automatic void walk_stimulus(input int upto, output int lists, output int errors);
+  // complete, the input errors since the last core reset, and that count as it stood when the last of
+  // those lists was complete, which its status snapshot reports. A flag restarts the engine before its
+  // beat, and the beats that follow it are dropped without an error until a header.
+  function automatic void walk_stimulus(input int upto, output int lists, output int errors,
+                                        output int list_errors);
     bit open;
     bit open_short;
     bit long_stored;
-    bit overrun;
+    bit full;
+    bit dropping;
     int count;
     int taken;
     lists = 0;
     errors = 0;
+    list_errors = 0;
     open = 1'b0;
     open_short = 1'b0;
     long_stored = 1'b0;
-    overrun = 1'b0;
+    full = 1'b0;
+    dropping = 1'b1;
     count = 0;
     taken = 0;
     for (int i = 0; i < upto; i++) begin
       if (stimulus[i][131]) begin
         open = 1'b0;
         long_stored = 1'b0;
+        dropping = 1'b1;
+        errors = 0;
       end
+
+      // A cut sub-frame is one error, however many of its records are missing.
       if (stimulus[i][129]) begin
+        dropping = 1'b0;
         if (open) begin
           errors++;
-          if (open_short) lists++;
+          if (open_short) begin
+            lists++;
+            list_errors = errors;
+          end
           long_stored = !open_short;
         end
         count = int'(stimulus[i][26:16]);
@@ -418,28 +434,34 @@ module daf_tb;
           errors++;
           count = MAX_RECORDS;
         end
-        taken = 0;
-        overrun = 1'b0;
-        open = 1'b1;
         open_short = stimulus[i][0];
         if (!open_short && long_stored) begin
           errors++;
           lists++;
+          list_errors = errors;
         end
         if (open_short && !long_stored) errors++;
         if (!open_short) long_stored = 1'b0;
+        open = 1'b1;
+        taken = 0;
+        full = count == 0 && !stimulus[i][128];
+        if (full) errors++;
       end else if (!open) begin
-        errors++;
-      end else begin
-        if (taken >= count && !overrun) begin
-          errors++;
-          overrun = 1'b1;
-        end
+        if (!dropping) errors++;
+      end else if (!full) begin
         taken = taken + 2 > count ? count : taken + 2;
+        if (taken == count && !stimulus[i][128]) begin
+          errors++;
+          full = 1'b1;
+        end
       end
+
       if (open && stimulus[i][128]) begin
         if (taken < count) errors++;
-        if (open_short) lists++;
+        if (open_short) begin
+          lists++;
+          list_errors = errors;
+        end
         long_stored = !open_short;
         open = 1'b0;
       end
@@ -489,9 +511,11 @@ module daf_tb;
   task automatic flagged_reset(input int index);
     int lists;
     int errors;
+    int list_errors;
     longint release_cycle;
-    walk_stimulus(index, lists, errors);
+    walk_stimulus(index, lists, errors, list_errors);
     while (u_monitor.lists_done < lists) @(posedge core_clk);
+    if (u_monitor.lists_since_reset > 0) wait_snapshot(list_errors, $sformatf("before the reset at beat %0d", index));
     u_ahb.write(REG_CELL, meta[3]);
     u_ahb.write(REG_WEIGHT, meta[4]);
     u_ahb.write(REG_GATE, meta[5]);
@@ -525,6 +549,7 @@ module daf_tb;
   task automatic send_stimulus(input int from, input int upto);
     int lists;
     int errors;
+    int list_errors;
     core_align();
     for (int i = from; i < upto; i++) begin
       if (stimulus[i][131]) begin
@@ -532,7 +557,7 @@ module daf_tb;
       end else begin
         send_beat(stimulus[i]);
         if (stimulus[i][129]) begin
-          walk_stimulus(i, lists, errors);
+          walk_stimulus(i, lists, errors, list_errors);
           if (u_monitor.lists_done < lists) begin
             fail($sformatf("header beat %0d taken at cycle %0d while list %0d has not ended", i, taken_cycle,
                            u_monitor.lists_done));
@@ -548,15 +573,11 @@ module daf_tb;
   endtask
 
   // STATUS
-  // The snapshot crossing trails the last list, so STS_FRAMES is polled before the other figures.
-  task automatic check_status(input bit figures);
+  // The snapshot crossing trails the last list, so STS_FRAMES is polled before the other figures. The
+  // input error count is the one at the end of the latest list, counted from the last core reset.
+  task automatic wait_snapshot(input int errors, input string what);
     logic [31:0] value;
     int polls;
-    int fused;
-    int lists;
-    int errors;
-    int last;
-
     polls = 0;
     do begin
       u_ahb.read(REG_STS_FRAMES, value);
@@ -566,17 +587,29 @@ module daf_tb;
                        u_monitor.lists_since_reset));
       end
     end while (value[15:0] !== 16'(u_monitor.lists_since_reset));
+    if (int'(value[31:16]) != (errors > 16'hFFFF ? 16'hFFFF : errors)) begin
+      fail($sformatf("STS_FRAMES input errors %0d %s, expected %0d", value[31:16], what, errors));
+    end
+  endtask
 
-    // Input errors are judged only without core resets, which drop the count.
-    walk_stimulus(beats, lists, errors);
+  task automatic check_status(input bit figures);
+    logic [31:0] value;
+    int fused;
+    int lists;
+    int errors;
+    int list_errors;
+    int last;
+    int rebids;
+    int gated;
+
+    walk_stimulus(beats, lists, errors, list_errors);
     if (lists != int'(meta[1])) begin
       $display("note: the sub-frame walk gives %0d lists, the case file %0d", lists, meta[1]);
     end
-    if (flags > 0) begin
-      $display("input errors in STS_FRAMES: %0d", value[31:16]);
-    end else if (errors == 0 && value[31:16] !== 16'd0) begin
-      fail($sformatf("STS_FRAMES input errors %0d on well-formed input", value[31:16]));
-    end else if (errors != 0) begin
+    if (flags == 0) list_errors += carried_errors;
+    wait_snapshot(list_errors, "after the last list");
+    if (list_errors != 0) begin
+      u_ahb.read(REG_STS_FRAMES, value);
       $display("input errors in STS_FRAMES: %0d", value[31:16]);
       u_ahb.read(REG_IRQ_STATUS, value);
       if ((value[2:0] & IRQ_ERROR) == 3'd0) fail($sformatf("IRQ_STATUS %08h: input error bit not set", value));
@@ -592,6 +625,19 @@ module daf_tb;
       end
       u_ahb.read(REG_STS_ASSOC, value);
       if (int'(value[10:0]) != fused) fail($sformatf("STS_ASSOC fused %0d, expected %0d", value[10:0], fused));
+
+      // Every rebid query follows a lost or displaced bid, each gated pair is bid on at most once, and
+      // the owners' final bids cause none, so the rebids stay within the gated pairs less the fused ones.
+      rebids = int'(value[31:16]);
+      gated = int'(meta[7]);
+      $display("rebid queries of the last list: %0d", rebids);
+      if (gated < 16'hFFFF && rebids > gated - fused) begin
+        fail($sformatf("STS_ASSOC rebids %0d above the %0d gated pairs less %0d fused", rebids, gated, fused));
+      end
+      if (rebids < least_rebids) begin
+        fail($sformatf("STS_ASSOC rebids %0d, below the %0d displacements that the list forces", rebids,
+                       least_rebids));
+      end
     end
   endtask
 
@@ -605,6 +651,37 @@ module daf_tb;
     u_ahb.write(REG_IRQ_STATUS, 32'h7);
     expect_irq(1'b0, "after the status was cleared");
     read_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after the clear");
+  endtask
+
+  // CASE FILES
+  task automatic load_case(input string name);
+    string prefix;
+    int lists;
+    int errors;
+    int list_errors;
+    prefix = {cases, "/", name};
+    foreach (meta[i]) meta[i] = '0;
+    $readmemh({prefix, ".meta.hex"}, meta);
+    beats = int'(meta[0]);
+    if (beats == 0 || beats > MAX_BEATS) fail($sformatf("%s.meta.hex: %0d beats", prefix, beats));
+    $readmemh({prefix, ".stim.hex"}, stimulus, 0, beats - 1);
+    flags = 0;
+    for (int i = 0; i < beats; i++) flags += int'(stimulus[i][131]);
+    check_beats = int'(meta[8]);
+    if (check_beats > MAX_CHECK_BEATS) fail($sformatf("%s.meta.hex: check frame of %0d beats", prefix, check_beats));
+    if (check_beats > 0) begin
+      int records [0:2];
+      $readmemh({prefix, ".check.hex"}, check_frame, 0, check_beats - 1);
+      records = '{int'(meta[12]), int'(meta[13]), int'(meta[14])};
+      u_monitor.load_check(prefix, records);
+    end
+    u_monitor.lists_done = 0;
+    u_monitor.load_expected({prefix, ".expect.hex"}, int'(meta[2]), int'(meta[1]));
+    $display("case %s: %0d beats, %0d lists, %0d records, core period %0.4f ns, seed %0d", name, beats, meta[1],
+             meta[2], core_period, seed);
+    walk_stimulus(beats, lists, errors, list_errors);
+    $display("stimulus: %0d core reset flags, %0d lists and %0d input errors by the sub-frame rules", flags, lists,
+             list_errors);
   endtask
 
   // RUNS
@@ -647,6 +724,18 @@ module daf_tb;
     u_ahb.read(REG_STS_OVERFLOW, value);
     $display("overflow records: %0d", value[10:0]);
     if (largest > FRAME_CYCLE_LIMIT) fail($sformatf("frame_cycles %0d above %0d", largest, FRAME_CYCLE_LIMIT));
+  endtask
+
+  // The distance case follows the merge case without a reset: costs at and around the gate in every lane
+  // and way, from an alias 32 cells away and from terms whose carry-save sum carries into bit 10.
+  task automatic run_merge();
+    int lists;
+    int errors;
+    run_plain();
+    walk_stimulus(beats, lists, errors, carried_errors);
+    load_case("distance");
+    commit(meta[3], meta[4], meta[5]);
+    run_plain();
   endtask
 
   task automatic run_stalls();
@@ -851,6 +940,40 @@ module daf_tb;
                                  "both", offset), variant);
   endtask
 
+  // A fabric reset at each offset of a commit, then a commit of the reset shadows in the first fabric cycle
+  // out of reset. By then the cut handshake has closed, so the new commit must start, end with commit done
+  // and leave the core on the defaults.
+  task automatic commit_after_fabric_reset(input int offset);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int variant;
+    commit(meta[3], meta[4], meta[5]);
+    u_ahb.write(REG_CELL, meta[9]);
+    u_ahb.write(REG_WEIGHT, meta[10]);
+    u_ahb.write(REG_GATE, meta[11]);
+    u_ahb.align();
+    fork
+      u_ahb.transfer(1'b1, REG_COMMIT, 32'd1, 3'd2, unused);
+      begin
+        repeat (offset) u_ahb.align();
+        reset_now(1);
+      end
+    join
+    u_ahb.transfer(1'b1, REG_COMMIT, 32'd1, 3'd2, unused);
+    u_ahb.transfer(1'b0, REG_COMMIT, '0, 3'd2, value);
+    if (value !== 32'd1) begin
+      fail($sformatf("COMMIT reads %08h after a commit in the first cycle out of a fabric reset at offset %0d", value,
+                     offset));
+    end
+    wait_commit_done();
+    u_ahb.read(REG_IRQ_STATUS, value);
+    if (value[1] !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS %08h: no commit done after the commit at offset %0d", value, offset));
+    end
+    u_ahb.write(REG_IRQ_ENABLE, {29'd0, IRQ_FRAME});
+    run_check(1 << VARIANT_DEFAULT, $sformatf("commit right after a fabric reset at offset %0d", offset), variant);
+  endtask
+
   task automatic run_reset_length();
     logic [31:0] value;
     logic [31:0] unused;
@@ -889,6 +1012,9 @@ module daf_tb;
       $display("%s reset at fabric-cycle offsets: %s (d default, f first, s second)", kind == 1 ? "fabric" : "both",
                outcomes);
     end
+    for (int offset = 0; offset <= int'(real'(commit_cycles) * core_period / 2.5) + 2; offset++) begin
+      commit_after_fabric_reset(offset);
+    end
     check_status(1'b0);
   endtask
 
@@ -899,34 +1025,9 @@ module daf_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
     if (random_state == 0) random_state = 1;
-    if (!$value$plusargs("cases=%s", prefix)) prefix = "tests/cases";
-    prefix = {prefix, "/", test};
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
 
-    foreach (meta[i]) meta[i] = '0;
-    $readmemh({prefix, ".meta.hex"}, meta);
-    beats = int'(meta[0]);
-    if (beats == 0 || beats > MAX_BEATS) fail($sformatf("%s.meta.hex: %0d beats", prefix, beats));
-    $readmemh({prefix, ".stim.hex"}, stimulus, 0, beats - 1);
-    for (int i = 0; i < beats; i++) flags += int'(stimulus[i][131]);
-    check_beats = int'(meta[8]);
-    if (check_beats > MAX_CHECK_BEATS) fail($sformatf("%s.meta.hex: check frame of %0d beats", prefix, check_beats));
-    if (check_beats > 0) begin
-      int records [0:2];
-      $readmemh({prefix, ".check.hex"}, check_frame, 0, check_beats - 1);
-      records = '{int'(meta[12]), int'(meta[13]), int'(meta[14])};
-      u_monitor.load_check(prefix, records);
-    end
-    u_monitor.load_expected({prefix, ".expect.hex"}, int'(meta[2]), int'(meta[1]));
-    $display("run %s: %0d beats, %0d lists, %0d records, core period %0.4f ns, seed %0d", test, beats, meta[1],
-             meta[2], core_period, seed);
-
-    begin
-      int lists;
-      int errors;
-      walk_stimulus(beats, lists, errors);
-      $display("stimulus: %0d core reset flags, %0d lists and %0s unexpected input by the sub-frame rules", flags,
-               lists, errors > 0 ? "some" : "no");
-    end
+    load_case(test);
 
     power_on_reset();
     register_checks();
@@ -939,6 +1040,14 @@ module daf_tb;
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
       "config": run_config();
+      "merge": run_merge();
+      "auction": begin
+        // The last list's shorts share one position, so they rank the longs alike. The 180 that gate come in
+        // groups of four of equal cost, each group cheaper than the one before, and their first bids meet on
+        // one long in short id order. Each group's first short displaces the owner, which is then queued.
+        least_rebids = 44;
+        run_plain();
+      end
       default: run_plain();
     endcase
 
