@@ -79,9 +79,14 @@ set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # TEST PORTS
 # scan_mode is a static select that is 0 in functional use; it would otherwise time the tester's
-# reset bypass into det_ready and mrg_valid. scan_en stays free, so that the flow times and
-# repairs the shift paths too. Chain 12 holds the fabric_clk registers.
+# reset bypass into det_ready and mrg_valid. Chain 12 holds the fabric_clk registers.
 set_case_analysis 0 [get_ports scan_mode]
+
+# Scan shift is off in this mode. A free scan_en let repair_design chain buffers through its
+# loads, to every scan flop and clock gate. Shift-mode hold is repaired later under the shift
+# constraints.
+set_case_analysis 0 [get_ports scan_en]
+
 set core_tests [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set_input_delay {*}$core -max 300 $core_tests
 set_input_delay {*}$core -min 0 $core_tests

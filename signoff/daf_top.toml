@@ -42,3 +42,38 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Ports outside the specification's interfaces: the reset of the fabric, test ports, clocks
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.125]        # released on a fabric_clk edge, as an AHB input
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode: every port at half the tester's period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

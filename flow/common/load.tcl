@@ -1,7 +1,7 @@
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY)] {
+foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY) $::env(PARTITION_LIBERTY)] {
   read_liberty $lib
 }
 
@@ -10,7 +10,7 @@ if {[file extension $input] eq ".odb"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M4-$::env(MAX_ROUTING_LAYER)
 } else {
-  foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF)] {
+  foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF) $::env(PARTITION_LEF)] {
     read_lef $lef
   }
   read_verilog $input

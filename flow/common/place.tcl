@@ -7,10 +7,34 @@ read_constraints $::env(SDC_FUNC)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and at the top its net runs across the die to
+# pins of several lanes. Every load gets a tie cell of its own beside it.
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# HELD INPUTS
+# The functional constraints hold the test ports (scan_en, and scan_mode at the top) by case
+# analysis, and the repair leaves a constant net alone, so their thousands of loads would keep
+# the bare port. Those nets get their buffers in a second round with the case analysis lifted,
+# which repairs slew, capacitance and fanout only.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin_error port $port]]
+  if {$value ne "X"} {
+    unset_case_analysis $port
+    lappend held $port $value
+  }
+}
+repair_design
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
 
 # LEGALIZATION
 detailed_placement

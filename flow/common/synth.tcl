@@ -89,4 +89,13 @@ if {100 * $slvt > 28 * $gates} {
   error "SLVT cells are [expr {100 * $slvt / $gates}]% of the standard cells, above the 28% allowed"
 }
 
+# Yosys keeps the parameters of black-box instances, which OpenROAD's netlist reader rejects
+# (STA-0171). The partitions are hardened with their defaults, so the values go.
+foreach module $blackboxes {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$module
+  }
+}
+
 write_verilog -noattr -noexpr -nohex -nodec [file join $build 1_synth.v]

@@ -8,8 +8,8 @@ RTL_FILES := rtl/daf_pkg.sv $(sort $(wildcard rtl/daf_top*.sv rtl/daf_control*.s
   $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v rtl/macros/fakeregfile_128x64.sv
 SYNTH_BLACKBOXES := daf_lane daf_assoc
 MACROS := fakeram_256x128
-PARTITION_LEF := build/daf_lane/daf_lane.lef build/daf_assoc/daf_assoc.lef
-PARTITION_LIBERTY := build/daf_lane/daf_lane_ss.lib build/daf_assoc/daf_assoc_ss.lib
+PARTITION_LEF := build/daf_lane/views/daf_lane.lef build/daf_assoc/views/daf_assoc.lef
+PARTITION_LIBERTY := build/daf_lane/views/daf_lane_slow.lib build/daf_assoc/views/daf_assoc_slow.lib
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
@@ -23,6 +23,7 @@ STRIP := 28.08
 MACRO_HALO := 2.16
 RAM_PIN_ROOM := 21.6
 LANE_ORIENTATIONS := R0 R0 MX R0
+FLOORPLAN_SCRIPTS := flow/daf_top/partitions.tcl flow/daf_top/pins.tcl
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
@@ -43,5 +44,5 @@ SDC_FUNC := sdc/daf_top_func.sdc
 SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
 
-export PARTITION_LEF PARTITION_LIBERTY CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
+export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
 export LANE_ORIENTATIONS STRAP_PITCH MESH_PITCH FEED_PITCH TOP_SUPPLY_LAYER

@@ -1,0 +1,74 @@
+set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN)
+set views $::env(BUILD)/views
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# LIBRARIES
+# The SRAM views are typical only, so they serve every corner.
+foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY)] {
+  read_liberty $lib
+}
+read_db $::env(VIEW_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# A routed database is extracted and its clock tree propagated. A placed one has no tree yet,
+# so its clock stays ideal.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS
+# write_timing_model counts the clock port's driving cell into every arc, and the level above
+# drives the clock pin with its own tree. The views are therefore timed from a copy of the
+# functional constraints in which the clock has no driving cell.
+source flow/common/constraints.tcl
+set file [open $::env(SDC_FUNC)]
+set constraints [read $file]
+close $file
+if {![regsub {(set_driving_cell [^\n]*)\[all_inputs\]} $constraints {\1[all_inputs -no_clocks]} constraints]} {
+  error "$::env(SDC_FUNC) has no driving cell on all inputs to take the clock from"
+}
+set file [open $views/${design}_$corner.sdc w]
+puts -nonewline $file $constraints
+close $file
+read_constraints $views/${design}_$corner.sdc
+
+# MODEL
+# The model lists the supply ports as plain inputs. They go, as in the kit's SRAM views, so that
+# the level above does not take its grid for a signal.
+set model $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+set file [open $model]
+set text [read $file]
+close $file
+if {[regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text] != 2} {
+  error "$model does not list VDD and VSS once each"
+}
+
+# Without a tree the model still gives the clock pin an insertion delay, that of the bare clock
+# nets (over 3 ns), while its arcs are timed with an ideal clock. The level above takes that
+# insertion off every clock-to-output arc under an ideal clock, so the figures go until the tree
+# is built.
+if {!$routed} {
+  set clock_tree_path {\n *timing\(\) \{\n *timing_sense : \w+;\n *timing_type : (min|max)_clock_tree_path;(\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\})+\n *\}}
+  if {[regsub -all $clock_tree_path $text {} text] != 2} {
+    error "$model does not give the clock one insertion delay each way"
+  }
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
