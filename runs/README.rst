@@ -87,3 +87,36 @@ standard-cell area.
      -
      -
      - `workload_frame.rst`
+   * - P5
+     - `daf_lane`
+     - 35830d0
+     - placement, with a buffer tree on `scan_en`
+     - -46.9
+     -
+     -
+     -
+     -
+     -
+     - `top_on_partition_views.rst`
+   * - P6
+     - `daf_assoc`
+     - aacf0d1
+     - placement
+     - +22.5
+     - 0
+     - +11.8
+     -
+     -
+     -
+     - `assoc_placement.rst`
+   * - P7
+     - `daf_top`
+     - 35830d0
+     - placement on the partitions' placed views
+     - -10.9
+     - -60.8
+     - +14.1
+     -
+     -
+     - 3,759
+     - `top_on_partition_views.rst`
