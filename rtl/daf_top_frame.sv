@@ -54,6 +54,7 @@ module daf_top_frame
   logic [6:0]  merges;
   logic        active;
   logic        opening;
+  logic        opened;
   logic [15:0] cycles;
 
   assign opening = (header_arrival || list_open) && !active;
@@ -70,6 +71,7 @@ module daf_top_frame
       active <= 1'b0;
       ctl_clear <= 1'b0;
       cycles <= '0;
+      opened <= 1'b0;
     end else begin
       case (phase)
         IDLE: begin
@@ -119,8 +121,10 @@ module daf_top_frame
       end
       ctl_clear <= list_open;
 
-      if (opening) begin
-        cycles <= 16'd1;
+      // The count starts a cycle after the opening, at 2, so that det_valid reaches only one flop.
+      opened <= opening;
+      if (opened) begin
+        cycles <= 16'd2;
       end else if (active && cycles != 16'hFFFF) begin
         cycles <= cycles + 1'b1;
       end
