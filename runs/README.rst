@@ -120,3 +120,14 @@ standard-cell area.
      -
      - 3,759
      - `top_on_partition_views.rst`
+   * - P8
+     - `daf_top`
+     - 2f5af65
+     - placement on the partitions' placed views
+     - +30.1
+     - 0
+     - +13.8
+     -
+     -
+     - 3,745
+     - `top_on_partition_views.rst`

@@ -41,3 +41,7 @@ top's own frame cycle counter, started straight from `det_valid`; it is the next
 
 The floorplan check passes on this database: lanes R0, R0, MX, R0, widest channel 12.00 um, chains 10, 11 and
 12 with 2,347, 2,348 and 199 flops.
+
+With the counter started a cycle after the opening (run P8), the top placed at WNS +30.1 ps, TNS 0, hold
++13.8 ps, 24,567 cells and 8.4% SLVT. The worst paths are now `u_lane3`'s overflow return into the top's overflow
+total (+30.1 ps) and the drain's pair select into a staging SRAM address (+32.6 ps).
