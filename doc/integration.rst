@@ -1,0 +1,48 @@
+Honolulu-DAF integration notes
+==============================
+
+These notes are for the SoC team that places the engine. The ports and registers are in the interface note,
+and the function in the specification.
+
+Placement and supply
+--------------------
+
+* The engine is an L: the bounding rectangle of 307.152 x 432.000 um less its north-east quarter, which is
+  left free for the safety island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the
+  notch, on any layer.
+* `det_` pins are on the south edge under the input logic (west half of the south-west quadrant), `mrg_` pins
+  on the south edge under the staging SRAMs, `core_clk` between them, and `ahb_`, `fabric_clk`,
+  `fabric_rst_n` and `scan_` on the west edge. The notch edges carry no pins.
+* Signals use M1 to M7. M8 and M9 carry the power meshes (1.6 um straps at a 21.6 um pitch). The SoC feeds
+  each rail at M9 points 43.2 um apart, VDD and VSS staggered by 21.6 um, one point under each 16 um pad.
+  The engine's static drop share is 2.25% at the top and 0.75% within each partition, judged with these feed
+  points only.
+
+Clocks and resets
+-----------------
+
+* `core_clk` (933 MHz) and `fabric_clk` (400 MHz) are asynchronous. In shift mode both carry the 100 MHz
+  tester clock with `scan_en` and `scan_mode` at 1.
+* `core_rst_n` may be asserted at any time; it is synchronized inside. `fabric_rst_n` must be released on a
+  `fabric_clk` edge, as AHB requires of HRESETn.
+* Minimum reset lengths, with both clocks running: `core_rst_n` 16 `core_clk` and 4 `fabric_clk` cycles,
+  `fabric_rst_n` 4 `fabric_clk` and 8 `core_clk` cycles. After a core reset, software commits the
+  configuration again.
+
+Streams
+-------
+
+* The NoC bridge marks each sub-frame's header with `det_first` and its last beat with `det_last`, and keeps a
+  beat valid until it is taken, also through a core reset of the engine.
+* The consumer drops an unfinished merged list when it sees `mrg_first`. The order of records within a list
+  is free.
+* Port budgets at the top are the specification's: `det_` and `mrg_` inputs 590 ps and outputs 536 ps of the
+  core period, `ahb_` 1.125 ns of the fabric period, against the mean clock arrival at the port registers.
+
+Partitions
+----------
+
+The lane is hardened once and placed four times (`u_lane0` and `u_lane1` in R0 in the north-west quadrant,
+`u_lane2` in MX and `u_lane3` in R0 in the south-east one), under one constraint set: every input and output
+has 750 ps of the 1,071.8 ps period outside the partition, against the mean clock arrival. The association
+uses the same budget. Both partitions end their grid in M6 straps, which the top joins with M7 straps.
