@@ -124,8 +124,11 @@ early-%: FORCE
 
 bench: bench-daf_top bench-daf_lane bench-daf_assoc
 
+# Mutants rerun the bench many times, so they get more threads than a flow stage.
+BENCH_THREADS ?= 8
+
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench -j $(BENCH_THREADS)
 
 # PROJECT CHECKS
 # Shift through every chain of the level's scan netlist.
