@@ -72,7 +72,10 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
        7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost
-       saturates, and a pair whose distance terms carry into bit 10 of the sum, both just outside the gate
+       saturates, and a pair whose distance terms carry into bit 10 of the sum, both just outside the gate;
+       then the `datapath` case (costs at the saturation edge in each way, six inserts into every bucket
+       index, losers whose second candidate is owned, so no rebid may be counted) and the `saturation` case
+       (saturated candidates under a gate of 65,535, ordered by long id)
    * - `empty`
      - empty short list against a stored long list, both lists empty, single-detection sub-frames
    * - `order`

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from daf_model import (DEFAULT_CONFIG, HASH_WAYS, HEADER_LONG, HEADER_SHORT, KIND_FUSED, KIND_LONG, KIND_SHORT,
                        MAX_RECORDS, Config, Detection, Header, clamp, cost, fuse, ingest_long, lane_and_bucket,
-                       merge_frame, propagate_long, run_engine)
+                       merge_frame, propagate_long, query_block, run_engine)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEED = 5113
@@ -595,6 +595,119 @@ def distance_case(rng):
     return case
 
 
+# Wide cells and zero weights let one pair reach costs near 65,535 with small exponents, so the gate sits
+# one below saturation and each pair's cost lands exactly on one side of it.
+DATAPATH_CONFIG = Config.from_fields(9, 6, 0, 0, 0, 0xFFFE)
+
+
+def datapath_region(row, column, range_offset, azimuth_offset, **fields):
+    return record(512 * row + range_offset, a=64 * column - 1024 + azimuth_offset, **fields)
+
+
+def datapath_case(rng):
+    beats = []
+    config = DATAPATH_CONFIG
+
+    # pairs at the edge of saturation, in ways 0, 2 and 3
+    longs, shorts, fused = [], [], []
+    for index, row in enumerate((1, 4, 7, 10, 13, 16, 19, 22)):
+        kind = ("saturated", "carry", "velocity", "azimuth")[index % 4]
+        snr = rng.randrange(0, 64)
+        if kind == "saturated":
+            long = datapath_region(row, 16, 100, 20, snr=snr)
+            short = moved(long, r=long.r + 5, a=long.a + 3, snr=rng.randrange(0, 64))
+            blockers = [moved(long, v=1200 + 50 * blocker) for blocker in range(2)]
+            long = moved(long, v=1300)
+            expected, way = 65535, 2
+        elif kind == "carry":
+            long = datapath_region(row, 16, 100, 60, v=-200, ev=1, snr=snr)
+            short = moved(long, r=long.r + 250, v=161, a=long.a - 59, snr=rng.randrange(0, 64))
+            blockers = []
+            expected, way = 65535, 0
+        elif kind == "velocity":
+            long = datapath_region(row, 16, 100, 20, v=100, er=1, ea=1, snr=snr)
+            short = moved(long, r=long.r + 30, v=-155, a=long.a + 11, snr=rng.randrange(0, 64))
+            blockers = [moved(long, v=1300 + 50 * blocker) for blocker in range(3)]
+            expected, way = 65535, 3
+        else:
+            long = datapath_region(row, 16, 100, 11, snr=snr)
+            short = moved(long, r=long.r + 110, v=225, a=64, snr=rng.randrange(0, 64))
+            blockers = []
+            expected, way = 65534, 0
+            fused.append(short)
+        assert cost(short, long, config) == expected, kind
+        assert len(blockers) == way
+        assert all(cost(short, blocker, config) == 65535 for blocker in blockers)
+        assert lane_and_bucket(row, 16) in query_block(short, config)
+        longs += blockers + [long]
+        shorts.append(short)
+    beats += frame(longs, shorts)
+
+    # six inserts into every bucket index, half the indices a frame, spread over the lanes
+    for half in range(2):
+        longs = []
+        for insert in range(6):
+            for bucket in range(128 * half, 128 * half + 128):
+                lane = bucket % 4
+                row = 2 * (bucket >> 4) + (lane >> 1)
+                column = 2 * (bucket % 16) + (lane & 1)
+                longs.append(datapath_region(row, column, 40 + 60 * insert, 5 + 9 * insert,
+                                             v=rng.randrange(-300, 300), snr=rng.randrange(0, 64)))
+        beats += frame(longs, [])
+
+    # two candidates each, both owned by earlier shorts, so no retry leaves a rebid
+    first = datapath_region(5, 8, 200, 30)
+    second = moved(first, v=300)
+    shorts = [first, second]
+    for loser in range(6):
+        shorts += [datapath_region(20 + loser % 4, 25, 100 + filler, 10 + filler, snr=rng.randrange(0, 64))
+                   for filler in range(8)]
+        shorts.append(moved(first, v=150, snr=rng.randrange(0, 64)))
+    beats += frame([first, second], shorts)
+
+    case = Case("datapath", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert lists[0].fused == len(fused) and lists[0].overflow == 0
+    assert lists[1].overflow == 256 and lists[2].overflow == 256
+    assert lists[3].fused == 2 and lists[3].gated == 2 + 2 * 6
+    return case
+
+
+# A gate of 65,535 takes every candidate, saturated ones too, and their order then rests on the cost word.
+SATURATION_CONFIG = Config.from_fields(9, 6, 0, 0, 0, 0xFFFF)
+
+
+def saturation_case(rng):
+    config = SATURATION_CONFIG
+    longs, shorts, partners = [], [], []
+    for index, row in enumerate((1, 4, 7, 10, 13, 16, 19, 22)):
+        snr = rng.randrange(0, 64)
+        if index % 2 == 0:
+            # three saturated longs in ways 0 to 2, taken in long id order
+            base = datapath_region(row, 16, 100, 20, snr=snr)
+            bucket = [moved(base, v=1200 + 50 * way) for way in range(3)]
+            short = moved(base, r=base.r + 5, a=base.a + 3, snr=rng.randrange(0, 64))
+            partner = 0
+        else:
+            # a saturated sum above 2^17 in way 0 against a cost of 1,000 in way 1
+            far = datapath_region(row, 16, 100, 60, v=-200, ev=1, snr=snr)
+            short = moved(far, r=far.r + 250, v=161, a=far.a - 59, snr=rng.randrange(0, 64))
+            near = moved(short, r=short.r - 30, a=short.a + 10, snr=snr)
+            bucket = [far, near]
+            assert cost(short, far, config) == 65535 and cost(short, near, config) == 1000
+            partner = 1
+        assert lane_and_bucket(row, 16) in query_block(short, config)
+        partners.append(len(longs) + partner)
+        longs += bucket
+        shorts.append(short)
+    beats = frame(longs, shorts)
+
+    case = Case("saturation", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert lists[0].owner == {long_id: short_id for short_id, long_id in enumerate(partners)}
+    return case
+
+
 def empty_case(rng):
     beats = []
     longs, shorts = close_pairs(rng, 12)
@@ -785,7 +898,8 @@ def config_case(rng):
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
-                 core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case)
+                 core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
+                 datapath_case, saturation_case)
 
 
 def case_random(builder):

@@ -169,6 +169,7 @@ module daf_tb;
   int output_stall = 0;
   int carried_errors = 0;                    // input errors of an earlier case in the same run
   int least_rebids = 0;                      // rebid queries that the last list forces
+  int most_rebids = 65535;                   // rebid queries that the last list allows
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: %0t %s", $realtime, message);
@@ -638,6 +639,9 @@ module daf_tb;
         fail($sformatf("STS_ASSOC rebids %0d, below the %0d displacements that the list forces", rebids,
                        least_rebids));
       end
+      if (rebids > most_rebids) begin
+        fail($sformatf("STS_ASSOC rebids %0d, above the %0d that the list allows", rebids, most_rebids));
+      end
     end
   endtask
 
@@ -731,10 +735,28 @@ module daf_tb;
   task automatic run_merge();
     int lists;
     int errors;
+    int list_errors;
     run_plain();
     walk_stimulus(beats, lists, errors, carried_errors);
     load_case("distance");
     commit(meta[3], meta[4], meta[5]);
+    run_plain();
+
+    // In the last datapath list no owner is displaced, and each loser has two candidates and comes eight
+    // queries after the one before, so its retry finds a context and no rebid may be queued.
+    walk_stimulus(beats, lists, errors, list_errors);
+    carried_errors += list_errors;
+    load_case("datapath");
+    commit(meta[3], meta[4], meta[5]);
+    most_rebids = 0;
+    run_plain();
+
+    // At a gate of 65,535 saturated candidates are bid on too, so their cost words set the bid order.
+    walk_stimulus(beats, lists, errors, list_errors);
+    carried_errors += list_errors;
+    load_case("saturation");
+    commit(meta[3], meta[4], meta[5]);
+    most_rebids = 65535;
     run_plain();
   endtask
 
