@@ -13,19 +13,17 @@ module daf_lane_fill
 );
 
   logic [FILL_BITS-1:0] fill [BUCKETS];
-  logic [FILL_BITS-1:0] next_count;
-  logic                 store;
   logic                 gated_clk;
 
   // READ
   assign count = fill[bucket];
   assign full = count == FILL_BITS'(HASH_WAYS);
-  assign next_count = count + 1'b1;
-  assign store = insert && !full;
 
   // UPDATE
   // The counter is read, incremented and written back in one cycle, so an insert
-  // sees the count left by the insert just before it.
+  // sees the count left by the insert just before it. Each counter decides its own
+  // increment from its own value, so the 256-way read above stays out of the loop
+  // (placement timed the loop through the read at -46.9 ps at the slow corner).
   daf_clock_gate u_gate (
     .clk         (clk),
     .enable      (reset || clear || insert),
@@ -37,8 +35,8 @@ module daf_lane_fill
     for (int index = 0; index < BUCKETS; index++) begin
       if (reset || clear) begin
         fill[index] <= '0;
-      end else if (store && bucket == 8'(index)) begin
-        fill[index] <= next_count;
+      end else if (insert && bucket == 8'(index) && fill[index] != FILL_BITS'(HASH_WAYS)) begin
+        fill[index] <= fill[index] + 1'b1;
       end
     end
   end
