@@ -11,6 +11,7 @@ SCAN_EXCLUDE :=
 FLOORPLAN_SCRIPTS :=
 PARTITION_LEF :=
 PARTITION_LIBERTY :=
+PARTITION_GDS :=
 
 include flow/$(LEVEL)/config.mk
 
@@ -46,8 +47,8 @@ export PARTITION_LEF PARTITION_LIBERTY
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
-.PHONY: synth floorplan scan pdn place views partitions clean FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad xcheck xcheck-bad
+.PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
+.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad signoff latency latency-bad flat-timing flat-timing-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -75,11 +76,48 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/$(LEVEL)/pdn.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/common/place.tcl flow/common/constraints.tcl $(SDC_FUNC)
 	$(TIME) $(OPENROAD) -log $(BUILD)/5_place.log flow/common/place.tcl
 
+# From the tree on, every stage repairs and reports at the slow and the fast corner.
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
+final: $(BUILD)/final.gds
+
+FLOW_CORNERS := slow fast
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 10
+STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
+export SETUP_MARGIN HOLD_MARGIN PARTITION_GDS VT_LIST
+
+$(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl $(STAGE_INPUTS)
+	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
+
+$(BUILD)/7_groute.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/common/groute.tcl $(STAGE_INPUTS)
+	$(TIME) $(OPENROAD) -log $(BUILD)/7_groute.log flow/common/groute.tcl
+
+$(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl
+	$(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
+
+$(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl $(STAGE_INPUTS)
+	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
+	$(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+
+$(BUILD)/final.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/common/final.tcl $(STAGE_INPUTS)
+	$(TIME) $(OPENROAD) -log $(BUILD)/final.log flow/common/final.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.sh $(PARTITION_GDS)
+	$(TIME) flow/common/gds.sh > $(BUILD)/final_gds.log 2>&1
+
 # VIEWS
 # A partition's abstract and its timing model at each corner, from its latest database. Each
 # corner gets a session of its own: with several loaded, every model takes the slow corner's
 # clock-to-output.
-VIEW_SOURCE := $(BUILD)/5_place.odb
+VIEW_SOURCE := $(BUILD)/final.odb
 export VIEW_SOURCE LIBERTY_slow LIBERTY_typical LIBERTY_fast
 
 views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib)
@@ -92,9 +130,19 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(VIEW_SOURCE) flow/common/timing_model.tcl flow
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=$* $(TIME) $(OPENROAD) -log $(BUILD)/views/$(DESIGN)_$*.log flow/common/timing_model.tcl
 
+# A partition's hand-off set for the level above: layout, abstract, timing views, netlist,
+# parasitics and constraints.
+handoff: $(BUILD)/final.gds views
+	@mkdir -p $(BUILD)/handoff
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/$(DESIGN).lef \
+	  $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/handoff/
+
 # A level that places partitions has their views made first by each partition's own level.
 $(PARTITION_LEF) $(PARTITION_LIBERTY): FORCE
 	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+
+$(PARTITION_GDS): FORCE
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) final
 
 partitions:
 	$(MAKE) LEVEL=daf_lane views
@@ -128,7 +176,7 @@ bench: bench-daf_top bench-daf_lane bench-daf_assoc
 BENCH_THREADS ?= 8
 
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench -j $(BENCH_THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench -j $(BENCH_THREADS)
 
 # PROJECT CHECKS
 # Shift through every chain of the level's scan netlist.
@@ -138,6 +186,13 @@ SCAN_SHIFT_ARGS_daf_top := build/daf_lane/3_scan.v build/daf_assoc/3_scan.v \
 
 scan-shift: $(BUILD)/3_scan.odb
 	scripts/scan_shift.py $(BUILD)/scan_chains.txt $(SCAN_NETLIST) $(SCAN_SHIFT_ARGS_$(LEVEL)) --threads 2
+
+# The chains as the clock tree stage reordered them, through the final netlists.
+FINAL_CHAINS_daf_top := build/daf_lane/final.v build/daf_assoc/final.v \
+  --block daf_lane=build/daf_lane/final_scan_chains.txt --block daf_assoc=build/daf_assoc/final_scan_chains.txt
+
+scan-shift-final: $(BUILD)/final.odb
+	scripts/scan_shift.py $(BUILD)/final_scan_chains.txt $(BUILD)/final.v $(FINAL_CHAINS_$(LEVEL)) --threads 2 --work build/checks/scan_shift/$(LEVEL)
 
 # The cut chain must fail its check (exit 1), not fail to run (exit 2).
 scan-shift-bad: build/daf_lane/3_scan.odb
@@ -154,10 +209,70 @@ xcheck-bad:
 	XCHECK_WORK=build/checks/xcheck_bad scripts/xcheck.sh build/checks/xcheck_bad/daf_top.sv >build/checks/xcheck_bad/verdict.txt; \
 	  test $$? -eq 1 && grep -q '^XCHECK FAIL det_ready' build/checks/xcheck_bad/verdict.txt
 
+# SIGN-OFF
+# Every level to GDS, the partitions' views from their routed databases, then each level's
+# sign-off run, partitions first, and the project's own checks of the final netlists.
+SIGNOFF_THREADS ?= 8
+
+signoff:
+	$(MAKE) LEVEL=daf_lane handoff
+	$(MAKE) LEVEL=daf_assoc handoff
+	$(MAKE) LEVEL=daf_top final
+	$(MAKE) -k signoff-daf_lane signoff-daf_assoc
+	$(MAKE) -k signoff-daf_top
+	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final
+	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final
+	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final
+	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=1
+
+signoff-%: FORCE
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS)
+
+check-final: $(BUILD)/final.odb
+	scripts/check_floorplan.py $(LEVEL) $(BUILD)/final.odb $(BUILD)/final_scan_chains.txt
+
+# FLAT TIMING
+# The whole hierarchy from each level's sign-off outputs, every mode at the slow and fast corners.
+# FLAT_TIMING_REPORT_ONLY=1 records violations and exits 0; a run that cannot judge still fails.
+FLAT_TIMING_TOP ?= build/signoff/daf_top
+FLAT_TIMING_LANE ?= build/signoff/daf_lane
+FLAT_TIMING_ASSOC ?= build/signoff/daf_assoc
+FLAT_TIMING_THREADS ?= 4
+FLAT_TIMING_REPORT_ONLY ?= 0
+export FLAT_TIMING_REPORT_ONLY
+
+flat-timing:
+	scripts/flat_timing.sh --top $(FLAT_TIMING_TOP) --lane $(FLAT_TIMING_LANE) --assoc $(FLAT_TIMING_ASSOC) \
+	  --threads $(FLAT_TIMING_THREADS)
+
+# A lane whose SPEF lacks 20 nets must fail to annotate (exit 2), not time.
+flat-timing-bad:
+	tests/cases/flat_timing/drop_nets.sh $(FLAT_TIMING_LANE) build/flat_timing/bad
+	scripts/flat_timing.sh --top $(FLAT_TIMING_TOP) --lane build/flat_timing/bad/daf_lane --assoc $(FLAT_TIMING_ASSOC) \
+	  --out build/flat_timing/bad --modes func --corners SS >build/flat_timing/bad/verdict.txt; \
+	  test $$? -eq 2 && grep -q '^cannot judge: func SS: .* drivers in u_lane0 without parasitics' build/flat_timing/bad/verdict.txt
+
+# Query issue to a candidate set held in the association, measured in the workload and auction runs.
+latency:
+	scripts/check_latency.sh
+
+# Candidate sets that reach the association five cycles late must fail on latency (exit 1), not fail to
+# run (exit 2). With this delay the workload run also misses its frame limit, so the auction run judges it.
+latency-bad:
+	python3 tests/cases/latency/delay_candidates.py build/latency/bad
+	LATENCY_WORK=build/latency/bad LATENCY_RUNS=auction scripts/check_latency.sh build/latency/bad/daf_assoc.sv \
+	  >build/latency/bad/verdict.txt; status=$$?; cat build/latency/bad/verdict.txt; \
+	  test $$status -eq 1 && grep -q '^LATENCY FAIL: worst query latency' build/latency/bad/verdict.txt
+
 # CI
 # Every part runs, and the target fails at the end if any part failed.
 ci:
-	$(MAKE) -k bench xcheck xcheck-bad LEVEL=daf_lane place check-floorplan check-floorplan-bad scan-shift scan-shift-bad early
+	$(MAKE) -k bench xcheck xcheck-bad latency latency-bad LEVEL=daf_lane place check-floorplan check-floorplan-bad scan-shift scan-shift-bad early
 
 clean:
 	rm -rf $(BUILD)
+
+# A script of one's own in the level's environment, for analysis: make LEVEL=... run-tcl SCRIPT=...
+run-tcl: export FLOW_CORNERS := $(FLOW_CORNERS)
+run-tcl:
+	$(OPENROAD) -log $(BUILD)/$(notdir $(SCRIPT)).log $(SCRIPT)

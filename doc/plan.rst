@@ -339,7 +339,10 @@ cycles. The design takes six:
      - association input: the candidate set
 
 Every lane has the same latency, so the four parts of a candidate set arrive together, and an assertion in the
-top checks it. The price read-modify-write closes in three cycles, and an assertion in the association checks
+top checks it. The requirement allows 10 cycles, but the frame budget does not allow all of the difference:
+with the candidate set delayed in simulation, the workload frame took 4,094 cycles at 9 cycles of latency and
+4,146 at 10, above the 4,096 limit. At most three cycles can therefore be added to this pipeline. The project's
+latency check measures every query of the workload and auction runs (6 cycles in each). The price read-modify-write closes in three cycles, and an assertion in the association checks
 that two bids on one entry in consecutive cycles see each other.
 
 The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average.

@@ -133,6 +133,14 @@ def follow_chain(chain, module):
     for left, right in module["aliases"]:
         roots[root(left)] = root(right)
 
+    # Hold buffers and lockup latches may stand between two flops of a chain.
+    passing = {}
+    for name, (cell, pins) in module["instances"].items():
+        if re.match(r"(BUF|HB)", cell) and "A" in pins and "Y" in pins:
+            passing[root(pins["Y"])] = pins["A"]
+        elif cell.startswith("DLL") and "D" in pins and "Q" in pins:
+            passing[root(pins["Q"])] = pins["D"]
+
     problems = []
     previous = chain["in"]
     for flop in chain["flops"]:
@@ -143,7 +151,10 @@ def follow_chain(chain, module):
         if not cell.startswith("SDFH") or "SI" not in pins or "QN" not in pins:
             problems.append(f"{flop} is a {cell}, not a connected SDFH")
             return problems
-        if root(pins["SI"]) != root(previous):
+        source = root(pins["SI"])
+        while source != root(previous) and source in passing:
+            source = root(passing[source])
+        if source != root(previous):
             problems.append(f"{flop}.SI is on {pins['SI']}, not on {previous}")
         previous = pins["QN"]
     return problems

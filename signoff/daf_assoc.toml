@@ -3,8 +3,8 @@ design = "designs/daf_assoc.json"
 
 [files]
 synth = "build/daf_assoc/1_synth.v"
-odb = "build/daf_assoc/6_final.odb"
-gds = "build/daf_assoc/6_final.gds"
+odb = "build/daf_assoc/final.odb"
+gds = "build/daf_assoc/final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +50,13 @@ output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's branch of the tree to another's, inserted by the flow"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition keeps the common test port set, but has no reset synchronizer or test multiplexer for scan_mode to select"

@@ -1,11 +1,11 @@
-include = "signoff/daf_top.limits.toml"
+include = ["signoff/daf_top.limits.toml", "signoff/daf_top.feeds.toml"]
 design = "designs/daf_top.json"
 patience = 4
 
 [files]
 synth = "build/daf_top/1_synth.v"
-odb = "build/daf_top/6_final.odb"
-gds = "build/daf_top/6_final.gds"
+odb = "build/daf_top/final.odb"
+gds = "build/daf_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,13 +28,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "daf_lane"
 lef = "build/daf_lane/views/daf_lane.lef"
-gds = "build/daf_lane/6_final.gds"
+gds = "build/daf_lane/final.gds"
 lib = { slow = "build/daf_lane/views/daf_lane_slow.lib", typical = "build/daf_lane/views/daf_lane_typical.lib", fast = "build/daf_lane/views/daf_lane_fast.lib" }
 
 [[macro]]
 name = "daf_assoc"
 lef = "build/daf_assoc/views/daf_assoc.lef"
-gds = "build/daf_assoc/6_final.gds"
+gds = "build/daf_assoc/final.gds"
 lib = { slow = "build/daf_assoc/views/daf_assoc_slow.lib", typical = "build/daf_assoc/views/daf_assoc_typical.lib", fast = "build/daf_assoc/views/daf_assoc_fast.lib" }
 
 [[inserted]]
@@ -77,3 +77,30 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's branch of the tree to another's, inserted by the flow"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.commit_request", "u_control.commit_acknowledge", "u_control.status_request", "u_control.status_acknowledge"]
+reason = "four-phase request and acknowledge of the configuration commit and the status snapshot, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.commit_range_shift", "u_control.commit_azimuth_shift", "u_control.commit_weight_range", "u_control.commit_weight_velocity", "u_control.commit_weight_azimuth", "u_control.commit_gate"]
+reason = "configuration held in fabric_clk while commit_request is high; core_clk loads it only after its synchronized copy of the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snapshot_*"]
+reason = "status snapshot held in core_clk while status_request is high; fabric_clk loads it only after its synchronized copy of the request"

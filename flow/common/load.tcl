@@ -1,8 +1,21 @@
 set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY) $::env(PARTITION_LIBERTY)] {
-  read_liberty $lib
+# LIBRARIES
+# Placement times the slow corner alone. From the clock tree on, hold is repaired at the fast
+# corner too, so each corner gets its own cells and the partitions' views of that corner.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    set views [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIBERTY)]
+    foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY) $views] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY) $::env(PARTITION_LIBERTY)] {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $input] eq ".odb"} {

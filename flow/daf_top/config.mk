@@ -10,6 +10,7 @@ SYNTH_BLACKBOXES := daf_lane daf_assoc
 MACROS := fakeram_256x128
 PARTITION_LEF := build/daf_lane/views/daf_lane.lef build/daf_assoc/views/daf_assoc.lef
 PARTITION_LIBERTY := build/daf_lane/views/daf_lane_slow.lib build/daf_assoc/views/daf_assoc_slow.lib
+PARTITION_GDS := build/daf_lane/final.gds build/daf_assoc/final.gds
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN

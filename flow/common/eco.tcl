@@ -1,0 +1,82 @@
+set input $::env(BUILD)/8_route.odb
+source flow/common/load.tcl
+source flow/common/constraints.tcl
+source flow/common/reports.tcl
+
+set build $::env(BUILD)
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed database's own extraction, from a session of its own.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/8_route.spef
+}
+
+# REPAIR
+# Routing leaves a few slews and holds over their limits. Only the cells that the repair adds or
+# resizes may move, and only the nets whose pins change are routed again.
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin 2
+set held [release_held_inputs]
+repair_timing -hold -hold_margin 2
+restore_held_inputs $held
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO: [llength $changed] cells added or resized"
+
+if {![llength $changed]} {
+  global_route -end_incremental
+  write_db $build/9_eco.odb
+  return
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/9_eco.drc -verbose 1
+
+# CHECKS
+set failures {}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
+}
+if {![design_is_routed -verbose]} {
+  lappend failures "nets are left unrouted"
+}
+write_db $build/9_eco.odb
+finish_stage $failures

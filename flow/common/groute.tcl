@@ -1,0 +1,47 @@
+set input $::env(BUILD)/6_cts.odb
+source flow/common/load.tcl
+source flow/common/constraints.tcl
+source flow/common/reports.tcl
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set build $::env(BUILD)
+
+# GLOBAL ROUTE
+# M2 carries the cells' pins and the rails' vias, so it keeps more of its tracks free.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+if {[catch {global_route -congestion_report_file $build/7_groute.congestion -congestion_iterations 100 -verbose} message]} {
+  write_db $build/7_groute_failed.odb
+  error "global routing failed: $message"
+}
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/7_groute_design.congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set held [release_held_inputs]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+restore_held_inputs $held
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/7_groute_timing.congestion
+
+# CHECKS
+set failures {}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
+}
+estimate_parasitics -global_routing
+stage_reports 7_groute
+write_db $build/7_groute.odb
+finish_stage $failures
