@@ -86,8 +86,9 @@ final: $(BUILD)/final.gds
 FLOW_CORNERS := slow fast
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
+ECO_REPAIR ?= 1
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN HOLD_MARGIN PARTITION_GDS VT_LIST
+export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS VT_LIST
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl $(STAGE_INPUTS)

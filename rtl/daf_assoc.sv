@@ -362,14 +362,14 @@ module daf_assoc
 
   // ASSERTIONS
   candidate_buses_arrive_together: assert property (
-    @(posedge core_clk) disable iff (reset)
+    @(posedge core_clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     cand0_valid == cand1_valid && cand0_valid == cand2_valid && cand0_valid == cand3_valid
     && (!cand0_valid || (cand0_tag == cand1_tag && cand0_tag == cand2_tag && cand0_tag == cand3_tag
                          && cand0_sid == cand1_sid && cand0_sid == cand2_sid && cand0_sid == cand3_sid))
   );
 
   rebid_results_return_in_issue_order: assert property (
-    @(posedge core_clk) disable iff (reset)
+    @(posedge core_clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(query_rebid)
     || (result_sid == floor_sid)
   );

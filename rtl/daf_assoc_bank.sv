@@ -173,20 +173,20 @@ module daf_assoc_bank
 
   // ASSERTIONS
   bids_in_consecutive_cycles_see_each_other: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(compare_valid && $past(compare_valid) && compare_index == $past(compare_index))
     || (seen == $past(winner))
   );
 
   bids_two_cycles_apart_see_each_other: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(compare_valid && $past(compare_valid, 2) && compare_index == $past(compare_index, 2)
       && !($past(compare_valid) && compare_index == $past(compare_index)))
     || (seen == $past(winner, 2))
   );
 
   read_port_shared_by_one_user: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(bid_valid && lookup_valid)
   );
 

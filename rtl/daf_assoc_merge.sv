@@ -301,7 +301,7 @@ module daf_assoc_merge
 
   // ASSERTIONS
   staging_data_only_for_issued_reads: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(data_valid)
     || (fill_pointer != allocate_pointer)
   );

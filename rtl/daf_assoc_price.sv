@@ -324,24 +324,24 @@ module daf_assoc_price
 
   // ASSERTIONS
   bids_only_on_a_clear_table: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(bid_valid)
     || (table_ready)
   );
 
   one_bid_a_bank: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(issue_found && retry_valid && issue_lid[1:0] == retry_lid[1:0])
   );
 
   outcomes_match_bank_pipelines: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     (!first_found || write_valid[first_bank]) && (!retry_done || write_valid[retry_bank])
     && !(first_found && retry_done && first_bank == retry_bank)
   );
 
   returned_reservations_bounded: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     returned_total <= RETURN_BITS'(REBID_SLOTS)
   );
 

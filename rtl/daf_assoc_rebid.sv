@@ -138,12 +138,12 @@ module daf_assoc_rebid
 
   // ASSERTIONS
   rebid_queue_never_overflows: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     (occupancy + pushes) <= (INDEX_BITS+1)'(REBID_SLOTS)
   );
 
   rebid_result_has_an_issued_entry: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(retire)
     || (retire_pointer != issue_pointer)
   );

@@ -143,13 +143,13 @@ module daf_assoc_retry
 
   // ASSERTIONS
   allocate_only_with_space: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(allocate)
     || (space)
   );
 
   one_retry_a_cycle: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     $onehot0(pick)
   );
 

@@ -366,26 +366,26 @@ module daf_assoc_scan
 
   // ASSERTIONS
   scan_results_within_credit: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(arrive)
     || ((write_pointer + (SLOT_BITS+1)'(filled) - retire_pointer) < (SLOT_BITS+1)'(SLOTS))
   );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
     records_counted_once: assert property (
-      @(posedge clk) disable iff (reset)
+      @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
       decrement[s] <= remaining[s]
     );
   end
 
   retired_slot_fully_dispatched: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(retire)
     || (pending[retire_slot] == '0)
   );
 
   one_credit_a_cycle: assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     !(retire && empty_credit)
   );
 

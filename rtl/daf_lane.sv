@@ -450,7 +450,7 @@ module daf_lane
 
   // PHASE ORDER
   // A query must find every earlier insert written to its SRAM word and fill counter.
-  assert property (@(posedge core_clk) disable iff (reset)
+  assert property (@(posedge core_clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
                    !(query_valid_s1 && (insert_valid_s1 || insert_valid_s2 || store_s3 || overflow_s3)));
 
 endmodule

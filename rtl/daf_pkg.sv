@@ -59,6 +59,11 @@ package daf_pkg;
   localparam int LANE_QUERY_LATENCY = 5;           // qry_ port to cand_ port, in core_clk cycles
   localparam int LANE_INSERT_LATENCY = 4;          // ins_ port to ins_overflow_ port
 
+  // Assertions hold off for this many edges after power-up. Until the bench's reset has passed
+  // the reset registers of every level, flops keep their power-up values, which gate-level runs
+  // randomize.
+  localparam int POWER_UP_EDGES = 4;
+
   // CANDIDATE BUS
   localparam int CAND_WAY_BITS = 1 + ID_BITS + 64;
   localparam int CAND_BUS_BITS = 1 + 2 + ID_BITS + HASH_WAYS * CAND_WAY_BITS;

@@ -692,7 +692,7 @@ module daf_top
   // Every query reaches all four lanes at once, so its candidate set is complete LANE_QUERY_LATENCY
   // cycles later and registered in the association one cycle after that, well inside 10 cycles.
   query_latency: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!core_reset_n || !$past(1'b1, POWER_UP_EDGES))
     cand_valid == {LANES{$past(qry_valid, LANE_QUERY_LATENCY)}}
   );
 

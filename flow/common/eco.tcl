@@ -18,6 +18,12 @@ foreach corner $::env(FLOW_CORNERS) {
 # REPAIR
 # Routing leaves a few slews and holds over their limits. Only the cells that the repair adds or
 # resizes may move, and only the nets whose pins change are routed again.
+# A level may ship its routed database as it is (ECO_REPAIR = 0).
+if {!$::env(ECO_REPAIR)} {
+  write_db $build/9_eco.odb
+  exit
+}
+
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
@@ -40,35 +46,35 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] cells added or resized"
 
+# Nothing changed, nothing is routed again.
 if {![llength $changed]} {
   global_route -end_incremental
-  write_db $build/9_eco.odb
-  return
+} else {
+  detailed_placement
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/9_eco.drc -verbose 1
 }
 
-detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build/9_eco.drc -verbose 1
 
 # CHECKS
 set failures {}

@@ -27,14 +27,17 @@ if {[catch {check_placement -verbose} message]} {
 # chain list follows them.
 set renamed {}
 foreach bterm [$block getBTerms] {
-  set inst [$block findInst [$bterm getName]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [$bterm getName]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [$bterm getName]]
+  }
   if {$inst ne "NULL"} {
     set name [$inst getName]
-    if {![regsub {^(.*)\[(\d+)\]$} $name {\1_reg[\2]} new_name]} {
+    if {![regsub {^(.*?)(\\?\[\d+\\?\])$} $name {\1_reg\2} new_name]} {
       set new_name ${name}_reg
     }
     $inst rename $new_name
-    dict set renamed $name $new_name
+    dict set renamed [string map {\\ {}} $name] [string map {\\ {}} $new_name]
   }
 }
 puts "[dict size $renamed] registers renamed apart from their ports"

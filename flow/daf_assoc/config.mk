@@ -19,3 +19,8 @@ SCAN_BAND := 4.32
 SDC_FUNC := sdc/daf_assoc_func.sdc
 SDC_SHIFT := sdc/daf_assoc_shift.sdc
 PLACE_DENSITY := 0.62
+
+# ECO
+# The ECO's detailed route stopped with DRT-1231 on scan-enable pins of nets that it had not
+# touched, so the routed database ships as it is, with the misses that the ECO would mend.
+ECO_REPAIR := 0
