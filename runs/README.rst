@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run that decided something. Commits name the RTL and flow the run used. Timing is setup and
-hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views, 32 ps setup and
-8 ps hold uncertainty and ideal clocks, so every figure before clock tree synthesis is an estimate. Overflow is
-global-route overflow and DRC the router's count; both are empty until a level is routed. Area is the placed
-standard-cell area.
+Each row is one run that decided something. Commits name the RTL and flow the run used. Setup is at the
+slow corner (SS, 0.63 V, 100 C) and hold at the slow corner before the clock tree and at the fast corner
+from the tree on, with 5% OCV, 10% on the typical-only SRAM views, 32 ps setup and 8 ps hold uncertainty.
+Before the tree the clocks are ideal, so those figures are estimates. Overflow is global-route overflow and
+DRC the router's count. Area is the standard-cell area. R1 and R3 give the lane's sign-off figures; the
+other routed figures are the flow's own timing of the final database.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,80 @@ standard-cell area.
      -
      - 3,745
      - `top_on_partition_views.rst`
+   * - C1
+     - `daf_assoc`
+     - 68c1763 (before the reorder)
+     - tree
+     - -97.6
+     - 
+     - -59.0
+     - 
+     - 
+     - 
+     - `clock_trees.rst`
+   * - C2
+     - `daf_assoc`
+     - 68c1763
+     - tree
+     - -118.7
+     - -1,250
+     - +9.4
+     - 
+     - 
+     - 7,238
+     - `clock_trees.rst`
+   * - R1
+     - `daf_lane`
+     - 68c1763
+     - sign-off (first)
+     - +10.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,222
+     - `routing_first_pass.rst`
+   * - R3
+     - `daf_lane`
+     - bdbbab8
+     - sign-off: all but record pass
+     - +10.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,222
+     - `routing_first_pass.rst`
+   * - R4
+     - `daf_assoc`
+     - bdbbab8
+     - sign-off: setup, hold open
+     - -323.0
+     - -33,206
+     - -62.7
+     - 0
+     - 0
+     - 7,332
+     - `routing_first_pass.rst`
+   * - G1
+     - `daf_top`
+     - bdbbab8
+     - tree; global route stopped
+     - -109.0
+     - -1,850
+     - -68.6
+     - not converged
+     - 
+     - 4,287
+     - `routing_first_pass.rst`
+   * - L1
+     - `daf_top`
+     - aedaa2b
+     - latency check, 6 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `workload_frame.rst`

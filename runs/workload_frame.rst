@@ -56,3 +56,13 @@ unit run, the rebid queries from 1,899 to 749 a list, with 1.31 bids a cycle. Th
 
 The margin is 171 cycles. The association after this change is over its cell limit (41,318 against 40,050 in
 the size check) and misses placed timing by 170.9 ps on the scan credit's ready paths; both are open.
+
+Query latency (L1)
+------------------
+
+`make latency` measures every query that the top issues to the lanes, from the dispatcher's output to the
+cycle in which the association holds the full candidate set. The workload run issued 7,172 queries
+(3,076 of them rebids) and the auction run 2,133; each took exactly 6 cycles, against the limit of 10.
+With the candidate set delayed in a copy of the RTL, the workload frame grew to 4,094 cycles at 9 cycles of
+latency and 4,146 at 10, so only three cycles can be added before the frame budget is missed. The copy
+delayed by 5 cycles fails the check at 11 cycles (`make latency-bad`).

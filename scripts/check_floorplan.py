@@ -201,14 +201,13 @@ def main():
             if b.getTechLayer().getRoutingLevel() > top]
     for net in block.getNets():
         if not net.isSpecial() and net.getWire():
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(net.getWire())
-            while True:
-                shape = odb.dbShape()
-                if not shapes.next(shape):
-                    break
-                if shape.getTechLayer() and shape.getTechLayer().getRoutingLevel() > top:
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            while decoder.next() != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
+                if layer and layer.getRoutingLevel() > top:
                     high.append(net.getName())
+                    break
     check("signal layers", not high, f"{len(set(high))} signal nets or pins above {TOP_LAYER[level]}")
     supply = {b.getTechLayer().getName() for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")
               for w in n.getSWires() for b in w.getWires() if b.getTechLayer()}

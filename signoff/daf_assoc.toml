@@ -60,3 +60,8 @@ reason = "lockup latches where a scan chain passes from one clock gate's branch 
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition keeps the common test port set, but has no reset synchronizer or test multiplexer for scan_mode to select"
+
+[[allow]]
+what = "unread_input"
+names = ["cand1_tag", "cand1_sid", "cand2_tag", "cand2_sid", "cand3_tag", "cand3_sid"]
+reason = "the four lanes return the same tag and short id for each query; lane 0's copy is used, and an assertion checks that the other three agree"
