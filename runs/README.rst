@@ -209,3 +209,14 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `workload_frame.rst`
+   * - R5
+     - `daf_lane`
+     - 5c060ce
+     - SIGNOFF PASS, figures recorded
+     - +10.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,222
+     - `routing_first_pass.rst`

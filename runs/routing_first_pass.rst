@@ -31,12 +31,13 @@ checks:
   well. Every bench run passes with random and all-ones start states, and the synthesized netlists of
   all three levels are unchanged.
 
-The second sign-off run (R3) passes every check but `record`, which has no recorded row yet.
+The second sign-off run (R3) passes every check but `record`, which had no recorded row yet. A third run
+with `--record` (R5) wrote the lane's figures to `runs/signoff.csv` and ends SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (R3)
+   * - figure (R3, R5)
      - lane
    * - setup slack, func, SS
      - +10.4 ps
