@@ -220,3 +220,14 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 3,222
      - `routing_first_pass.rst`
+   * - R6
+     - `daf_assoc`
+     - b64fa72
+     - sign-off with figures recorded: ir, slack, clocks, electrical fail
+     - -335.4
+     -
+     - -49.7
+     - 0
+     - 0
+     - 7,332
+     - `routing_first_pass.rst`

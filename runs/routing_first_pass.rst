@@ -66,6 +66,12 @@ routed database without the ECO. At the final stage, setup is -323.0 ps (TNS -33
 -62.7 ps, both on the candidate pins' paths and the clock gates that they enable (see the record of the
 clock trees). These go to the port budget and, for the slot gates, to the RTL.
 
+A second sign-off run with `--record` (R6) wrote the partition's figures to `runs/signoff.csv`. With the
+allow entry for lanes 1 to 3's unread tag and id, structure passes; slack (setup -335.4 ps at SS, hold
+-49.7 ps), electrical (240 pins over the slew limit), clocks (port-register skew up to 86 ps, one latch clock
+pin at 63.6 ps of slew) and ir (1.06%) fail and stand in `signoff/pending`. That run started before the
+pending list was written, so it printed FAIL rather than OPEN.
+
 Top (G1)
 --------
 
