@@ -88,22 +88,23 @@ SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
 ECO_REPAIR ?= 1
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS VT_LIST
+GRT_GUARD_LAYER ?=
+export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS VT_LIST GRT_GUARD_LAYER
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl $(STAGE_INPUTS)
 	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
 
 $(BUILD)/7_groute.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/common/groute.tcl $(STAGE_INPUTS)
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/common/groute.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
 	$(TIME) $(OPENROAD) -log $(BUILD)/7_groute.log flow/common/groute.tcl
 
 $(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/routing_layers.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl $(STAGE_INPUTS)
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 

@@ -68,6 +68,9 @@ module daf_assoc_scan
   // SLOT STORAGE
   // The slots take the record bits straight from the candidate pins, so they double as the input
   // registers. Every scan result loads the next free slot, and an empty one is simply overwritten.
+  // Each candidate of a slot has a clock gate of its own: one gate for a slot's 1,184 flops was
+  // clocked far ahead of them and its branch ended 86 ps from the mean register clock (sign-off
+  // run R6, clocks and gating checks). All gates of a slot share one enable.
   logic                   filled;
   logic                   empty;
   logic [SLOT_BITS-1:0]   load_slot;
@@ -77,21 +80,31 @@ module daf_assoc_scan
   assign load_slot = write_slot + SLOT_BITS'(filled);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic clk_slot;
+    logic                               load;
+    wire [CANDIDATES-1:0][ID_BITS-1:0]  stored_lid;
+    wire [CANDIDATES-1:0][63:0]         stored_record;
 
-    daf_clock_gate u_gate_slot (
-      .clk         (clk),
-      .enable      (arrive && load_slot == SLOT_BITS'(s)),
-      .test_enable (scan_en),
-      .gated_clk   (clk_slot)
-    );
+    assign load = arrive && load_slot == SLOT_BITS'(s);
 
-    logic [CANDIDATES-1:0][ID_BITS-1:0] stored_lid;
-    logic [CANDIDATES-1:0][63:0]        stored_record;
+    for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
+      logic                clk_candidate;
+      logic [ID_BITS-1:0]  candidate_lid;
+      logic [63:0]         candidate_record;
 
-    always_ff @(posedge clk_slot) begin
-      stored_lid <= arrive_lid;
-      stored_record <= arrive_record;
+      daf_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_candidate)
+      );
+
+      always_ff @(posedge clk_candidate) begin
+        candidate_lid <= arrive_lid[c];
+        candidate_record <= arrive_record[c];
+      end
+
+      assign stored_lid[c] = candidate_lid;
+      assign stored_record[c] = candidate_record;
     end
 
     assign slot_lid[s] = stored_lid;

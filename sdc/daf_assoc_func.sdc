@@ -24,14 +24,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # PORT BUDGETS
 # Every input comes from a register in a lane or at the top and every output goes to one at
-# the top, so the transit takes 750 ps of the cycle and the partition the rest.
+# the top. The transit takes 750 ps of the cycle and the partition the rest, but for the
+# candidate buses: the lanes register them at their pins and keep 270 ps for that, and the
+# top's wires take 200 ps at most, so they arrive 470 ps after the mean register clock, and
+# no sooner than 20 ps after it (the port budget table in doc/budgets.rst).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Candidate buses from the four lanes
 set candidates [get_ports {cand0_* cand1_* cand2_* cand3_*}]
-set_input_delay {*}$outside -max 750 $candidates
-set_input_delay {*}$outside -min 0 $candidates
+set_input_delay {*}$outside -max 470 $candidates
+set_input_delay {*}$outside -min 20 $candidates
 
 # Staging reads, fused records and long-only records
 set staging_inputs [get_ports {stg_read_ready stg_data_valid stg_data_record[*] stg_fused_ready lng_ready}]

@@ -24,7 +24,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT BUDGETS
 # Every input comes from a register at the top and every output goes to one in the
-# association or the top, so the transit takes 750 ps of the cycle and the lane the rest.
+# association or the top. The inputs leave the transit 750 ps of the cycle and the lane the
+# rest. The outputs are registered at the pins: the lane keeps 270 ps of the cycle for them
+# and their transit and the association's inputs the other 800 ps, and a result changes no
+# sooner than 20 ps after the mean register clock, which the association's inputs count on
+# (the port budget table in doc/budgets.rst).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -40,8 +44,8 @@ set_input_delay {*}$outside -min 0 $control
 
 # Candidates and overflow returns
 set results [get_ports {cand_* ins_overflow_*}]
-set_output_delay {*}$outside -max 750 $results
-set_output_delay {*}$outside -min 0 $results
+set_output_delay {*}$outside -max 800 $results
+set_output_delay {*}$outside -min -20 $results
 
 # Test
 set test_inputs [get_ports {scan_mode scan_in[*]}]

@@ -2,6 +2,7 @@ set input $::env(BUILD)/8_route.odb
 source flow/common/load.tcl
 source flow/common/constraints.tcl
 source flow/common/reports.tcl
+source flow/common/routing_layers.tcl
 
 set build $::env(BUILD)
 set block [ord::get_db_block]
@@ -24,6 +25,7 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
+global_routing_layers
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
@@ -67,7 +69,7 @@ if {![llength $changed]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/9_eco.drc -verbose 1
+  detailed_route {*}[detailed_routing_layers] -output_drc $build/9_eco.drc -verbose 1
 }
 
 foreach inst [$block getInsts] {

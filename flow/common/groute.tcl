@@ -2,6 +2,7 @@ set input $::env(BUILD)/6_cts.odb
 source flow/common/load.tcl
 source flow/common/constraints.tcl
 source flow/common/reports.tcl
+source flow/common/routing_layers.tcl
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -9,9 +10,7 @@ set_propagated_clock [all_clocks]
 set build $::env(BUILD)
 
 # GLOBAL ROUTE
-# M2 carries the cells' pins and the rails' vias, so it keeps more of its tracks free.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+global_routing_layers
 pin_access
 if {[catch {global_route -congestion_report_file $build/7_groute.congestion -congestion_iterations 100 -verbose} message]} {
   write_db $build/7_groute_failed.odb

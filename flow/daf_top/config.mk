@@ -27,6 +27,9 @@ LANE_ORIENTATIONS := R0 R0 MX R0
 FLOORPLAN_SCRIPTS := flow/daf_top/partitions.tcl flow/daf_top/pins.tcl
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+# The global router sees M7 over the partitions only with a layer in range above it: M8 is
+# given to it with no tracks, and no signal is routed there (flow/common/routing_layers.tcl).
+GRT_GUARD_LAYER := M8
 
 # SCAN
 # The partitions keep their own chains; the top stitches only its own registers.

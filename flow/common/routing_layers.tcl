@@ -1,0 +1,24 @@
+# ROUTING LAYERS FOR THE GLOBAL ROUTER
+# M2 carries the cells' pins and the rails' vias, so it keeps more of its tracks free.
+#
+# The global router counts a layer over a hardened block as blocked when the block obstructs the
+# layer below it and the layer is the top one that it may route on: over the partitions, whose
+# abstracts obstruct M1 to M6, a top that routes up to M7 then has no vertical track at all, and
+# every bus that crosses a lane overflowed (run G1). A level with GRT_GUARD_LAYER names the layer
+# above its top signal layer. The global router may use it, with all of its tracks taken away, so
+# no guide lands on it, and the detailed router is held to the signal layers by its own options.
+proc global_routing_layers {} {
+  set bottom $::env(MIN_ROUTING_LAYER)
+  set top $::env(MAX_ROUTING_LAYER)
+  if {[info exists ::env(GRT_GUARD_LAYER)] && $::env(GRT_GUARD_LAYER) ne ""} {
+    set guard $::env(GRT_GUARD_LAYER)
+    set_routing_layers -signal $bottom-$guard -clock M4-$top
+    set_global_routing_layer_adjustment $guard 1.0
+  }
+  set_global_routing_layer_adjustment $bottom 0.35
+  set_global_routing_layer_adjustment M3-$top 0.25
+}
+
+proc detailed_routing_layers {} {
+  return [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
