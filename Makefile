@@ -12,6 +12,7 @@ FLOORPLAN_SCRIPTS :=
 PARTITION_LEF :=
 PARTITION_LIBERTY :=
 PARTITION_GDS :=
+PARTITION_LATENCY :=
 
 include flow/$(LEVEL)/config.mk
 
@@ -89,10 +90,11 @@ HOLD_MARGIN ?= 10
 ECO_REPAIR ?= 1
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
 GRT_GUARD_LAYER ?=
-export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS VT_LIST GRT_GUARD_LAYER
+export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl $(STAGE_INPUTS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
+  $(PARTITION_LATENCY) $(STAGE_INPUTS)
 	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
 
 $(BUILD)/7_groute.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
@@ -122,7 +124,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.sh $(PARTITION_GDS)
 VIEW_SOURCE := $(BUILD)/final.odb
 export VIEW_SOURCE LIBERTY_slow LIBERTY_typical LIBERTY_fast
 
-views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib)
+views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+  $(BUILD)/views/$(DESIGN)_slow.latency
+
+# The mean clock latency behind the clock pin, at the slow corner, as the partition's own
+# sign-off counts it: the level above balances its registers against it.
+$(BUILD)/views/$(DESIGN)_slow.latency: $(VIEW_SOURCE) flow/common/clock_latency.tcl flow/common/constraints.tcl $(SDC_FUNC)
+	@mkdir -p $(BUILD)/views
+	$(OPENROAD) -log $(BUILD)/views/$(DESIGN)_slow_latency.log flow/common/clock_latency.tcl
 
 $(BUILD)/views/$(DESIGN).lef: $(VIEW_SOURCE) flow/common/abstract.tcl
 	@mkdir -p $(BUILD)/views
@@ -140,7 +149,7 @@ handoff: $(BUILD)/final.gds views
 	  $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/handoff/
 
 # A level that places partitions has their views made first by each partition's own level.
-$(PARTITION_LEF) $(PARTITION_LIBERTY): FORCE
+$(PARTITION_LEF) $(PARTITION_LIBERTY) $(PARTITION_LATENCY): FORCE
 	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
 
 $(PARTITION_GDS): FORCE

@@ -69,6 +69,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
+  source flow/common/partition_clocks.tcl
+  balance_partition_clocks
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew > $::env(BUILD)/6_cts.skew
 
 # REPAIR

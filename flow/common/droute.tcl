@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route {*}[detailed_routing_layers] -output_drc $build/8_route.drc -output_maze $build/8_route.maze \
+detailed_route -output_drc $build/8_route.drc -output_maze $build/8_route.maze \
   -drc_report_iter_step 10 -verbose 1
 
 # CHECKS

@@ -69,7 +69,8 @@ if {![llength $changed]} {
     }
   }
   global_route -end_incremental
-  detailed_route {*}[detailed_routing_layers] -output_drc $build/9_eco.drc -verbose 1
+  detailed_routing_layers
+  detailed_route -output_drc $build/9_eco.drc -verbose 1
 }
 
 foreach inst [$block getInsts] {

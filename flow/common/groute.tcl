@@ -12,7 +12,8 @@ set build $::env(BUILD)
 # GLOBAL ROUTE
 global_routing_layers
 pin_access
-if {[catch {global_route -congestion_report_file $build/7_groute.congestion -congestion_iterations 100 -verbose} message]} {
+if {[catch {global_route -congestion_report_file $build/7_groute.congestion -congestion_iterations 100 \
+    -congestion_report_iter_step 10 -verbose} message]} {
   write_db $build/7_groute_failed.odb
   error "global routing failed: $message"
 }

@@ -6,7 +6,8 @@
 # abstracts obstruct M1 to M6, a top that routes up to M7 then has no vertical track at all, and
 # every bus that crosses a lane overflowed (run G1). A level with GRT_GUARD_LAYER names the layer
 # above its top signal layer. The global router may use it, with all of its tracks taken away, so
-# no guide lands on it, and the detailed router is held to the signal layers by its own options.
+# no guide lands on it. The detailed router takes the block's own routing layers, which every stage
+# sets to the signal layers when it reads the database (flow/common/load.tcl).
 proc global_routing_layers {} {
   set bottom $::env(MIN_ROUTING_LAYER)
   set top $::env(MAX_ROUTING_LAYER)
@@ -19,6 +20,8 @@ proc global_routing_layers {} {
   set_global_routing_layer_adjustment M3-$top 0.25
 }
 
+# Back to the signal layers, for the detailed router after a global route in the same session.
 proc detailed_routing_layers {} {
-  return [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
 }

@@ -11,6 +11,7 @@ MACROS := fakeram_256x128
 PARTITION_LEF := build/daf_lane/views/daf_lane.lef build/daf_assoc/views/daf_assoc.lef
 PARTITION_LIBERTY := build/daf_lane/views/daf_lane_slow.lib build/daf_assoc/views/daf_assoc_slow.lib
 PARTITION_GDS := build/daf_lane/final.gds build/daf_assoc/final.gds
+PARTITION_LATENCY := build/daf_lane/views/daf_lane_slow.latency build/daf_assoc/views/daf_assoc_slow.latency
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN

@@ -71,6 +71,32 @@ set ram_west [expr {$ram_east - $::env(RAM_PIN_ROOM) - $ram_width}]
 place_fixed [lindex $rams 0] [list $ram_west $ram_y] MY
 place_fixed [lindex $rams 1] [list $ram_east $ram_y] R0
 
+# BUS CHANNELS
+# The candidate buses cross the channels between the lanes and the association and the strips
+# along the notch and the south edge. With the top's own logic placed there, the first global
+# route overflowed at the lanes' pin edges and at the channel's mouths (run G2). Soft blockages keep
+# the global placer out of them; legalization and repair may still put cells there.
+proc bbox_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [bbox_of [lindex $lanes 0]] l0x0 l0y0 l0x1 l0y1
+lassign [bbox_of [lindex $lanes 1]] l1x0 l1y0 l1x1 l1y1
+lassign [bbox_of [lindex $lanes 2]] l2x0 l2y0 l2x1 l2y1
+lassign [bbox_of [lindex $lanes 3]] l3x0 l3y0 l3x1 l3y1
+lassign [bbox_of $assoc] ax0 ay0 ax1 ay1
+set die_box [$block getDieArea]
+set channels [list \
+  [list $ax0 $ay1 $l0x1 $l0y0] \
+  [list $l0x0 $l0y1 $l0x1 $l1y0] \
+  [list $ax1 [$die_box yMin] $l2x0 [ord::microns_to_dbu $notch_y]] \
+  [list $l2x0 $l2y1 [$die_box xMax] [ord::microns_to_dbu $notch_y]] \
+  [list $l3x0 [$die_box yMin] [$die_box xMax] $l3y0]]
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+}
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

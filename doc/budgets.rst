@@ -1,0 +1,141 @@
+Honolulu-DAF port budgets
+=========================
+
+A partition port's budget is the part of the 1,071.8 ps `core_clk` cycle that lies outside the partition,
+counted from the mean clock arrival at the partition's own registers: `-max` for setup, `-min` for hold.
+Both sides of a boundary count from their own register means, so a budget holds across the boundary only
+when the top's tree brings those means together (the partition clock pins are trimmed for that in the tree
+stage, `flow/common/partition_clocks.tcl`). The top's own ports keep the specification's budgets (integration
+notes, Streams).
+
+One constraint set serves all four lanes, so each lane figure below is the worst of the four instances.
+
+First budget
+------------
+
+The plan gave every input and output of both partitions 750 ps outside and a minimum of 0 ps. The lane met
+it and signed off (run R5). The association did not (run R6): its candidate inputs, which feed the scan
+slots straight from the pins, missed setup by up to 335.6 ps, and the zero minimum delay behind pins that
+the tree clocks late took 4,430 hold buffers, which made the setup worse again.
+
+What the budget was set from
+----------------------------
+
+Run T1 timed every port of the sign-off netlists and parasitics of R5 (lane) and R6 (association) against
+the first budget (`scripts/port_slack.tcl`). Inside time is the cycle less uncertainty (32 ps), budget and
+slack at the slow corner; the minimum is the fast corner's hold slack plus its uncertainty (8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, ports
+     - direction
+     - worst setup slack at 750 ps, SS
+     - time used inside, SS
+     - worst hold slack at 0 ps, FF
+   * - lane `cand_*`
+     - output
+     - +82.3 ps
+     - 207.5 ps
+     - +31.6 ps
+   * - lane `ins_overflow_*`
+     - output
+     - +98.3 ps
+     - 191.5 ps
+     - +34.0 ps
+   * - lane `qry_*`, `ins_valid`, `ins_id`, `ins_record`
+     - input
+     - +18.6 ps
+     - 271.2 ps
+     - +11.6 ps
+   * - lane `cfg_*`, `ctl_clear`, `core_rst_n`
+     - input
+     - +51.2 ps
+     - 238.6 ps
+     - +15.5 ps
+   * - association `cand0_*` to `cand3_*`
+     - input
+     - -335.6 ps
+     - 625.4 ps
+     - -19.0 ps
+   * - association `stg_*` and `lng_ready` inputs
+     - input
+     - -85.9 ps
+     - 375.7 ps
+     - +11.8 ps
+   * - association `rbd_ready`, `ctl_clear`, `core_rst_n`
+     - input
+     - +11.5 ps
+     - 278.3 ps
+     - +16.1 ps
+   * - association `stg_*` and `lng_*` outputs
+     - output
+     - +34.4 ps
+     - 255.4 ps
+     - +19.9 ps
+   * - association `rbd_*`, `ctl_*`, `sts_*` outputs
+     - output
+     - +56.3 ps
+     - 233.5 ps
+     - +31.1 ps
+
+Run T2 measured the top's wires between the lanes' candidate pins and the association's on the top's first
+tree (the database of run G1, placement parasitics, `scripts/boundary_transit.tcl`): at most 190.5 ps at
+the slow corner (`cand_data` of `u_lane3`, whose bus runs along the south edge and up the channel), and at
+least 0.8 ps at the fast one (`u_lane0`, which faces the association).
+
+The lanes register their candidate outputs at the pins, so a candidate bit leaves a lane within the 207.5 ps
+above and crosses the top within about 190 ps. Of the cycle, the lane keeps 270 ps for it, the top's wires
+about 200 ps and the association the rest, 600 ps, which covers the 625 ps that the first layout used less
+its hold buffers. The earliest candidate change inside a lane is 39.6 ps after its register mean, so the
+lane promises 20 ps and the association counts on it.
+
+Budget now
+----------
+
+The top was not routed when the budget was set, so its wires in T2 carry placement parasitics; the
+partitions' figures in T1 carry their extracted ones. The flat timing below checks the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition, ports
+     - first budget, max / min
+     - budget now, max / min
+   * - lane `cand_*`, `ins_overflow_*` outputs
+     - 750 / 0 ps
+     - 800 / -20 ps
+   * - association `cand0_*` to `cand3_*` inputs
+     - 750 / 0 ps
+     - 470 / 20 ps
+   * - every other port of both partitions
+     - 750 / 0 ps
+     - 750 / 0 ps, unchanged
+
+Worst slack per instance
+------------------------
+
+Flat timing across the hierarchy (`make flat-timing`), worst slack of the paths that cross each instance's
+boundary, both directions, func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - first budget (run F1), setup SS / hold FF
+     - budget now (run F2), setup SS / hold FF
+   * - `u_lane0`
+     - pending
+     - pending
+   * - `u_lane1`
+     - pending
+     - pending
+   * - `u_lane2`
+     - pending
+     - pending
+   * - `u_lane3`
+     - pending
+     - pending
+   * - `u_assoc`
+     - pending
+     - pending

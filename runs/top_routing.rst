@@ -1,0 +1,57 @@
+Top global route over the partitions
+====================================
+
+The top's first global route (G1) ended with 71,266 overflow, nearly all of it in grid cells over the
+partitions with no capacity left. The partitions' abstracts obstruct M1 to M6 and the top routes signals up
+to M7, so M7 should have stayed free over them.
+
+Cause (G2)
+----------
+
+We routed only the nets between partition pins (1,755 nets, the top's own cells taken out) on the same
+floorplan, grid and layer adjustments. The router never used M7 over a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal layers given to the global router
+     - overflow, first pass
+     - M7 guides over `u_lane0`
+   * - M2 to M7
+     - 72,758
+     - 0
+   * - M2 to M8
+     - 6,277
+     - 372
+   * - M2 to M8, M8 adjusted to no tracks
+     - 18,739 (0 after 50 iterations, 10 s)
+     - 317
+
+The global router takes a layer over a block as blocked when the block obstructs the layer below and the
+layer itself is the top routing layer, since such a layer has no room to change tracks. Over a partition
+that is M7. The tree and the routing stages now give the global router M8 as a guard layer with all of its
+tracks taken away (`GRT_GUARD_LAYER` in the top's config, `flow/common/routing_layers.tcl`), so M7 counts
+over the partitions and no guide can land on M8. The detailed router keeps the block's own layers, M2 to
+M7.
+
+The whole top with the guard, on G1's tree database, still had 21,102 overflow after the first pass and
+three iterations (5 min 24 s at four threads):
+
+.. code-block:: text
+
+   M5             1030327        151215           14.68%             0 / 10 / 5545
+   M6              709992        143986           20.28%            11 /  0 / 12963
+   M7             1119671        139375           12.45%             0 /  5 / 1423
+   Total          6093482        897968           14.74%            16 / 18 / 21102
+
+It lay at the lanes' and the association's pin edges and in the channels that the candidate buses cross,
+where the placer had put the top's own logic (the dispatch registers at the lanes' request pins, the
+overflow banks), and around the overflow banks' gated clock roots, whose double-spaced rules the router
+dropped one by one.
+
+Fix (G3)
+--------
+
+Soft placement blockages now cover the two channels north of the association, the channel east of it, and
+the strips along the notch and the south edge (`flow/daf_top/partitions.tcl`). The global placer keeps out
+of them; legalization and repair can still place cells there.
