@@ -49,7 +49,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad signoff latency latency-bad flat-timing flat-timing-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -90,11 +90,12 @@ HOLD_MARGIN ?= 10
 ECO_REPAIR ?= 1
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
 GRT_GUARD_LAYER ?=
-export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER
+CTS_NDR ?=
+export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
-  $(PARTITION_LATENCY) $(STAGE_INPUTS)
+  flow/$(LEVEL)/config.mk $(PARTITION_LATENCY) $(STAGE_INPUTS)
 	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
 
 $(BUILD)/7_groute.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
@@ -215,6 +216,20 @@ xcheck:
 	scripts/xcheck.sh
 
 # A control flop without its reset must fail the four-state check.
+# No control output unknown after reset, in a four-state simulation of the final netlists.
+XCHECK_FINAL_NETLISTS ?= build/daf_top/final.v build/daf_lane/final.v build/daf_assoc/final.v
+
+xcheck-final:
+	scripts/xcheck_netlist.sh --work build/checks/xcheck_netlist $(XCHECK_FINAL_NETLISTS)
+
+# The port_open flop with its clock cut must fail the netlist check (exit 1), not fail to run (exit 2).
+xcheck-final-bad:
+	tests/cases/xcheck/cut_clock.sh $(word 1,$(XCHECK_FINAL_NETLISTS)) build/checks/xcheck_netlist_bad
+	scripts/xcheck_netlist.sh --work build/checks/xcheck_netlist_bad \
+	  build/checks/xcheck_netlist_bad/$(notdir $(word 1,$(XCHECK_FINAL_NETLISTS))) \
+	  $(wordlist 2,3,$(XCHECK_FINAL_NETLISTS)) >build/checks/xcheck_netlist_bad/verdict.txt; \
+	  test $$? -eq 1 && grep -q '^XCHECK NETLIST FAIL det_ready' build/checks/xcheck_netlist_bad/verdict.txt
+
 xcheck-bad:
 	tests/cases/xcheck/drop_reset.sh build/checks/xcheck_bad
 	XCHECK_WORK=build/checks/xcheck_bad scripts/xcheck.sh build/checks/xcheck_bad/daf_top.sv >build/checks/xcheck_bad/verdict.txt; \
@@ -234,6 +249,7 @@ signoff:
 	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final
 	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final
 	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final
+	$(MAKE) -k xcheck-final xcheck-final-bad
 	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=1
 
 signoff-%: FORCE

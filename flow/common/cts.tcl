@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
 # TREE
 # Clock wires are estimated on M5, where the tree is routed, not with the platform's average.
 set_wire_rc -clock -layer M5
+set tree_options {}
+if {[info exists ::env(CTS_NDR)] && $::env(CTS_NDR) ne ""} {
+  lappend tree_options -apply_ndr $::env(CTS_NDR)
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$tree_options
 
 proc leaf_drivers {block net} {
   set leaves {}

@@ -15,6 +15,12 @@ SCAN_CHAINS := core_clk:0,1
 SCAN_EXCLUDE :=
 SCAN_BAND := 4.32
 
+# CLOCK TREE
+# Each scan slot candidate has a clock gate of its own, and the tree's double-spaced rules on their
+# 150 gated roots packed the slot region: the global route ran 170 iterations, dropping the rules one
+# net at a time, without converging. The tree here takes no non-default rule.
+CTS_NDR := none
+
 # PLACEMENT
 SDC_FUNC := sdc/daf_assoc_func.sdc
 SDC_SHIFT := sdc/daf_assoc_shift.sdc
