@@ -453,3 +453,11 @@ timing demands it.
 
 SLVT cells are at most 28% of the cells at every level. Every SRAM view is typical only and is timed with a
 10% derate, so figures that rest on them are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7786b15. Its last change gave each candidate of an association scan slot a clock
+gate of its own, since one gate for a slot's 1,184 flops was clocked too early and its registers ended 86 ps
+from the mean register clock (sign-off run R6). Later RTL changes need a reason from a report, a review or a
+failing test, named in the commit.

@@ -74,7 +74,10 @@ tapcell -distance 25 \
 
 # PINS
 # Lanes 0 and 1 arrive from the north and lanes 2 and 3 from the east. Each bus keeps the
-# lane's own order: ways 0 and 1, the request fields, ways 2 and 3.
+# lane's own order: ways 0 and 1, the request fields, ways 2 and 3. The two northern buses are
+# interleaved bit by bit over the whole edge, so each bit drops straight from its lanes. Side by
+# side, each bus had to close up into half the edge, and the channel under lane 0 overflowed
+# where both buses crossed it sideways (run G4).
 proc candidate_bus {lane} {
   set bus cand${lane}
   set ways {}
@@ -89,8 +92,11 @@ proc candidate_bus {lane} {
     [lindex $ways 2] [lindex $ways 3]]
 }
 
-place_edge_pins top [candidate_bus 0] 0.0 0.5
-place_edge_pins top [candidate_bus 1] 0.5 1.0
+set north {}
+foreach first [candidate_bus 0] second [candidate_bus 1] {
+  lappend north $first $second
+}
+place_edge_pins top $north 0.0 1.0
 place_edge_pins right [candidate_bus 3] 0.0 0.5
 place_edge_pins right [candidate_bus 2] 0.5 1.0
 

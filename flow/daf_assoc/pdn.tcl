@@ -22,11 +22,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # REGISTER FILE GRID
 # The banks' supply pins are M4 bars across the whole macro, 96 nm wide and 8.36 um long. Fed by
 # the core's M5 straps alone, 5.4 um apart, a bar had one or two feeds and bank 3 dropped 1.06%
-# (sign-off run R6, ir). M5 straps 1.08 um apart over each bank feed every bar seven times, and
-# reach the core's M6 straps above. They start 1 um in from the pin edge, whose M4 pins they
-# leave free.
+# (sign-off run R6, ir). M5 straps 2.16 um apart over each bank feed every bar four times, and
+# reach the core's M6 straps above. At 1.08 um they took the M5 tracks that the slot gates' clock
+# nets cross the banks on, and the global route did not converge there (run R8). They start 1 um in
+# from the pin edge, whose M4 pins they leave free.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0 -starts_with POWER
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
