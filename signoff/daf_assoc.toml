@@ -33,14 +33,47 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # Partition port budgets: the transit across the top takes this much of the cycle, the partition the rest.
+# The candidate buses leave the lanes from registers at their pins and arrive 470 ps after the mean
+# register clock at the latest and 20 ps after it at the earliest (port budget table). Every other port
+# keeps 750 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.02, 0.47]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+[[timing.port]]
+name = "stg_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "lng_ready"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "rbd_ready"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "ctl_clear"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "*"

@@ -42,6 +42,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
 
+# Candidate and overflow results are registered at the pins: the lane keeps 270 ps of the cycle for
+# them, and they change no sooner than 20 ps after the mean register clock (port budget table).
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+output_ns = [-0.02, 0.8]
+
+[[timing.port]]
+name = "ins_overflow_*"
+modes = ["func"]
+output_ns = [-0.02, 0.8]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
