@@ -68,9 +68,11 @@ module daf_assoc_scan
   // SLOT STORAGE
   // The slots take the record bits straight from the candidate pins, so they double as the input
   // registers. Every scan result loads the next free slot, and an empty one is simply overwritten.
-  // Each candidate of a slot has a clock gate of its own: one gate for a slot's 1,184 flops was
+  // Each lane's part of a slot has a clock gate of its own. One gate for a slot's 1,184 flops was
   // clocked far ahead of them and its branch ended 86 ps from the mean register clock (sign-off
-  // run R6, clocks and gating checks). All gates of a slot share one enable.
+  // run R6, clocks and gating checks); a gate for each candidate gave 64 gated trees over the pins,
+  // whose clock nets the global route could not fit (runs R8, R9). All gates of a slot share one
+  // enable.
   logic                   filled;
   logic                   empty;
   logic [SLOT_BITS-1:0]   load_slot;
@@ -86,25 +88,25 @@ module daf_assoc_scan
 
     assign load = arrive && load_slot == SLOT_BITS'(s);
 
-    for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
-      logic                clk_candidate;
-      logic [ID_BITS-1:0]  candidate_lid;
-      logic [63:0]         candidate_record;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic                                clk_lane;
+      logic [HASH_WAYS-1:0][ID_BITS-1:0]   lane_lid;
+      logic [HASH_WAYS-1:0][63:0]          lane_record;
 
       daf_clock_gate u_gate_slot (
         .clk         (clk),
         .enable      (load),
         .test_enable (scan_en),
-        .gated_clk   (clk_candidate)
+        .gated_clk   (clk_lane)
       );
 
-      always_ff @(posedge clk_candidate) begin
-        candidate_lid <= arrive_lid[c];
-        candidate_record <= arrive_record[c];
+      always_ff @(posedge clk_lane) begin
+        lane_lid <= arrive_lid[lane*HASH_WAYS+:HASH_WAYS];
+        lane_record <= arrive_record[lane*HASH_WAYS+:HASH_WAYS];
       end
 
-      assign stored_lid[c] = candidate_lid;
-      assign stored_record[c] = candidate_record;
+      assign stored_lid[lane*HASH_WAYS+:HASH_WAYS] = lane_lid;
+      assign stored_record[lane*HASH_WAYS+:HASH_WAYS] = lane_record;
     end
 
     assign slot_lid[s] = stored_lid;
