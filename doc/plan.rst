@@ -457,7 +457,8 @@ SLVT cells are at most 28% of the cells at every level. Every SRAM view is typic
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7786b15. Its last change gave each candidate of an association scan slot a clock
-gate of its own, since one gate for a slot's 1,184 flops was clocked too early and its registers ended 86 ps
-from the mean register clock (sign-off run R6). Later RTL changes need a reason from a report, a review or a
-failing test, named in the commit.
+The RTL is frozen at commit 83a0e90. Its last changes gave each lane's part of an association scan slot a clock
+gate of its own. One gate for a slot's 1,184 flops was clocked too early and its registers ended 86 ps from
+the mean register clock (sign-off run R6). A gate for each of a slot's 16 candidates then gave 64 gated trees
+whose clock nets the partition's global route could not fit (runs R8, R9). Later RTL changes need a reason
+from a report, a review or a failing test, named in the commit.
