@@ -231,3 +231,146 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 7,332
      - `routing_first_pass.rst`
+   * - T1
+     - `daf_lane`, `daf_assoc`
+     - f742201
+     - port slack against the first budget (R5, R6 sign-off data)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port budget table
+   * - T2
+     - `daf_top`
+     - f742201
+     - wire transit between partitions on G1's tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port budget table
+   * - G2
+     - `daf_top`
+     - 7786b15
+     - global route with the M8 guard on G1's tree, 3 iterations, stopped
+     - 
+     - 
+     - 
+     - 21,102
+     - 
+     - 
+     - `top_routing.rst`
+   * - C4
+     - `daf_top`
+     - 760201c
+     - tree with partition and SRAM clock pins trimmed, channels blocked
+     - -39.0
+     - -85
+     - +7.4
+     - 
+     - 
+     - 4,280
+     - `top_routing.rst`
+   * - G3
+     - `daf_top`
+     - 760201c
+     - global route on C4, stopped after 50 iterations
+     - 
+     - 
+     - 
+     - 39 grid cells
+     - 
+     - 
+     - `top_routing.rst`
+   * - P9
+     - `daf_top`
+     - 760201c plus the strip blockage
+     - placement, strip under the association blocked (taken out)
+     - -422.2
+     - -150,681
+     - +1.1
+     - 
+     - 
+     - 3,921
+     - `top_routing.rst`
+   * - G4
+     - `daf_top`
+     - 760201c
+     - global route probe on C4
+     - 
+     - 
+     - 
+     - 3,537
+     - 
+     - 
+     - `top_routing.rst`
+   * - R7
+     - `daf_lane`
+     - 51af3dc
+     - SIGNOFF PASS on the new budget
+     - +2.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,255
+     - `partitions_second_pass.rst`
+   * - R8
+     - `daf_assoc`
+     - 7ff1b87
+     - global route failed, 286 overflow
+     - -78.6 (tree)
+     - -192
+     - +10.0
+     - 286
+     - 
+     - 7,154
+     - `partitions_second_pass.rst`
+   * - R9
+     - `daf_assoc`
+     - 14c79f7
+     - global route failed, 431 overflow
+     - -81.4 (tree)
+     - -310
+     - +9.8
+     - 431
+     - 
+     - 7,165
+     - `partitions_second_pass.rst`
+   * - C7
+     - `daf_top`
+     - 14c79f7
+     - tree on the interleaved association pins
+     - -33.0
+     - -90
+     - +8.9
+     - 
+     - 
+     - 4,231
+     - `top_routing.rst`
+   * - G5
+     - `daf_top`
+     - 14c79f7
+     - global route probe on C7
+     - 
+     - 
+     - 
+     - 1,242
+     - 
+     - 
+     - `top_routing.rst`
+   * - G6
+     - `daf_top`
+     - 14c79f7
+     - global route and repair on C7
+     - -56.2
+     - -103
+     - -3.9
+     - 0
+     - 
+     - 4,367
+     - `top_routing.rst`

@@ -49,9 +49,56 @@ where the placer had put the top's own logic (the dispatch registers at the lane
 overflow banks), and around the overflow banks' gated clock roots, whose double-spaced rules the router
 dropped one by one.
 
-Fix (G3)
---------
+Channels kept free (G3)
+-----------------------
 
 Soft placement blockages now cover the two channels north of the association, the channel east of it, and
 the strips along the notch and the south edge (`flow/daf_top/partitions.tcl`). The global placer keeps out
-of them; legalization and repair can still place cells there.
+of them; legalization and repair can still place cells there. On that placement and the tree of run C4 the
+global route came close but did not finish. Its reports every ten iterations gave 151, 36, 35, 66 and 39
+overflowing grid cells, most of them over the east end of `u_lane0` (x 140 to 150 um, y 240 to 270 um), and
+after 45 minutes it was stopped.
+
+Blocking the strip between the east staging SRAM and the association as well moved the overflow banks away
+from the lanes' overflow pins, and the placed setup fell from +37.8 to -422.2 ps (run P9). That blockage
+was taken out again.
+
+Interleaved buses (G4, G5)
+--------------------------
+
+The global router that `global_route -use_cugr` selects takes nine seconds on the top, so it served as a
+probe. On C4's database it left 3,537 wire overflow, worst on M4 in the channel under `u_lane0` at
+x = 98 um. There both candidate buses from the north ran sideways: the association took lane 0's bus on the
+west half of its north edge and lane 1's on the east half, so each bus closed up from the lane's 126 um to
+60 um inside the 12 um channel. The association's floorplan now interleaves the two buses bit by bit along
+the whole edge (run R9), and each bit drops straight from its lanes. The top took the new pins from an
+abstract of the association's power-grid database. On that floorplan (tree C7) the probe left 1,242
+overflow, worst at the south edge under the west staging SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - global route
+     - overflow
+   * - G1
+     - first
+     - stock layers, 5 iterations
+     - 71,266
+   * - G2
+     - first
+     - M8 guard, 3 iterations
+     - 21,102
+   * - G3
+     - channels blocked
+     - M8 guard, 50 iterations, stopped
+     - 39 grid cells
+   * - G4
+     - channels blocked
+     - probe
+     - 3,537
+   * - G5
+     - buses interleaved
+     - probe
+     - 1,242
