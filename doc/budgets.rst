@@ -108,9 +108,26 @@ partitions' figures in T1 carry their extracted ones. The flat timing below chec
    * - association `cand0_*` to `cand3_*` inputs
      - 750 / 0 ps
      - 470 / 20 ps
+   * - association `lng_ready`, `stg_fused_ready` inputs
+     - 750 / 0 ps
+     - 600 / 0 ps
    * - every other port of both partitions
      - 750 / 0 ps
      - 750 / 0 ps, unchanged
+
+The shift mode keeps 7 ns outside on every port, with the same -20 and 20 ps minimums on the candidate
+buses as the functional mode.
+
+The two ready inputs open the skid buffers' clock gates, which the tree clocks ahead of the registers. With
+750 ps outside they missed the gates' setup by up to 49.9 ps at sign-off (run R10). At the top they leave
+registers beside the association's south edge and arrive about 275 ps (`lng_ready`) and 250 ps
+(`stg_fused_ready`) after the top's register mean (run T3, the routed top's global-route parasitics), so
+600 ps still leaves the top half of its share.
+
+Run T3 also measured the candidate wires on the top's final floorplan, with the interleaved northern buses:
+lane 0's bits now drop straight into the association (2 ps), lane 1's cross lane 0 within 135 ps, and lane 3's
+bus, which runs along the south edge and up the channel past lane 2's traffic, takes up to 325 ps, more than
+the 200 ps that the budget gives the top. The flat timing shows what that costs.
 
 Worst slack per instance
 ------------------------

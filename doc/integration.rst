@@ -43,6 +43,8 @@ Partitions
 ----------
 
 The lane is hardened once and placed four times (`u_lane0` and `u_lane1` in R0 in the north-west quadrant,
-`u_lane2` in MX and `u_lane3` in R0 in the south-east one), under one constraint set: every input and output
-has 750 ps of the 1,071.8 ps period outside the partition, against the mean clock arrival. The association
-uses the same budget. Both partitions end their grid in M6 straps, which the top joins with M7 straps.
+`u_lane2` in MX and `u_lane3` in R0 in the south-east one), under one constraint set. Against the mean clock
+arrival at the partition's registers, every lane input has 750 ps of the 1,071.8 ps period outside the
+partition, and the candidate and overflow outputs 800 ps, changing no sooner than 20 ps after that arrival.
+The association's candidate inputs arrive within 470 ps and no sooner than 20 ps, and its other ports have
+750 ps outside. The port budget table gives the figures these rest on. Both partitions end their grid in M6 straps, which the top joins with M7 straps.

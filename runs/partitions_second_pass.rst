@@ -62,5 +62,44 @@ file, on the clock nets of the slot gates:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The new M5 straps over the banks, 1.08 um apart, had taken the vertical tracks there. They are now 2.16 um
-apart. The same run (R9) also interleaves the two northern candidate buses for the top (runs on the top's
-route).
+apart, and the same run (R9) interleaves the two northern candidate buses for the top (record of the top's
+route). R9 still ended with 431 overflow, nearly all of it on the slot gates' clock nets north-east of the
+banks (`clknet_*_u_scan.g_slot.g_candidate.*`): 64 gated trees, each over a candidate's 74 flops spread along
+the pins, crossed one another there.
+
+Gates by lane (R10)
+-------------------
+
+A gate for each lane's part of a slot (16 gates of 296 flops) keeps the early-clock fault of R6 away and
+gives a quarter of the gated trees. The placed setup rose from -43.3 ps (R9) to +12.2 ps, the global route converged
+in 7 minutes, and the detailed route ended clean in 17 minutes at seven threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own timing)
+     - R4 (first budget, slot gates)
+     - R10 (budget now, lane gates)
+   * - placement, setup
+     - -16.6 ps
+     - +12.2 ps
+   * - tree, setup / hold
+     - -118.7 / +9.4 ps
+     - -62.8 / +9.8 ps
+   * - global route, overflow
+     - 0
+     - 0
+   * - final, setup / hold
+     - -323.0 / -62.7 ps
+     - -41.1 / -5.4 ps
+   * - final, setup TNS
+     - -33,206 ps
+     - -98 ps
+   * - cells after the tree, final
+     - 44,081, 45,288
+     - 41,740, 42,447
+
+The three setup misses left are ready inputs from the top into the long-only and fused skid buffers' clock
+gates (`lng_ready` -41.1 ps, `stg_fused_ready` -20.3 ps); those ports keep the 750 ps budget. The hold misses
+(-5.4 ps) are candidate pins into lane 3's slot registers; the ECO stage that would mend them stays off for
+this partition (DRT-1231 on R4).

@@ -102,3 +102,23 @@ overflow, worst at the south edge under the west staging SRAM.
      - buses interleaved
      - probe
      - 1,242
+   * - G6
+     - buses interleaved
+     - M8 guard, full stage with repair
+     - 0
+
+Converged route (G6)
+--------------------
+
+On the tree of run C7 the stage's own global route converged with no overflow, and its repairs kept it
+there (20 minutes at six threads):
+
+.. code-block:: text
+
+   M6              708973        102225           14.42%             0 /  0 /  0
+   M7             1119035         97894            8.75%             0 /  0 /  0
+   Total          6086627        948602           15.59%             0 /  0 /  0
+
+After the repairs setup is -56.2 ps and hold -3.9 ps. The three failing setup endpoints are clock gate
+enables behind input ports, `det_valid` into the input gates and `mrg_ready` into the frame's status gate,
+whose gates are clocked well ahead of the registers that the ports' budgets count from.

@@ -37,9 +37,15 @@ set_input_delay {*}$outside -max 470 $candidates
 set_input_delay {*}$outside -min 20 $candidates
 
 # Staging reads, fused records and long-only records
-set staging_inputs [get_ports {stg_read_ready stg_data_valid stg_data_record[*] stg_fused_ready lng_ready}]
+set staging_inputs [get_ports {stg_read_ready stg_data_valid stg_data_record[*]}]
 set_input_delay {*}$outside -max 750 $staging_inputs
 set_input_delay {*}$outside -min 0 $staging_inputs
+
+# The two skid buffers' ready inputs come from registers beside the partition's south edge and
+# open clock gates here, so they get 600 ps outside (port budget table).
+set ready_inputs [get_ports {stg_fused_ready lng_ready}]
+set_input_delay {*}$outside -max 600 $ready_inputs
+set_input_delay {*}$outside -min 0 $ready_inputs
 set staging_outputs [get_ports {stg_read_valid stg_read_sid[*] stg_fused_valid stg_fused_sid[*] stg_fused_record[*] lng_valid lng_record[*]}]
 set_output_delay {*}$outside -max 750 $staging_outputs
 set_output_delay {*}$outside -min 0 $staging_outputs

@@ -26,7 +26,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set inputs [get_ports {cand0_* cand1_* cand2_* cand3_* stg_read_ready stg_data_valid stg_data_record[*] stg_fused_ready lng_ready rbd_ready ctl_clear core_rst_n scan_mode scan_in[*]}]
+# The candidate buses change no sooner than 20 ps after the mean register clock, in this mode too.
+set candidates [get_ports {cand0_* cand1_* cand2_* cand3_*}]
+set_input_delay {*}$outside -max 7000 $candidates
+set_input_delay {*}$outside -min 20 $candidates
+
+set inputs [get_ports {stg_read_ready stg_data_valid stg_data_record[*] stg_fused_ready lng_ready rbd_ready ctl_clear core_rst_n scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 7000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 

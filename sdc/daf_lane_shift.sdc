@@ -30,6 +30,10 @@ set inputs [get_ports {qry_* ins_valid ins_id[*] ins_record[*] cfg_* ctl_clear c
 set_input_delay {*}$outside -max 7000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-set outputs [get_ports {cand_* ins_overflow_* scan_out[*]}]
-set_output_delay {*}$outside -max 7000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+# Results change no sooner than 20 ps after the mean register clock, in this mode too.
+set results [get_ports {cand_* ins_overflow_*}]
+set_output_delay {*}$outside -max 7000 $results
+set_output_delay {*}$outside -min -20 $results
+
+set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

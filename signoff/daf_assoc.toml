@@ -46,14 +46,24 @@ load_ff = 4.0
 against = "mean"
 
 [[timing.port]]
-name = "stg_*"
+name = "stg_read_ready"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "stg_data_*"
 modes = ["func"]
 input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "lng_ready"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "stg_fused_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "rbd_ready"
@@ -78,11 +88,41 @@ input_ns = [0.0, 0.75]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [0.02, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
+
+[[timing.port]]
+name = "stg_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "lng_ready"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "rbd_ready"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "ctl_clear"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
 
 [[allow]]
 what = "latch"

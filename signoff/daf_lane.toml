@@ -63,6 +63,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 against = "mean"
 
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [-0.02, 7.0]
+
+[[timing.port]]
+name = "ins_overflow_*"
+modes = ["shift"]
+output_ns = [-0.02, 7.0]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
