@@ -133,7 +133,9 @@ Worst slack per instance
 ------------------------
 
 Flat timing across the hierarchy (`make flat-timing`), worst slack of the paths that cross each instance's
-boundary, both directions, func mode.
+boundary, both directions, func mode. It needs the top's final netlist and parasitics, which do not exist
+yet (the top's ECO stage stopped), so the table is still empty. The budget now rests on the partitions'
+sign-off timing (T1, R7, R11) and the top's wire measurements (T2, T3).
 
 .. list-table::
    :header-rows: 1

@@ -374,3 +374,47 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 4,367
      - `top_routing.rst`
+   * - T3
+     - `daf_top`
+     - 14c79f7
+     - wire transit and ready-input arrival on G6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port budget table
+   * - G7
+     - `daf_top`
+     - 14c79f7
+     - detailed route clean; ECO reroute stopped, DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 0 (route)
+     - 
+     - `top_routing.rst`
+   * - R10
+     - `daf_assoc`
+     - 83a0e90
+     - routed to GDS, lane-gated slots
+     - -41.1
+     - -98
+     - -5.4
+     - 0
+     - 0
+     - 7,184
+     - `partitions_second_pass.rst`
+   * - R11
+     - `daf_assoc`
+     - 91927cc
+     - sign-off of R10: SIGNOFF OPEN (ir, clocks), figures recorded
+     - +5.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 7,184
+     - `partitions_second_pass.rst`

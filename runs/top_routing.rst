@@ -122,3 +122,23 @@ there (20 minutes at six threads):
 After the repairs setup is -56.2 ps and hold -3.9 ps. The three failing setup endpoints are clock gate
 enables behind input ports, `det_valid` into the input gates and `mrg_ready` into the frame's status gate,
 whose gates are clocked well ahead of the registers that the ports' budgets count from.
+
+Detailed route and ECO (G7)
+---------------------------
+
+The detailed route of G6's database ended clean in 44 minutes at eight threads (9,595 violations after the
+first pass, 0 at the end, 18.7 GB at its peak). The ECO stage, on the routed database's own extraction,
+found 48 slew misses and 43 hold misses (139 with the test ports free), added 70 buffers and resized 2 cells.
+Its reroute of their nets then ran the detailed router over the whole top again and stopped in its third
+pass, as on the association's first ECO:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1446.
+   [INFO DRT-0199]   Number of violations = 395.
+   Error: eco.tcl, 74 DRT-1231
+
+So the top has a clean routed database (`8_route.odb`) but no final database, GDS or sign-off run, and the
+flat timing has not run on real data. Not done: the ECO with the untouched nets' wires kept (or the failing
+pins' nets destroyed too), the final stage, the top's sign-off run and the flat timing before and after the
+rebudget.
