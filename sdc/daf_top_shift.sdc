@@ -36,22 +36,29 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_control.u_fabr
 set_false_path -hold -from [get_cells {u_control.commit_range_shift* u_control.commit_azimuth_shift* u_control.commit_weight_* u_control.commit_gate*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {u_control.snapshot_*}] -to [get_clocks fabric_clk]
 
+# CORE RESET
+# core_rst_n is asserted asynchronously, and in shift the tester moves it only with the clocks
+# stopped, between shift sequences: as in func, its release has no hold or removal check. Its
+# assertion and release are still timed within one tester cycle through the port budgets below.
+set_false_path -hold -from [get_ports core_rst_n]
+
 # PORT BUDGETS
-# Every port keeps half of the tester's cycle.
+# Every port keeps 40% of the tester's cycle, so that a path from an input to an output, such as
+# core_rst_n clearing mrg_valid and det_ready, fits in one cycle with the two budgets.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
 set core_inputs [get_ports {det_valid det_data[*] det_first det_last mrg_ready core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {det_ready mrg_valid mrg_data[*] mrg_kind[*] mrg_first mrg_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready fabric_rst_n scan_in[12]}]
-set_input_delay {*}$fabric -max 5000 $fabric_inputs
+set_input_delay {*}$fabric -max 4000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq scan_out[12]}]
-set_output_delay {*}$fabric -max 5000 $fabric_outputs
+set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs

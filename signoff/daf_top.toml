@@ -69,12 +69,13 @@ name = "fabric_clk"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# Shift mode: every port at half the tester's period
+# Shift mode: every port at 40% of the tester's period, so that an input-to-output path (the core
+# reset clearing mrg_valid and det_ready) fits in one cycle
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -82,6 +83,16 @@ load_ff = 4.0
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock gate's branch of the tree to another's, inserted by the flow"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the AHB-Lite slave has no wait states and never signals an error: hreadyout is tied to 1 and hresp to OKAY (interface notes, register interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word-sized accesses are decoded, so the byte address is not read; htrans[1] alone tells an active transfer (NONSEQ and SEQ are treated alike); bursts and protection are not used; no register has a field above bit 19 of hwdata"
 
 # CLOCK CROSSINGS
 [[crossing]]
