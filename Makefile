@@ -88,10 +88,12 @@ FLOW_CORNERS := slow fast
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
 ECO_REPAIR ?= 1
+ECO_REROUTE ?= touched
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
 GRT_GUARD_LAYER ?=
 CTS_NDR ?=
-export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR
+CTS_OBSTRUCTION_AWARE ?= 1
+export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR ECO_REROUTE PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \

@@ -31,6 +31,9 @@ set tree_options {}
 if {[info exists ::env(CTS_NDR)] && $::env(CTS_NDR) ne ""} {
   lappend tree_options -apply_ndr $::env(CTS_NDR)
 }
+if {[info exists ::env(CTS_OBSTRUCTION_AWARE)] && !$::env(CTS_OBSTRUCTION_AWARE)} {
+  lappend tree_options -no_obstruction_aware
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets {*}$tree_options
 

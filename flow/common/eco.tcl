@@ -62,6 +62,19 @@ if {![llength $changed]} {
       }
     }
   }
+  # ECO_REROUTE = all takes every signal wire up and keeps the guides: at the top, a reroute of
+  # the touched nets alone stopped with DRT-1231 (a pin without access point) on nets that the
+  # repair had not touched (run G7).
+  if {$::env(ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  } elseif {$::env(ECO_REROUTE) ne "touched"} {
+    error "ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
+  }
+  puts "ECO: wires of [dict size $touched] nets destroyed"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

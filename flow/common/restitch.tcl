@@ -42,6 +42,29 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The chain starts behind the port's input buffer: a flop hung on the port's own net would leave
+# the port without a buffer and the buffer without a load.
+proc chain_start_net {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
 # The input of the first buffer ahead of a scan output port.
 proc chain_end_input {block index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -121,7 +144,7 @@ foreach entry $::env(SCAN_CHAINS) {
     set last [expr {($chain + 1) * $count / [llength $indices] - 1}]
     set members [lrange $ordered $first $last]
 
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set previous [chain_start_net $block $index]
     set previous_clock ""
     foreach flop $members {
       set flop_clock [[$flop findITerm CLK] getNet]

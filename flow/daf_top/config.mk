@@ -32,16 +32,38 @@ MAX_ROUTING_LAYER := M7
 # given to it with no tracks, and no signal is routed there (flow/common/routing_layers.tcl).
 GRT_GUARD_LAYER := M8
 
+# CLOCK TREE
+# The tree builder's own legalization moved the buffers of the egomotion stages' gated trees out
+# of the sinks' box, which spans the staging SRAMs, to the association's halo edge 30 to 60 um
+# away: 499 clock pins at up to 200 ps of slew at TT (run S1). Without it the buffers land where
+# the tree puts them and the detailed placer moves them off the SRAMs.
+CTS_OBSTRUCTION_AWARE := 0
+
 # SCAN
 # The partitions keep their own chains; the top stitches only its own registers.
 SCAN_CHAINS := core_clk:10,11 fabric_clk:12
 SCAN_EXCLUDE := *_sync.stage1
 SCAN_BAND := 4.32
 
+# ECO
+# A reroute of the touched nets alone stopped with DRT-1231 (a pin without access point) on
+# scan pins of nets that the repair had not touched (run G7): every signal wire is taken up and
+# routed again along the kept guides.
+ECO_REROUTE := all
+
 # POWER GRID
+# M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
+# their M6 straps, reached from the M7 straps above: a 5.4 um M7 pitch and an M8/M9 mesh of 2 um
+# straps at 7.2 um took the static drop at the partitions from 8.5% to 2.1% in an analysis of the
+# routed top with rebuilt grids (run I1). 43.2 um, the feed pitch, is six mesh pitches.
 STRAP_PITCH := 10.8
-MESH_PITCH := 21.6
+M7_PITCH := 5.4
+MESH_PITCH := 7.2
 FEED_PITCH := 43.2
+# The core grid stops this far from a macro. At the partitions' 2.16 um halo the topmost rail of
+# the channel below u_lane0 lay past the ends of the M5 straps and was fed only along its own
+# length, 31% of drop (run I1).
+GRID_HALO := 1.56
 TOP_SUPPLY_LAYER := M9
 
 # PLACEMENT
@@ -50,4 +72,4 @@ SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
-export LANE_ORIENTATIONS STRAP_PITCH MESH_PITCH FEED_PITCH TOP_SUPPLY_LAYER
+export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO TOP_SUPPLY_LAYER
