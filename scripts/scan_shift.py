@@ -169,6 +169,29 @@ def bus(text):
     return [plain(text)]
 
 
+# A block's scan pin reaches its top-level port through the top's port and hold buffers.
+def to_port(module, net, forward):
+    drivers, loads = {}, {}
+    for instance, (cell, pins) in module["instances"].items():
+        if cell.startswith("BUF") and "A" in pins and "Y" in pins:
+            drivers[plain(pins["Y"])] = plain(pins["A"])
+            loads.setdefault(plain(pins["A"]), []).append(plain(pins["Y"]))
+    for _ in range(64):
+        base, bit = port_bits(net) if re.match(r"\w+(\[\d+\])?$", net) else (None, None)
+        if base in module["ports"]:
+            return net
+        if forward:
+            following = loads.get(net, [])
+            if len(following) != 1:
+                break
+            net = following[0]
+        else:
+            if net not in drivers:
+                break
+            net = drivers[net]
+    raise Unreadable(f"net {net} reaches no top-level port through buffers")
+
+
 def block_chains(module, name, chains):
     derived = []
     instances = [(instance, pins) for instance, (cell, pins) in sorted(module["instances"].items()) if cell == name]
@@ -183,8 +206,10 @@ def block_chains(module, name, chains):
             bit = port_bits(chain["in"])[1] or 0
             if bit >= len(inputs) or bit >= len(outputs):
                 raise Unreadable(f"{instance} has no scan bit {bit}")
-            derived.append({"index": port_bits(inputs[bit])[1], "clock": chain["clock"], "in": inputs[bit],
-                            "out": outputs[bit], "length": chain["length"], "flops": [], "block": instance})
+            scan_in = to_port(module, inputs[bit], forward=False)
+            scan_out = to_port(module, outputs[bit], forward=True)
+            derived.append({"index": port_bits(scan_in)[1], "clock": chain["clock"], "in": scan_in,
+                            "out": scan_out, "length": chain["length"], "flops": [], "block": instance})
     return derived
 
 
