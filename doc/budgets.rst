@@ -132,29 +132,58 @@ the 200 ps that the budget gives the top. The flat timing shows what that costs.
 Worst slack per instance
 ------------------------
 
-Flat timing across the hierarchy (`make flat-timing`), worst slack of the paths that cross each instance's
-boundary, both directions, func mode. It needs the top's final netlist and parasitics, which do not exist
-yet (the top's ECO stage stopped), so the table is still empty. The budget now rests on the partitions'
-sign-off timing (T1, R7, R11) and the top's wire measurements (T2, T3).
+Flat timing across the hierarchy (`make flat-timing`): all levels' final netlists, each instance with its own
+level's sign-off SPEF, func mode, worst slack of the paths that enter (in) and leave (out) each instance,
+setup at SS and hold at FF, in ps. Both runs use the same top: the routed top of run G7 without its ECO
+(run S1's final netlist and SPEF), whose floorplan took the association's pins from an older abstract, so
+its wires end where those pins were. F1 puts the first-budget partitions in it (lane R5, association R6),
+F2 the rebudgeted ones (lane R7, association R11).
 
 .. list-table::
    :header-rows: 1
 
    * - instance
-     - first budget (run F1), setup SS / hold FF
-     - budget now (run F2), setup SS / hold FF
+     - F1 setup SS, in / out
+     - F1 hold FF, in / out
+     - F2 setup SS, in / out
+     - F2 hold FF, in / out
    * - `u_lane0`
-     - pending
-     - pending
+     - +116.8 / -90.8
+     - -22.5 / +69.2
+     - +116.8 / -82.5
+     - -12.8 / +95.2
    * - `u_lane1`
-     - pending
-     - pending
+     - +82.3 / -44.6
+     - +31.9 / +124.1
+     - +82.3 / -36.2
+     - +43.6 / +117.9
    * - `u_lane2`
-     - pending
-     - pending
+     - +68.6 / -56.0
+     - +9.9 / +147.9
+     - +31.9 / -47.5
+     - +18.4 / +142.8
    * - `u_lane3`
-     - pending
-     - pending
+     - +197.2 / -73.4
+     - +50.5 / +110.8
+     - +165.4 / -16.5
+     - +56.2 / +122.8
    * - `u_assoc`
-     - pending
-     - pending
+     - -73.4 / +313.4
+     - -13.8 / +38.4
+     - +112.8 / +312.1
+     - -13.3 / +36.1
+
+The rebudget did what it was for: the association's candidate inputs went from -73.4 ps (lane 3's bus into
+`u_scan`) to +112.8 ps. In F2 every partition's own worst setup is positive (lanes +30.7 to +32.8 ps,
+association +8.4 ps); in F1 the association's was that -73.4 ps. What still fails:
+
+* Lane outputs `ins_overflow_valid` into the top's `overflow_total` counter (-82.5 ps from `u_lane0`):
+  a path of the top's own, from a port register of the lane into an adder at the top, which the top's
+  repair sees only against the lane's view.
+* Hold into `u_lane0` (`qry_sid`, -12.8 ps) and into the association (`stg_data_record`, -13.3 ps) at FF:
+  this top had not been through its ECO, and its hold repair times the partitions by their views, which
+  the flat timing does not.
+* The top's own setup misses (-82.5 ps) and hold misses (-13.9 ps) are the G7 database's, before its ECO.
+
+The figures are copied from each run's `report.txt`; excerpts are in the runs record of the top's second
+pass.

@@ -13,7 +13,7 @@ Placement and supply
 * `det_` pins are on the south edge under the input logic (west half of the south-west quadrant), `mrg_` pins
   on the south edge under the staging SRAMs, `core_clk` between them, and `ahb_`, `fabric_clk`,
   `fabric_rst_n` and `scan_` on the west edge. The notch edges carry no pins.
-* Signals use M1 to M7. M7 also carries supply straps (0.544 um at a 5.4 um pitch for each pair) that land
+* Signals use M1 to M7. M7 also carries supply straps (0.288 um at a 5.4 um pitch for each pair) that land
   on the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.2 um pitch for each
   pair). The SoC feeds each rail at M9 points 43.2 um apart, VDD and VSS staggered by 21.6 um, one 16 um pad
   over each point; the analysis feeds the M9 strap under a pad at five points 3.2 um apart along it. The

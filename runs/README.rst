@@ -418,3 +418,58 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 7,184
      - `partitions_second_pass.rst`
+   * - G8
+     - `daf_top`
+     - 0c9a425 (ECO_REROUTE = all)
+     - ECO on G7 with every wire rerouted: clean
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `top_second_pass.rst`
+   * - S1
+     - `daf_top`
+     - 23b57b5 (G7, no ECO)
+     - final, GDS and sign-off without drc, lvs and function: SIGNOFF FAIL
+     - -24.0 (flow), -34.2 (sign-off)
+     - -27.5 (flow)
+     - -13.9
+     - 
+     - 
+     - 4,367
+     - `top_second_pass.rst`
+   * - I1
+     - `daf_top`
+     - on S1's database
+     - static drop of rebuilt grids in sign-off's IR script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `top_second_pass.rst`
+   * - F1
+     - all
+     - S1's top, lane R5, association R6
+     - flat timing, first budget
+     - -90.8 (top), -73.4 (association)
+     - 
+     - -22.5
+     - 
+     - 
+     - 
+     - `top_second_pass.rst`
+   * - F2
+     - all
+     - S1's top, lane R7, association R11
+     - flat timing, budget now
+     - -82.5 (top), +8.4 (association)
+     - 
+     - -13.9
+     - 
+     - 
+     - 
+     - `top_second_pass.rst`

@@ -54,8 +54,10 @@ ECO_REROUTE := all
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
 # their M6 straps, reached from the M7 straps above: a 5.4 um M7 pitch and an M8/M9 mesh of 2 um
-# straps at 7.2 um took the static drop at the partitions from 8.5% to 2.1% in an analysis of the
-# routed top with rebuilt grids (run I1). 43.2 um, the feed pitch, is six mesh pitches.
+# straps at 7.2 um took the static drop at the partitions from 8.5% to 2.0% in an analysis of the
+# routed top with rebuilt grids (run I1). The M7 straps are 0.288 um wide: 0.544 um gave the same
+# drop and left the global router five nets over u_lane0 that it could not place (run G9).
+# 43.2 um, the feed pitch, is six mesh pitches.
 STRAP_PITCH := 10.8
 M7_PITCH := 5.4
 MESH_PITCH := 7.2

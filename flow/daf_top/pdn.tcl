@@ -18,7 +18,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 # 2 um is the widest M8 and M9 strap, and straps that wide need 1 um between them.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
