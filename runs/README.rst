@@ -473,3 +473,25 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `top_second_pass.rst`
+   * - G9
+     - `daf_top`
+     - 0c9a425
+     - second floorplan, M7 straps 0.544 um at 5.4 um: global route stopped with 20 cells over
+     - -18.9 (tree)
+     - 
+     - +9.7 (tree)
+     - 20 (iteration 80: 14)
+     - 
+     - 
+     - `top_second_pass.rst`
+   * - G10
+     - `daf_top`
+     - 933c20b
+     - second floorplan, M7 straps 0.288 um: global route converged
+     - -45.3
+     - -134.5
+     - +9.7
+     - 0
+     - 
+     - 4,274
+     - `top_second_pass.rst`
