@@ -38,8 +38,9 @@ set_false_path -hold -from [get_cells {u_control.snapshot_*}] -to [get_clocks fa
 
 # CORE RESET
 # core_rst_n is asserted asynchronously, and in shift the tester moves it only with the clocks
-# stopped, between shift sequences: as in func, its release has no hold or removal check. Its
-# assertion and release are still timed within one tester cycle through the port budgets below.
+# stopped, between shift sequences: as in func, its paths are bounded to one tester cycle instead
+# of being timed against an edge, and its release has no hold or removal check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # PORT BUDGETS
