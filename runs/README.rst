@@ -495,3 +495,36 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 4,274
      - `top_second_pass.rst`
+   * - S2
+     - `daf_top`
+     - 0c9a425 (G10, no ECO)
+     - sign-off without drc, lvs and function: SIGNOFF FAIL
+     - -31.2
+     - 
+     - -0.4
+     - 
+     - 
+     - 4,274
+     - `top_second_pass.rst`
+   * - S3
+     - `daf_top`
+     - 933c20b (G10 with ECO)
+     - routed to GDS, full sign-off
+     - -34.5
+     - 
+     - +1.1 (flow)
+     - 0
+     - 0
+     - 4,279
+     - `top_second_pass.rst`
+   * - F3
+     - all
+     - S3's top, lane R7, association R11
+     - flat timing of the final top
+     - -69.4 (top), -39.4 (`u_lane2`)
+     - 
+     - -20.0 (association)
+     - 
+     - 
+     - 
+     - `top_second_pass.rst`

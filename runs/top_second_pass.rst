@@ -195,3 +195,93 @@ hold:
 The failing setup endpoints are clock gate enables fed from input ports, as in G6: `mrg_ready` into
 `u_packer.u_output_gate` and `u_frame.u_status_gate` (-45.3 and -45.1 ps), and `det_data` into the input
 registers (-12.4 ps).
+
+Sign-off of G10 before its ECO (S2)
+-----------------------------------
+
+While G10's ECO ran, its routed database went through the final stage and the GDS merge in a folder of its own
+and through `signoff run --only logic,layout,timing`. Against S1: structure, macros (the association's
+abstract now matches its layout) and the shift slack pass; the flow's own timing of this database was
+-29.7 ps setup and -0.4 ps hold.
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 97 pins over; worst _36765_/Y 0.381 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.031214 ns (at least 0), det_data[59] to beat_records[59]/D;
+                      9 of 12266 endpoints miss
+                      fail hold/func/FF: -0.000367 ns (at least 0), status_cycles[1]/QN to
+                      u_control.snapshot_cycles[1]/D; 2 of 12265 endpoints miss
+   FAIL  constrained  fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an
+                      asynchronous one a set_max_delay): core_rst_n
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.067924 ns (at most 0.05359),
+                      mrg_data_reg[120]/CLK at 0.4856, mean 0.5536; 128 of 412 port registers over
+                      fail slew/func/TT: 96.515 ps (at most 60), scan_lockup_19/CLK; 29 of 4971 pins over
+   FAIL  ir           fail drop/VDD: 2.4276 % (at most 2.25), 17 mV at clkbuf_3_3_0_u_dispatch.g_lane[1].lane_clk
+                      (60.804, 86.13)
+                      fail drop/VSS: 2.5987 % (at most 2.25), 18.2 mV at clkbuf_1_0_0_u_dispatch.g_lane[0].lane_clk
+                      (60.804, 86.4)
+   power 214.3 mW
+
+* The shift constraints now bound `core_rst_n` by `set_max_delay` as the functional ones do; a timing-only
+  run on the same database then passed constrained, exceptions and sdc.
+* The drop is within the share at the partitions now (at most 15.3 mV at `u_lane0`); the worst lies in the
+  3.9 um strip between the staging SRAMs' north edge (85.1 um) and the association (89.04 um) and west of the
+  first SRAM, where the core grid's halos around both leave the rows little strap. Not fixed in this pass.
+* The lockup latches' clock pins over the slew limit: the chain reordering places each latch at the flop it
+  feeds and hangs it on the clock net of the flop before it, which can be far away. Not fixed in this pass.
+* Port skew is down from 90.6 to 67.9 ps and the gate-enable setup misses are gone, but input port registers
+  still reach 31 ps of setup miss at SS. Not fixed in this pass.
+
+G10 to GDS and its sign-off run (S3)
+------------------------------------
+
+G10's detailed route ended clean in 39 minutes at twelve threads (10,518 violations after the first pass,
+21.8 GB at the peak). The ECO (all wires rerouted) added or resized 53 cells and routed clean in 45 minutes;
+the final stage and the GDS merge followed. The flow's own timing of the final database: -34.7 ps setup,
++1.1 ps hold, 28,909 cells, 4,278.6 um2 of cell area, 8.2% SLVT.
+
+`signoff run signoff/daf_top.toml --record`:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 11 pins over; worst _36760_/Y 0.3495 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.034528 ns (at least 0), det_data[59] to beat_records[59]/D;
+                      10 of 12266 endpoints miss, by 0.1145 ns in all
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.06692 ns (at most 0.05359), mrg_data_reg[120]/CLK
+                      at 0.4857, mean 0.5527; 128 of 412 port registers over
+                      fail slew/func/TT: 97.175 ps (at most 60), scan_lockup_12/CLK; 29 of 4971 pins over
+   FAIL  ir           fail drop/VDD: 2.3323 % (at most 2.25), 16.3 mV at
+                      clkbuf_3_3_0_u_dispatch.g_lane[1].lane_clk (60.804, 86.13)
+                      fail drop/VSS: 2.4584 % (at most 2.25), 17.2 mV at
+                      clkbuf_1_0_0_u_dispatch.g_lane[0].lane_clk (60.804, 86.4)
+   PASS  lock, placement, size, structure, design, grid, parasitics, corners, crossings, equiv, bench,
+         constrained, exceptions, sdc, coverage, macros, power, gatesim, routing, mutants, rtl, lvs
+
+Hold now passes at every corner and mode. The misses stand in `signoff/pending` with their causes. The
+project's own checks of the final netlists passed: `make LEVEL=daf_top scan-shift-final` (13 of 13 chains,
+the partitions' ten through their instances), `check-final` and `make xcheck-final`.
+
+Flat timing of the final top (F3)
+---------------------------------
+
+`make flat-timing` with S3's top and the signed-off partitions (lane R7, association R11), func:
+
+.. code-block:: text
+
+   SS     group        setup ps      hold ps setup <0  hold <0 endpoints
+          u_lane0          32.8         29.0        0        0      4878
+          u_lane1          28.9         29.1        0        0      4878
+          u_lane2         -39.4         29.0        2        0      4878
+          u_lane3          32.8         29.0        0        0      4878
+          u_assoc           8.2         12.7        0        0     20492
+          top             -69.4         12.2      327        0     10397
+   FF     u_assoc         392.1        -20.0        0        7     20492
+          top             123.2         -6.0        0       28     10397
+
+Flat, the top's own setup is worse than sign-off reads it on the partitions' views (-69.4 against
+-34.5 ps): the input registers (`beat_records[59]`), the overflow counter fed by the lanes'
+`ins_overflow_valid` (-62.9 ps) and the frame's status gate (-59.6 ps). `u_lane2`'s two misses are its
+`scan_in[0]` input in func mode (-39.4 ps). At FF, hold into the association's skid registers
+(`stg_read_ready`, -20.0 ps) and 28 top endpoints (-6.0 ps) fail flat but pass on the views: the top's hold
+repair sees the association only through its timing view. These are listed as misses of the flat timing,
+not repaired in this pass.

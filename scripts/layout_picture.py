@@ -24,7 +24,8 @@ view.max_hier()
 
 # LAYERS
 # Cell outlines and the upper metals show the floorplan; the lower metals would hide it.
-shown = {"M4", "M5", "M6", "M7", "M8", "M9"}
+# PICTURE_LAYERS (for example M4,M5,M6,M7) leaves out a top's dense M8 and M9 meshes.
+shown = set(os.environ.get("PICTURE_LAYERS", "M4,M5,M6,M7,M8,M9").split(","))
 for layer in view.each_layer():
     name = layer.source.split("@")[0].split("/")[0].split(" ")[0]
     if layer.source.startswith("OUTLINE") or "PLACEMENT" in layer.source.upper():
