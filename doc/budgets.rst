@@ -185,5 +185,12 @@ association +8.4 ps); in F1 the association's was that -73.4 ps. What still fail
   the flat timing does not.
 * The top's own setup misses (-82.5 ps) and hold misses (-13.9 ps) are the G7 database's, before its ECO.
 
+On the final top (run F3: the second floorplan, routed and through its ECO, with the same partitions as F2)
+the boundaries read, setup SS in / out: `u_lane0` +181.6 / -17.6, `u_lane1` +118.9 / -62.9, `u_lane2`
+-39.4 (`scan_in[0]`) / -27.9, `u_lane3` +90.4 / -4.3, `u_assoc` +146.4 / +274.2 ps; hold FF in / out:
+lanes +54.0 / +39.3 ps at worst, `u_assoc` -20.0 (`stg_read_ready`) / +45.0 ps. Every lane output miss is
+`ins_overflow_valid` into the top's overflow counter, and the association's hold miss is at its skid
+registers; both are listed in the runs record of the top's second pass and not repaired yet.
+
 The figures are copied from each run's `report.txt`; excerpts are in the runs record of the top's second
 pass.
