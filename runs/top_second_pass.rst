@@ -257,7 +257,9 @@ the final stage and the GDS merge followed. The flow's own timing of the final d
    PASS  lock, placement, size, structure, design, grid, parasitics, corners, crossings, equiv, bench,
          constrained, exceptions, sdc, coverage, macros, power, gatesim, routing, mutants, rtl, lvs
 
-Hold now passes at every corner and mode. The misses stand in `signoff/pending` with their causes. The
+Its mutant draw passed with two survivors already in the mutant record: the lane fill's reset term
+(`rtl/daf_lane_fill.sv:36`, a lane survivor not yet answered) and the fabric commit synchronizer's reset
+(`rtl/daf_sync2.sv:12`, which no reset of the specified length can show). Hold now passes at every corner and mode. The misses stand in `signoff/pending` with their causes. The
 project's own checks of the final netlists passed: `make LEVEL=daf_top scan-shift-final` (13 of 13 chains,
 the partitions' ten through their instances), `check-final` and `make xcheck-final`.
 
