@@ -509,10 +509,10 @@ other routed figures are the flow's own timing of the final database.
    * - S3
      - `daf_top`
      - 933c20b (G10 with ECO)
-     - routed to GDS, full sign-off
+     - routed to GDS, full sign-off: SIGNOFF FAIL (the top's pending rows were written during the run)
      - -34.5
      - 
-     - +1.1 (flow)
+     - +1.1
      - 0
      - 0
      - 4,279
@@ -527,4 +527,15 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - 
+     - `top_second_pass.rst`
+   * - S4
+     - `daf_top`
+     - ceb4cce (S3's database)
+     - full sign-off again with the top's rows in `signoff/pending`: SIGNOFF OPEN (ir, slack, clocks, electrical, levels)
+     - -34.5
+     - 
+     - +1.1
+     - 0
+     - 0
+     - 4,279
      - `top_second_pass.rst`

@@ -259,7 +259,10 @@ the final stage and the GDS merge followed. The flow's own timing of the final d
 
 Its mutant draw passed with two survivors already in the mutant record: the lane fill's reset term
 (`rtl/daf_lane_fill.sv:36`, a lane survivor not yet answered) and the fabric commit synchronizer's reset
-(`rtl/daf_sync2.sv:12`, which no reset of the specified length can show). Hold now passes at every corner and mode. The misses stand in `signoff/pending` with their causes. The
+(`rtl/daf_sync2.sv:12`, which no reset of the specified length can show). Hold now passes at every corner and mode (+1.1 ps). DRC ran 258 rules on the merged GDS in 31 minutes and found
+nothing. The misses were written into `signoff/pending` with their causes while the run went on, so S3 ended
+SIGNOFF FAIL; S4, the same run again on the same database, ended SIGNOFF OPEN (ir, slack, clocks, electrical,
+and levels while the association is open), with the record check within 2% of S3's figures. The
 project's own checks of the final netlists passed: `make LEVEL=daf_top scan-shift-final` (13 of 13 chains,
 the partitions' ten through their instances), `check-final` and `make xcheck-final`.
 
