@@ -1,7 +1,9 @@
 # Association partition: one hardened block.
 kind = "block"
 kit = "asap7"
-cells = 26700                  # planned size for the check, which allows 1.5 times it: twice the estimate of 20,000
+cells = 46100                  # planned size for the check, which allows 1.5 times it: twice the 34,553 cells
+                               # of the synthesis at RTL freeze (the first estimate, 20,000, left out the scan
+                               # result slots, the rebid queue and the staging wait buffer)
 
 [limits]
 ir_drop_pct = 0.75             # the partition's share of the 3% static drop per rail; the top holds 2.25%
@@ -24,3 +26,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.032]
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 52% starting utilization
+max = 14530

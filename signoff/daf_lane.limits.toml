@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.032]
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 53% starting utilization
+max = 11330

@@ -1,7 +1,8 @@
 # Engine top: its own logic, the two output staging SRAMs, four lane instances and the association partition.
 kind = "block"
 kit = "asap7"
-cells = 16000                  # planned size for the check, which allows 1.5 times it: twice the estimate of 12,000
+cells = 31200                  # planned size for the check, which allows 1.5 times it: twice the 23,389 cells
+                               # of the synthesis at RTL freeze (the first estimate was 12,000)
 
 [limits]
 ir_drop_pct = 2.25             # the top's share of the 3% static drop per rail; each partition holds 0.75%
@@ -58,3 +59,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frame_cycles"  # from 'FIGURE frame_cycles N' in the sustained workload run
 max = 4096
+
+[[goal]]
+figure = "die_area_um2"        # bounding rectangle of the L fixed at RTL freeze: quadrants from the partitions'
+max = 133810                   # outlines, 12 um channels and the two port strips
