@@ -167,13 +167,21 @@ module daf_top_overflow
   assign empty = reserved == '0;
 
   // OVERFLOW FIGURE
+  // The returns are counted a cycle late. The lanes' return flags come straight from their port
+  // registers across the die, and the adder behind them missed setup in the flat timing (run F3).
+  // Every list ends at least two cycles after its last return, so the figure is complete by then.
+  logic [2:0] counted_returns;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      counted_returns <= '0;
       overflow_total <= '0;
     end else if (list_open) begin
+      counted_returns <= '0;
       overflow_total <= '0;
     end else begin
-      overflow_total <= overflow_total + COUNT_BITS'(return_count);
+      counted_returns <= return_count;
+      overflow_total <= overflow_total + COUNT_BITS'(counted_returns);
     end
   end
 

@@ -25,6 +25,85 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
+# SLEW UPSIZING
+# repair_design leaves some drivers over the slew limit on extracted wires. In the top's ECO it
+# repaired 59 nets and left 11 driver pins at up to 0.3495 ns, on parasitics equal to sign-off's
+# (run S3). Each driver over the limit, or the driver of each load over it, is sized up a step.
+proc slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins] && [sta::max_slew_violation_count] > 0} {
+    error "slew violations reported but none read from the report"
+  }
+  return $pins
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*?)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> base size suffix vt]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_width 0
+  foreach lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate eq "NULL" || [$candidate getWidth] <= [$master getWidth] || ![regexp {x\d+f?_} $name]} {
+      continue
+    }
+    if {[llength [lmap pattern $::env(DONT_USE) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+      continue
+    }
+    if {$best eq "" || [$candidate getWidth] < $best_width} {
+      set best $candidate
+      set best_width [$candidate getWidth]
+    }
+  }
+  return $best
+}
+
+proc upsize_slew_drivers {corner rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers {}
+    foreach name [slew_violators $corner] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    puts "ECO: [dict size $drivers] drivers over the slew limit"
+    if {![dict size $drivers]} {
+      return
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger ne ""} {
+        puts "ECO: $name [[$inst getMaster] getName] to [$bigger getName]"
+        replace_cell [get_cells $name] [lindex [get_lib_cells [$bigger getName]] 0]
+        incr sized
+      }
+    }
+    if {!$sized} {
+      return
+    }
+  }
+}
+
 global_routing_layers
 global_route -start_incremental
 set before {}
@@ -32,6 +111,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin 5 -cap_margin 5
+upsize_slew_drivers slow 3
 repair_timing -hold -hold_margin 2
 set held [release_held_inputs]
 repair_timing -hold -hold_margin 2

@@ -5,7 +5,10 @@
 # at their clock pin, gate by gate from west to east, and up and down columns of SCAN_BAND um
 # inside each gate, and cut again into that clock's chains. Where a chain passes from one
 # gate's branch to another's, a lockup latch, open while its launching clock is low, holds the
-# bit for half a cycle.
+# bit for half a cycle. The latch takes the launching flop's clock net and stands beside that
+# flop, so that it is one more sink of that flop's branch when the tree is built: placed at the
+# capturing flop instead, 29 latches of the top hung far from their clock nets' other sinks and
+# had up to 97 ps of clock slew at TT (run S3).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set band [ord::microns_to_dbu $::env(SCAN_BAND)]
@@ -146,11 +149,12 @@ foreach entry $::env(SCAN_CHAINS) {
 
     set previous [chain_start_net $block $index]
     set previous_clock ""
+    set previous_flop ""
     foreach flop $members {
       set flop_clock [[$flop findITerm CLK] getNet]
       if {$previous_clock ne "" && $flop_clock ne $previous_clock} {
         set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
-        lassign [center $flop] x y
+        lassign [center $previous_flop] x y
         $lockup setLocation $x $y
         $lockup setPlacementStatus PLACED
         [$lockup findITerm D] connect $previous
@@ -162,6 +166,7 @@ foreach entry $::env(SCAN_CHAINS) {
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
       set previous_clock $flop_clock
+      set previous_flop $flop
     }
     [chain_end_input $block $index] connect $previous
 

@@ -10,10 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, vertical straps on M5, and horizontal M6 straps that are the block's
 # supply pins, joined at the top by its M7 straps.
+# The banks repeat every 18.36 um, and the M5 pitch is a quarter of that, so every channel
+# between them gets the same two strap pairs, about 1 um in from the ends of its rows. At a
+# 5.4 um pitch some channels had one pair, and a clock leaf 4.2 um from it beside bank 1
+# dropped 0.94% (run R11); rebuilt at 4.59 um on that database, the worst drop was 0.42%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.59 -offset 1.97
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
