@@ -49,7 +49,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -87,13 +87,17 @@ final: $(BUILD)/final.gds
 FLOW_CORNERS := slow fast
 SETUP_MARGIN ?= 10
 HOLD_MARGIN ?= 10
+PARTITION_HOLD_UNCERTAINTY ?= 8
 ECO_REPAIR ?= 1
 ECO_REROUTE ?= touched
+ECO_SETUP ?= 0
+PORT_CLOCK_BALANCE ?= 0
+PORT_CLOCK_WINDOW ?= 25
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
 GRT_GUARD_LAYER ?=
 CTS_NDR ?=
 CTS_OBSTRUCTION_AWARE ?= 1
-export SETUP_MARGIN HOLD_MARGIN ECO_REPAIR ECO_REROUTE PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
+export SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
@@ -109,7 +113,8 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/r
 	$(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl \
+  flow/common/partition_clocks.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 
@@ -237,6 +242,21 @@ xcheck-bad:
 	XCHECK_WORK=build/checks/xcheck_bad scripts/xcheck.sh build/checks/xcheck_bad/daf_top.sv >build/checks/xcheck_bad/verdict.txt; \
 	  test $$? -eq 1 && grep -q '^XCHECK FAIL det_ready' build/checks/xcheck_bad/verdict.txt
 
+# Each partition instance's own static drop plus the top's drop at its pins, per rail, against 3%.
+IR_SUM_LANE ?= build/signoff/daf_lane
+IR_SUM_ASSOC ?= build/signoff/daf_assoc
+IR_SUM_TOP ?= build/signoff/daf_top
+
+ir-sum:
+	scripts/ir_sum.py --lane $(IR_SUM_LANE) --assoc $(IR_SUM_ASSOC) --top $(IR_SUM_TOP)
+
+# A lane whose own drop is raised to 2.9% must fail the sum (exit 1), not fail to run (exit 2).
+ir-sum-bad:
+	python3 tests/cases/ir_sum/raise_drop.py $(IR_SUM_LANE) build/checks/ir_sum_bad/daf_lane --drop 2.9
+	scripts/ir_sum.py --lane build/checks/ir_sum_bad/daf_lane --assoc $(IR_SUM_ASSOC) --top $(IR_SUM_TOP) \
+	  >build/checks/ir_sum_bad/verdict.txt; status=$$?; cat build/checks/ir_sum_bad/verdict.txt; \
+	  test $$status -eq 1 && grep -q '^IR SUM FAIL: VDD u_lane0' build/checks/ir_sum_bad/verdict.txt
+
 # SIGN-OFF
 # Every level to GDS, the partitions' views from their routed databases, then each level's
 # sign-off run, partitions first, and the project's own checks of the final netlists.
@@ -253,6 +273,7 @@ signoff:
 	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final
 	$(MAKE) -k xcheck-final xcheck-final-bad
 	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=1
+	$(MAKE) -k ir-sum ir-sum-bad
 
 signoff-%: FORCE
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS)

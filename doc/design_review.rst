@@ -29,8 +29,8 @@ and the test or run that covers it. No requirement was eased.
    * - Lane pins on the east edges put about 1,010 wires into a 16 um strip of 1,027 vertical tracks
      - blocker
      - lane pins on one long edge; `u_lane1` runs its bus over `u_lane0` on M7
-     - floorplan check (pin sides, orientations); the top's first global route overflowed, mostly in
-       vertical legs over the north-west lanes (run G1), so still open
+     - floorplan check (pin sides, orientations); the top's global route with no overflow (run G10), after a
+       first one that overflowed in vertical legs over the north-west lanes (run G1)
    * - Doppler compared across frames of reference: a parked car stored at 0 m/s was queried at -20 m/s
      - serious
      - both lists get the ego-speed correction with their own header's speed
@@ -101,7 +101,8 @@ and the test or run that covers it. No requirement was eased.
      - serious
      - `u_lane3` stands R0 with its pins on a strip along the south edge; `u_lane2` stays MX on the notch
        strip, so the lanes keep two orientations
-     - floorplan check; the top's first global route overflowed over the partitions (run G1), so still open
+     - floorplan check; the top's global route with no overflow (run G10), after a first one that overflowed
+       over the partitions (run G1)
    * - Four bank pipelines could give five reservation returns or four queue pushes in one cycle, while the
        text allowed two, so credits were lost and the frame hung
      - blocker

@@ -7,7 +7,7 @@ and the function in the specification.
 Placement and supply
 --------------------
 
-* The engine is an L: the bounding rectangle of 307.152 x 432.000 um less its north-east quarter, which is
+* The engine is an L: the bounding rectangle of 309.744 x 432.000 um less its north-east quarter, which is
   left free for the safety island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the
   notch, on any layer.
 * `det_` pins are on the south edge under the input logic (west half of the south-west quadrant), `mrg_` pins

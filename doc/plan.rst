@@ -408,7 +408,7 @@ The sizes from synthesis and the floorplans:
    * - `daf_top`
      - 22,570 cells of its own, 2 x 1,404 um^2 SRAM
      -
-     - 307.152 x 432.000 um bounding, quadrants 153.576 x 216.000 um
+     - 309.744 x 432.000 um bounding, 133,809 um^2 (run S3), quadrants 154.872 x 216.000 um
 
 The association is 1.7 times its planned size, mostly registers: the scan result slots, the rebid queue, the
 staging wait buffer and the candidate set. Its larger outline moved the staging SRAMs from under it to the

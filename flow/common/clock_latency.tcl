@@ -12,6 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# As for the timing views, the extraction reaches the timer only through a SPEF file.
+write_spef $views/$::env(DESIGN)_slow_latency.spef
+read_spef $views/$::env(DESIGN)_slow_latency.spef
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 read_constraints $::env(SDC_FUNC)

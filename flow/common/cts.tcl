@@ -86,6 +86,9 @@ report_clock_skew > $::env(BUILD)/6_cts.skew
 
 # REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
+  partition_hold_uncertainty
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # The functional constraints hold the test ports. With them free, the scan paths from flop to

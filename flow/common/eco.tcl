@@ -90,7 +90,7 @@ proc upsize_slew_drivers {corner rounds} {
     }
     set sized 0
     foreach name [dict keys $drivers] {
-      set inst [[ord::get_db_block] findInst $name]
+      set inst [sta::sta_to_db_inst [get_cells $name]]
       set bigger [next_size [$inst getMaster]]
       if {$bigger ne ""} {
         puts "ECO: $name [[$inst getMaster] getName] to [$bigger getName]"
@@ -112,6 +112,17 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin 5 -cap_margin 5
 upsize_slew_drivers slow 3
+if {$::env(PORT_CLOCK_BALANCE)} {
+  source flow/common/port_clocks.tcl
+  balance_port_clocks core_clk slow $::env(PORT_CLOCK_WINDOW)
+}
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
+  source flow/common/partition_clocks.tcl
+  partition_hold_uncertainty
+}
 repair_timing -hold -hold_margin 2
 set held [release_held_inputs]
 repair_timing -hold -hold_margin 2

@@ -82,6 +82,18 @@ proc buffer_location {inst pin} {
   return [list $x $y]
 }
 
+# A partition's timing view leaves out the 5% derates on its own paths and the slew at its clock
+# pin, which flat timing counts, so its hold arcs read up to 22 ps short. Hold into the partitions
+# is therefore repaired against a larger uncertainty at their clock pins.
+proc partition_hold_uncertainty {} {
+  set latencies [partition_latencies]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $latencies [[$inst getMaster] getName]]} {
+      set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins [$inst getName]/core_clk]
+    }
+  }
+}
+
 proc balance_partition_clocks {} {
   set block [ord::get_db_block]
   set latencies [partition_latencies]

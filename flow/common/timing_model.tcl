@@ -26,6 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The extraction reaches the timer only through a SPEF file. Without it every net lacks its wire,
+  # and the model lacks the tree's and the paths' wire delay.
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
   set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement

@@ -12,6 +12,10 @@ PARTITION_LEF := build/daf_lane/views/daf_lane.lef build/daf_assoc/views/daf_ass
 PARTITION_LIBERTY := build/daf_lane/views/daf_lane_slow.lib build/daf_assoc/views/daf_assoc_slow.lib
 PARTITION_GDS := build/daf_lane/final.gds build/daf_assoc/final.gds
 PARTITION_LATENCY := build/daf_lane/views/daf_lane_slow.latency build/daf_assoc/views/daf_assoc_slow.latency
+
+# Hold at the partitions' clock pins is repaired against the constraints' 8 ps and 24 ps more, which
+# their views leave out (flat timing F3: stg_data_valid 21.7 ps worse than on wired views).
+PARTITION_HOLD_UNCERTAINTY := 32
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
@@ -64,8 +68,13 @@ MESH_PITCH := 7.2
 FEED_PITCH := 43.2
 # The core grid stops this far from a macro. At the partitions' 2.16 um halo the topmost rail of
 # the channel below u_lane0 lay past the ends of the M5 straps and was fed only along its own
-# length, 31% of drop (run I1).
-GRID_HALO := 1.56
+# length, 31% of drop (run I1). At 1.56 um the M6 straps next above the rows under the association
+# were cut, and clock buffers west of the staging SRAMs, fed 9 um up an M5 strap, dropped 2.46%
+# (run S3). At 0.3 um both straps stand 1 um above the last row, and the grid rebuilt so on S3's
+# database dropped 2.18% at worst, at the lanes (run I2). The SRAMs keep 1.56 um, which leaves their
+# pin edges to the signal routes.
+GRID_HALO := 0.3
+RAM_GRID_HALO := 1.56
 TOP_SUPPLY_LAYER := M9
 
 # PLACEMENT
@@ -74,4 +83,4 @@ SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
-export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO TOP_SUPPLY_LAYER
+export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER

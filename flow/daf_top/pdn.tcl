@@ -42,7 +42,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The supply pins are M4 bars across the macro. Denser M5 straps over it take them to the M6
 # straps.
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(GRID_HALO)]
+  -halo [lrepeat 4 $::env(RAM_GRID_HALO)]
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
