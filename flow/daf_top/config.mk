@@ -55,6 +55,13 @@ SCAN_BAND := 4.32
 # routed again along the kept guides.
 ECO_REROUTE := all
 
+# The gate of the merged-output registers hung on an early leaf and clocked them 67 ps ahead of the
+# register mean, and the status gate's enable from mrg_ready missed setup at its early clock pin
+# (runs S3, F3). Placement parasitics do not show it, so those branches get their buffers on the
+# extracted routed database, and setup is repaired there too (det_data into beat_records).
+PORT_CLOCK_BALANCE := 1
+ECO_SETUP := 1
+
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
 # their M6 straps, reached from the M7 straps above: a 5.4 um M7 pitch and an M8/M9 mesh of 2 um
