@@ -13,6 +13,17 @@ PARTITION_LEF :=
 PARTITION_LIBERTY :=
 PARTITION_GDS :=
 PARTITION_LATENCY :=
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+PARTITION_HOLD_UNCERTAINTY := 8
+ECO_REPAIR := 1
+ECO_REROUTE := touched
+ECO_SETUP := 0
+PORT_CLOCK_BALANCE := 0
+PORT_CLOCK_WINDOW := 25
+GRT_GUARD_LAYER :=
+CTS_NDR :=
+CTS_OBSTRUCTION_AWARE := 1
 
 include flow/$(LEVEL)/config.mk
 
@@ -85,18 +96,7 @@ eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.gds
 
 FLOW_CORNERS := slow fast
-SETUP_MARGIN ?= 10
-HOLD_MARGIN ?= 10
-PARTITION_HOLD_UNCERTAINTY ?= 8
-ECO_REPAIR ?= 1
-ECO_REROUTE ?= touched
-ECO_SETUP ?= 0
-PORT_CLOCK_BALANCE ?= 0
-PORT_CLOCK_WINDOW ?= 25
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-GRT_GUARD_LAYER ?=
-CTS_NDR ?=
-CTS_OBSTRUCTION_AWARE ?= 1
 export SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
@@ -260,13 +260,22 @@ ir-sum-bad:
 # SIGN-OFF
 # Every level to GDS, the partitions' views from their routed databases, then each level's
 # sign-off run, partitions first, and the project's own checks of the final netlists.
+# The two partitions run side by side, each at a pinned thread count, since the detailed
+# router's result depends on it.
 SIGNOFF_THREADS ?= 8
+LANE_THREADS ?= 6
+ASSOC_THREADS ?= 4
+TOP_THREADS ?= 12
 
 signoff:
-	$(MAKE) LEVEL=daf_lane handoff
-	$(MAKE) LEVEL=daf_assoc handoff
-	$(MAKE) LEVEL=daf_top final
-	$(MAKE) -k signoff-daf_lane signoff-daf_assoc
+	@mkdir -p build/logs
+	$(MAKE) LEVEL=daf_lane THREADS=$(LANE_THREADS) handoff >build/logs/daf_lane_flow.log 2>&1 & lane=$$!; \
+	  $(MAKE) LEVEL=daf_assoc THREADS=$(ASSOC_THREADS) handoff >build/logs/daf_assoc_flow.log 2>&1; assoc=$$?; \
+	  wait $$lane; lane=$$?; test $$lane -eq 0 && test $$assoc -eq 0
+	$(MAKE) LEVEL=daf_top THREADS=$(TOP_THREADS) final
+	$(MAKE) -k signoff-daf_lane SIGNOFF_THREADS=$(LANE_THREADS) & lane=$$!; \
+	  $(MAKE) -k signoff-daf_assoc SIGNOFF_THREADS=$(ASSOC_THREADS); assoc=$$?; \
+	  wait $$lane; lane=$$?; test $$lane -eq 0 && test $$assoc -eq 0
 	$(MAKE) -k signoff-daf_top
 	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final
 	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final

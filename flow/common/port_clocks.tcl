@@ -130,8 +130,12 @@ proc balance_port_clocks {clock corner window} {
         -net_name portclk_net_$count -location $location
       incr buffers
       lassign [port_register_latencies $clock $corner $members] mean latencies
-      set early [tcl::mathfunc::min {*}[lmap pin $members {dict get $latencies $pin}]]
-      set late [tcl::mathfunc::max {*}[lmap pin $members {dict get $latencies $pin}]]
+      set times [dict values $latencies]
+      if {![llength $times]} {
+        error "no clock arrival at the port registers of $name after buffering"
+      }
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
     }
     puts [format "PORT CLOCKS %-4s %-40s %3d registers, %d buffers, %.1f to %.1f ps" \
       $kind $name [llength $members] $buffers $early $late]

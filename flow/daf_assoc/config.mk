@@ -27,6 +27,9 @@ SDC_SHIFT := sdc/daf_assoc_shift.sdc
 PLACE_DENSITY := 0.62
 
 # ECO
-# The ECO's detailed route stopped with DRT-1231 on scan-enable pins of nets that it had not
-# touched, so the routed database ships as it is, with the misses that the ECO would mend.
-ECO_REPAIR := 0
+# A reroute of the touched nets alone stopped with DRT-1231 on scan-enable pins of nets that it
+# had not touched, so every signal wire is routed again along the kept guides, as at the top.
+# Sign-off found two slot gates' enables from cand0_tag 4 ps short at SS behind an AND3x1 with
+# 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
+ECO_REROUTE := all
+ECO_SETUP := 1
