@@ -116,8 +116,10 @@ if {$::env(PORT_CLOCK_BALANCE)} {
   source flow/common/port_clocks.tcl
   balance_port_clocks core_clk slow $::env(PORT_CLOCK_WINDOW)
 }
+# Setup keeps the stage's margin: on the association's routed database this session read +2.2 ps
+# where sign-off read -4.0 ps (run R13).
 if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
   source flow/common/partition_clocks.tcl
