@@ -75,12 +75,14 @@ MESH_PITCH := 7.2
 FEED_PITCH := 43.2
 # The core grid stops this far from a macro. At the partitions' 2.16 um halo the topmost rail of
 # the channel below u_lane0 lay past the ends of the M5 straps and was fed only along its own
-# length, 31% of drop (run I1). At 1.56 um the M6 straps next above the rows under the association
-# were cut, and clock buffers west of the staging SRAMs, fed 9 um up an M5 strap, dropped 2.46%
-# (run S3). At 0.3 um both straps stand 1 um above the last row, and the grid rebuilt so on S3's
-# database dropped 2.18% at worst, at the lanes (run I2). The SRAMs keep 1.56 um, which leaves their
-# pin edges to the signal routes.
-GRID_HALO := 0.3
+# length, 31% of drop (run I1). Under the association 1.56 um cut the M6 straps next above the
+# rows, and clock buffers west of the staging SRAMs, fed 9 um up an M5 strap, dropped 2.46% (run
+# S3). At 0.3 um there both straps stand 1 um above the last row, and the grid rebuilt so on S3's
+# database dropped 2.18% at worst, at the lanes (run I2). At 0.3 um on every side of every partition
+# the global route kept overflowing at the association's east edge and u_lane3's west edge (run
+# G11a), so the other sides keep 1.56 um, as do the SRAMs, whose pin edges stay free for routes.
+GRID_HALO := 1.56
+ASSOC_SOUTH_GRID_HALO := 0.3
 RAM_GRID_HALO := 1.56
 TOP_SUPPLY_LAYER := M9
 
@@ -90,4 +92,4 @@ SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
-export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER
+export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO ASSOC_SOUTH_GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER
