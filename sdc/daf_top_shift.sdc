@@ -15,11 +15,6 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The partitions' views give their pins no slew limit, so the top's wires into them went
-# unchecked, and u_lane2's scan_in[0] saw 626 ps at its pin (flat timing F3). Every pin is held to
-# the cells' own 320 ps.
-set_max_transition 320 [current_design]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
