@@ -104,6 +104,39 @@ proc upsize_slew_drivers {corner rounds} {
   }
 }
 
+# GATE ENABLES
+# repair_timing leaves clock gates' enable checks alone. In the association two slot gates' enables
+# from cand0_tag missed setup at sign-off by 4 to 6 ps behind an AND3x1 with 220 ps of slew (runs R13,
+# R14). This session read that enable at +10.0 ps, 15.8 ps better than sign-off, so the driver of
+# each enable within twice the setup margin is sized up, a step at a time.
+proc upsize_gate_enables {margin rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set sized 0
+    foreach pin [get_pins -quiet -hierarchical -filter "lib_pin_name == ENA" *] {
+      set paths [find_timing_paths -to $pin -path_delay max]
+      if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $margin} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger ne ""} {
+        puts [format "ECO: %s %s to %s for %s (%.1f ps)" $name [[$inst getMaster] getName] [$bigger getName] \
+          [get_full_name $pin] [get_property [lindex $paths 0] slack]]
+        replace_cell [get_cells $name] [lindex [get_lib_cells [$bigger getName]] 0]
+        incr sized
+      }
+    }
+    if {!$sized} {
+      return
+    }
+  }
+}
+
 global_routing_layers
 global_route -start_incremental
 set before {}
@@ -120,6 +153,7 @@ if {$::env(PORT_CLOCK_BALANCE)} {
 # where sign-off read -4.0 ps (run R13).
 if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  upsize_gate_enables [expr {2 * $::env(SETUP_MARGIN)}] 3
 }
 if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
   source flow/common/partition_clocks.tcl
