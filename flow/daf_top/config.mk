@@ -75,14 +75,11 @@ MESH_PITCH := 7.2
 FEED_PITCH := 43.2
 # The core grid stops this far from a macro. At the partitions' 2.16 um halo the topmost rail of
 # the channel below u_lane0 lay past the ends of the M5 straps and was fed only along its own
-# length, 31% of drop (run I1). Under the association 1.56 um cut the M6 straps next above the
-# rows, and clock buffers west of the staging SRAMs, fed 9 um up an M5 strap, dropped 2.46% (run
-# S3). At 0.3 um there both straps stand 1 um above the last row, and the grid rebuilt so on S3's
-# database dropped 2.18% at worst, at the lanes (run I2). At 0.3 um on every side of every partition
-# the global route kept overflowing at the association's east edge and u_lane3's west edge (run
-# G11a), so the other sides keep 1.56 um, as do the SRAMs, whose pin edges stay free for routes.
+# length, 31% of drop (run I1). Under the association 1.56 um cuts the M6 straps next above the
+# rows west of the staging SRAMs (2.46% there in run S3). A 0.3 um halo kept them and read 2.18% on
+# S3's database (run I2), but the global route then kept overflowing at the association's south-east
+# corner (runs G11a to G11c), so the rows there are left empty instead (flow/daf_top/partitions.tcl).
 GRID_HALO := 1.56
-ASSOC_SOUTH_GRID_HALO := 0.3
 RAM_GRID_HALO := 1.56
 TOP_SUPPLY_LAYER := M9
 
@@ -92,4 +89,4 @@ SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
-export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO ASSOC_SOUTH_GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER
+export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER

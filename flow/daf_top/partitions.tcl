@@ -97,6 +97,16 @@ foreach channel $channels {
   $blockage setSoft
 }
 
+# SUPPLY SHADOW
+# West of staging bank 0 the rows under the association are fed by one M5 strap pair up to 6 um
+# away and an M6 pair 9 um below, since the core grid stops short of both macros. Clock buffers
+# placed there dropped 2.46% (run S3). A hard blockage keeps cells out of the part more than 1.5 um
+# from that M5 pair and 3 um above that M6 pair.
+set shadow_x1 [ord::microns_to_dbu [expr {$ram_west - $::env(MACRO_HALO)}]]
+set shadow_y1 [expr {$ay0 - [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+odb::dbBlockage_create $block [expr {$shadow_x1 - [ord::microns_to_dbu 4.32]}] \
+  [expr {$shadow_y1 - [ord::microns_to_dbu 6.21]}] $shadow_x1 $shadow_y1
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

@@ -33,15 +33,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# A partition's supply pins are its own M6 straps, reached from the M7 straps above. Under the
-# association the core grid comes closer, so that the M6 straps next above the rows beside the
-# staging SRAMs are kept (halos are left, bottom, right, top).
-define_pdn_grid -name lanes -macro -cells daf_lane -voltage_domains CORE \
+# A partition's supply pins are its own M6 straps, reached from the M7 straps above.
+define_pdn_grid -name partitions -macro -cells {daf_lane daf_assoc} -voltage_domains CORE \
   -halo [lrepeat 4 $::env(GRID_HALO)]
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name association -macro -cells daf_assoc -voltage_domains CORE \
-  -halo [list $::env(GRID_HALO) $::env(ASSOC_SOUTH_GRID_HALO) $::env(GRID_HALO) $::env(GRID_HALO)]
-add_pdn_connect -grid association -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # STAGING SRAMS
 # The supply pins are M4 bars across the macro. Denser M5 straps over it take them to the M6
