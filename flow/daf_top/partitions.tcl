@@ -100,12 +100,29 @@ foreach channel $channels {
 # SUPPLY SHADOW
 # West of staging bank 0 the rows under the association are fed by one M5 strap pair up to 6 um
 # away and an M6 pair 9 um below, since the core grid stops short of both macros. Clock buffers
-# placed there dropped 2.46% (run S3). A hard blockage keeps cells out of the part more than 1.5 um
-# from that M5 pair and 3 um above that M6 pair.
+# placed there dropped 2.46% (run S3). Those rows end 1.5 um past the M5 pair and are dropped 3 um
+# above the M6 pair, so no cell stands where no strap reaches.
 set shadow_x1 [ord::microns_to_dbu [expr {$ram_west - $::env(MACRO_HALO)}]]
+set shadow_x0 [expr {$shadow_x1 - [ord::microns_to_dbu 4.32]}]
 set shadow_y1 [expr {$ay0 - [ord::microns_to_dbu $::env(MACRO_HALO)]}]
-odb::dbBlockage_create $block [expr {$shadow_x1 - [ord::microns_to_dbu 4.32]}] \
-  [expr {$shadow_y1 - [ord::microns_to_dbu 6.21]}] $shadow_x1 $shadow_y1
+set shadow_y0 [expr {$shadow_y1 - [ord::microns_to_dbu 6.21]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $shadow_y0 || [$box yMin] >= $shadow_y1 || [$box xMax] <= $shadow_x0 || [$box xMin] >= $shadow_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x [$box xMin]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set sites [expr {($shadow_x0 - $x) / $spacing}]
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+  }
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
