@@ -1,0 +1,173 @@
+Closure at every level
+======================
+
+The limits of RTL freeze fix each level's outline (lane 11,330, association 14,530, top 133,810 um^2) and
+set the planned sizes of the association and the top from their synthesis at freeze. We took the misses of
+runs R11, S3 and F3 one class at a time, found each cause in the reports, and put every fix into one new
+build of all three levels: R12 (lane), R13 to R15 (association) and the top runs G11a to G11d, with the
+partitions' sign-off runs.
+
+Top port registers and the det\_ input setup
+---------------------------------------------
+
+Sign-off of S3 reported:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk 0.06692 ns (at most 0.05359), mrg_data_reg[120]/CLK at 0.4857, mean 0.5527;
+        128 of 412 port registers over
+   fail setup/func/SS: -0.034528 ns (at least 0), det_data[59] to beat_records[59]/D; 10 of 12266 endpoints miss
+
+The 128 registers over the limit are exactly the merged-output registers `mrg_data_reg`. Their clock gate,
+`u_packer.u_output_gate`, hung on an early leaf of the tree (388 ps late arrival at SS against a register
+mean of 553 ps), so the registers behind it stood 55 to 67 ps ahead of the mean. The input registers
+(`beat_records`, `u_input.spare_data`) were not early: they stood 30 to 52 ps after the mean, inside the
+limit. Their setup miss came from the hold buffers in front of them instead. Seven BUFx2 sat between
+`det_data[59]` and its register, 230 ps at SS, inserted when the tree stage repaired hold on placement
+parasitics. On the routed database the same port path kept 50.9 ps of hold slack at FF. The third path of
+this class in F3, the status gate's enable, runs from `mrg_ready` into `u_frame.u_status_gate`, whose clock
+pin sits on an early leaf (389 ps), 69 ps of gate setup at a 220 ps enable slew.
+
+The tree stage cannot see this spread: on placement parasitics the gated branches read close to the mean,
+and an earlier balancing pass at that stage was left out for that reason. The fix therefore works on the
+extracted routed database, in the top's ECO (`flow/common/port_clocks.tcl`, `PORT_CLOCK_BALANCE`):
+
+* The registers on port paths are found from the timing paths that start at data inputs or end at data
+  outputs. Each is assigned to its branch, the clock gate above it or its leaf net.
+* A branch whose port registers stand more than 25 ps ahead of the mean, in sign-off's own measure (midway
+  between early and late, from the SDC helper that the constraints use), gets BUFx4 buffers in front of
+  its gate, one at a time, until it is inside the window.
+* A clock gate whose enable comes from a port gets buffers in front of its clock pin until the enable meets
+  setup with the flow's 10 ps margin.
+* Setup is then repaired on the extracted parasitics (`ECO_SETUP`), which takes out the surplus hold buffers
+  on the det\_ paths, and hold is repaired after it.
+
+On S3's own routed database, before rerouting, the pass gave:
+
+.. code-block:: text
+
+   PORT CLOCKS 405 port registers on 13 branches, register mean 553.6 ps
+   PORT CLOCKS gate u_packer.u_output_gate.u_icg   128 registers, 2 buffers, 533.3 to 542.6 ps
+   PORT CLOCKS gate u_frame.u_status_gate.u_icg    enable, 2 buffers, setup 26.9 ps
+   [INFO RSZ-0094] Found 6 endpoints with setup violations.
+   final |  0 |  6 | 0 | 0 | 0 | +0.0% | 0.218 | ... | beat_records\[80\]/D
+
+
+Lockup latch clock slew
+-----------------------
+
+The restitch put each lockup latch at the flop that it feeds but hung it on the clock net of the flop
+before it, often under another gate tens of microns away. The tree builder then reached it with a long leaf
+wire: 29 latch clock pins at the top over 60 ps at TT (`scan_lockup_12`, 97.2 ps) and one in the
+association (`scan_lockup_84`, 63.0 ps). A latch now stands beside the flop whose clock it takes
+(`flow/common/restitch.tcl`), before the tree is built, so it is one more sink of that flop's cluster.
+
+
+Data slews after the ECO
+------------------------
+
+We compared the flow's extraction with sign-off's on the failing nets before setting any margin. They are
+the same: the net of `_36760_/Y` has 40.8 fF and 5,413 ohm in the flow's `8_route.spef`, its `final.spef`
+and sign-off's `SS.spef`, and the flow's own final timing lists the same 11 pins at the same slews. So
+neither the RC nor the margin was the cause. `repair_design` reported 59 slew violations in the ECO, added
+29 buffers, and left these 11 driver pins (INVx1 and INVx2 into long resistive nets) untouched. The ECO now
+reads the remaining violators from the flow's slew report and sizes each driver up one step, up to three
+rounds (`upsize_slew_drivers` in `flow/common/eco.tcl`). On S3's database all 11 were cleared in the first
+round.
+
+A further weakness sits outside any check. The partitions' views give their pins no slew limit, so the
+top's wires into them are never held to one: `u_lane2`'s `scan_in[0]` saw 626 ps at its pin in F3, and the
+candidate buses into the association up to 517 ps. We tried holding every pin of the top to the cells'
+320 ps (`set_max_transition`). Placement then put 124 repeaters on the lane 3 buses into the 12 um channel
+east of the association, where S3 had one cell, and the global route kept overflowing at the association's
+east edge and `u_lane3`'s west edge (runs G11a and G11b, 18 and 35 overflows still left after 30 and 20
+extra iterations). The limit was taken out again, so these pin slews stay unchecked. They are listed as a
+weakness: a partition pin's slew enters the flat timing but no sign-off item.
+
+
+Static IR
+---------
+
+In the association the worst node was a clock leaf in the channel between price banks 0 and 1. The channels
+are 10 um wide with 6 um of rows, and the core's M5 straps at a 5.4 um pitch left some channels one strap
+pair, up to 5 um from the rows' ends. The banks repeat every 18.36 um, so an M5 pitch of a quarter of that,
+4.59 um, puts the same two pairs into every channel, about 1 um in from the rows' ends. Rebuilt that way on
+R11's database, sign-off's own IR script read 0.42% in place of 0.94%.
+
+At the top the worst nodes were clock buffers west of staging bank 0 under the association (60.8, 86.1).
+The core grid stopped 1.56 um short of every macro, which cut the M6 straps next above those rows, and the
+rows were fed 9 um up an M5 strap from the M6 pair at y = 77 um. With the partitions' grid halo at 0.3 um,
+both straps of the next M6 pair stand about 1 um above the last row; the SRAMs keep 1.56 um so that their pin
+edges stay free for signal routes. Rebuilt on S3's database (run I2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid halo at the partitions
+     - worst VDD
+     - worst VSS
+     - worst at a partition
+   * - 1.56 um (S3 as built)
+     - 2.32%
+     - 2.45%
+     - 2.18%
+   * - 0.5 um
+     - 2.16%
+     - 2.45% (the VSS strap of the pair still cut)
+     - 2.18%
+   * - 0.3 um
+     - 2.16%
+     - 2.18%
+     - 2.18%
+
+The drops of the levels add, so `scripts/ir_sum.py` (`make ir-sum`) adds, for each rail and each partition
+instance, the partition's own worst drop and the top's drop at that instance's node, and fails above 3%.
+`make ir-sum-bad` raises the lane's own drop to 2.9% and must see it fail (exit 1).
+
+
+Flat timing
+-----------
+
+* Overflow counter. The lanes' return flags came from their port registers straight into the top's adder
+  across the die (-62.9 ps in F3). The count is now registered at the top before the adder
+  (`rtl/daf_top_overflow.sv`); every list ends at least two cycles after its last return, so the figure is
+  complete when the status registers take it. The bench, mutants and coverage passed on the change (frame
+  3,925 cycles, as before).
+* `u_lane2` `scan_in[0]` in func. The path is the top port `scan_in[4]` through a BUFx2 into lane 2's first
+  scan flop's SI pin. The SDFH cells keep an SI setup arc without a condition, which case analysis on
+  `scan_en` does not remove, so the path is timed in func, and its 626 ps slew at the lane's pin cost 130 ps
+  in the lane's first hold buffer. The scan inputs reach only SI pins, and the cell's next state,
+  (!D * !SE) + (!D * !SI) + (SE * !SI), is !D with SE at 0, so no value on them is captured in func. The top's
+  func constraints cut setup from the scan inputs; hold stays, since the flow repairs shift hold at these
+  edges.
+* Hold into the association's skid registers. The timing views and the latency views had been written
+  without the extracted wires: `extract_parasitics` reaches the timer only through a SPEF file, and the view
+  sessions never read one back. The association's fast view gave `stg_read_ready` a hold arc of 97.7 ps,
+  113.3 ps with its wires, and flat timing's equivalent was 131.9 ps; its latency view read 216.4 ps where
+  sign-off measures 290.5 ps (lane 210.9 against 255.8). The view sessions now write and read the SPEF. The
+  rest of the gap, the 5% derates that `write_timing_model` leaves out and the clock pin's slew, cannot go
+  into a view, so the top repairs hold into the partitions against 32 ps of uncertainty at their clock pins
+  (`PARTITION_HOLD_UNCERTAINTY`) in place of the constraints' 8 ps.
+
+
+Association setup after its rebuild
+-----------------------------------
+
+The association's first sign-off run on the new grid (R13) missed setup by 4.0 ps at SS on two slot gates'
+enables from `cand0_tag[0]`, behind an AND3x1 with 220 ps of slew. Its routed database had shipped without
+an ECO since run R8, because the touched-net reroute stopped with DRT-1231. It now takes the top's ECO, every
+wire rerouted along the kept guides, with setup repair (R14).
+
+Where the build stands
+----------------------
+
+* Lane, run R12 (new grid-independent fixes, views with wires): SIGNOFF PASS.
+* Association, run R15 (M5 straps at 4.59 um, ECO with every wire rerouted, setup repair and enable sizing):
+  static IR passes (the pending row is no longer needed), latch clock slew passes, DRC, LVS, bench, mutants and
+  gate-level simulation pass. Setup misses by 1.1 ps on a path into price bank 3 and port skew is 70.1 ps, both
+  in `signoff/pending`.
+* Top: not rebuilt to GDS. Runs G11a, G11b and G11c were stopped in global route (overflow at the
+  association's south-east corner), and G11d, with the partitions' grid halo back to 1.56 um and the rows
+  west of staging bank 0 cut short, ended in global route with congestion (GRT-0116). The top's figures in the
+  README remain those of S3. The port clock balancing, slew sizing and IR changes above were measured on S3's
+  database only, and the flat timing of the new levels was not run.
