@@ -14,8 +14,10 @@ PARTITION_LIBERTY :=
 PARTITION_GDS :=
 PARTITION_LATENCY :=
 SETUP_MARGIN := 10
+ECO_SETUP_MARGIN := 10
 HOLD_MARGIN := 10
 PARTITION_HOLD_UNCERTAINTY := 8
+PARTITION_HOLD_DERATE := 0.0
 ECO_REPAIR := 1
 ECO_REROUTE := touched
 ECO_SETUP := 0
@@ -97,7 +99,7 @@ final: $(BUILD)/final.gds
 
 FLOW_CORNERS := slow fast
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
+export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER CTS_NDR CTS_OBSTRUCTION_AWARE
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
@@ -132,8 +134,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.sh $(PARTITION_GDS)
 VIEW_SOURCE := $(BUILD)/final.odb
 export VIEW_SOURCE LIBERTY_slow LIBERTY_typical LIBERTY_fast
 
+# The clock latency serves the level that places this one, and nothing places the top.
+LATENCY_VIEW := $(if $(filter daf_top,$(LEVEL)),,$(BUILD)/views/$(DESIGN)_slow.latency)
+
 views: $(BUILD)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) \
-  $(BUILD)/views/$(DESIGN)_slow.latency
+  $(LATENCY_VIEW)
 
 # The mean clock latency behind the clock pin, at the slow corner, as the partition's own
 # sign-off counts it: the level above balances its registers against it.
@@ -141,16 +146,20 @@ $(BUILD)/views/$(DESIGN)_slow.latency: $(VIEW_SOURCE) flow/common/clock_latency.
 	@mkdir -p $(BUILD)/views
 	$(OPENROAD) -log $(BUILD)/views/$(DESIGN)_slow_latency.log flow/common/clock_latency.tcl
 
-$(BUILD)/views/$(DESIGN).lef: $(VIEW_SOURCE) flow/common/abstract.tcl
+# ABSTRACT_OUTLINE, where a level sets it, edits the abstract after it is written (the top's L).
+$(BUILD)/views/$(DESIGN).lef: $(VIEW_SOURCE) flow/common/abstract.tcl $(ABSTRACT_OUTLINE)
 	@mkdir -p $(BUILD)/views
 	$(TIME) $(OPENROAD) -log $(BUILD)/views/abstract.log flow/common/abstract.tcl
+	$(if $(ABSTRACT_OUTLINE),python3 $(ABSTRACT_OUTLINE) $@)
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(VIEW_SOURCE) flow/common/timing_model.tcl flow/common/constraints.tcl $(SDC_FUNC)
+# A level that places partitions reads their views of the same corner, which the slow one's rule makes.
+$(BUILD)/views/$(DESIGN)_%.lib: $(VIEW_SOURCE) flow/common/timing_model.tcl flow/common/constraints.tcl $(SDC_FUNC) \
+  $(PARTITION_LIBERTY)
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=$* $(TIME) $(OPENROAD) -log $(BUILD)/views/$(DESIGN)_$*.log flow/common/timing_model.tcl
 
-# A partition's hand-off set for the level above: layout, abstract, timing views, netlist,
-# parasitics and constraints.
+# A level's hand-off set for the level above, or for the SoC at the top: layout (the top's with the
+# partitions' layout merged in), abstract, timing views, netlist, parasitics and both modes' constraints.
 handoff: $(BUILD)/final.gds views
 	@mkdir -p $(BUILD)/handoff
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/$(DESIGN).lef \
@@ -177,6 +186,26 @@ check-floorplan: $(BUILD)/5_place.odb
 check-floorplan-bad:
 	python3 tests/cases/check_floorplan/bad_top.py build/check_floorplan
 	scripts/check_floorplan.py daf_top build/check_floorplan/bad_top.def; test $$? -eq 1
+
+# Nothing of the top in the north-east quarter of its die, on any layer of the final layout and in the DEF.
+.PHONY: check-notch check-notch-bad
+NOTCH_GDS ?= build/daf_top/final.gds
+NOTCH_DEF ?= build/daf_top/final.def
+
+check-notch:
+	$(PYTHON_EXE) scripts/check_notch.py $(NOTCH_GDS) $(NOTCH_DEF)
+
+# The clean L must pass, and the same with a pin, a strap, a fill and a layout shape in the notch must fail
+# on each of them (exit 1), not fail to run (exit 2).
+check-notch-bad:
+	$(PYTHON_EXE) tests/cases/notch/intrude.py build/checks/notch_bad
+	$(PYTHON_EXE) scripts/check_notch.py build/checks/notch_bad/clean/daf_top.gds build/checks/notch_bad/clean/daf_top.def
+	$(PYTHON_EXE) scripts/check_notch.py build/checks/notch_bad/bad/daf_top.gds build/checks/notch_bad/bad/daf_top.def \
+	  >build/checks/notch_bad/verdict.txt; status=$$?; cat build/checks/notch_bad/verdict.txt; \
+	  test $$status -eq 1 && grep -q '^NOTCH FAIL pin mrg_valid' build/checks/notch_bad/verdict.txt && \
+	  grep -q '^NOTCH FAIL strap VDD: M8' build/checks/notch_bad/verdict.txt && \
+	  grep -q '^NOTCH FAIL fill M3' build/checks/notch_bad/verdict.txt && \
+	  grep -q '^NOTCH FAIL gds M2 (20/0): 1 shape,' build/checks/notch_bad/verdict.txt
 
 # The placed lane and the other levels' netlists, each level's constraints against its limits.
 EARLY_INPUT_daf_lane := build/daf_lane/5_place.odb
@@ -326,7 +355,7 @@ latency-bad:
 # CI
 # Every part runs, and the target fails at the end if any part failed.
 ci:
-	$(MAKE) -k bench xcheck xcheck-bad latency latency-bad LEVEL=daf_lane place check-floorplan check-floorplan-bad scan-shift scan-shift-bad early
+	$(MAKE) -k bench xcheck xcheck-bad latency latency-bad LEVEL=daf_lane place check-floorplan check-floorplan-bad check-notch-bad scan-shift scan-shift-bad early
 
 clean:
 	rm -rf $(BUILD)

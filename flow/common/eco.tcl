@@ -149,11 +149,12 @@ if {$::env(PORT_CLOCK_BALANCE)} {
   source flow/common/port_clocks.tcl
   balance_port_clocks core_clk slow $::env(PORT_CLOCK_WINDOW)
 }
-# Setup keeps the stage's margin: on the association's routed database this session read +2.2 ps
-# where sign-off read -4.0 ps (run R13).
+# Setup keeps a margin of its own: on the association's routed database this session read +2.2 ps
+# where sign-off read -4.0 ps (run R13), and after repair to 10 ps a path into a price bank's
+# address still missed by 1.1 ps at sign-off (run R15).
 if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  upsize_gate_enables [expr {2 * $::env(SETUP_MARGIN)}] 3
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  upsize_gate_enables [expr {2 * $::env(ECO_SETUP_MARGIN)}] 3
 }
 if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
   source flow/common/partition_clocks.tcl

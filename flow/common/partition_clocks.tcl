@@ -82,14 +82,17 @@ proc buffer_location {inst pin} {
   return [list $x $y]
 }
 
-# A partition's timing view leaves out the 5% derates on its own paths and the slew at its clock
-# pin, which flat timing counts, so its hold arcs read up to 22 ps short. Hold into the partitions
-# is therefore repaired against a larger uncertainty at their clock pins.
+# A partition's timing view leaves out the late derate on its own clock tree, which flat timing
+# puts on the capture side of every hold check at its pins. Hold into each partition is therefore
+# repaired against the constraints' uncertainty plus that derate of the partition's latency.
 proc partition_hold_uncertainty {} {
   set latencies [partition_latencies]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $latencies [[$inst getMaster] getName]]} {
-      set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins [$inst getName]/core_clk]
+    set design [[$inst getMaster] getName]
+    if {[dict exists $latencies $design]} {
+      set uncertainty [expr {$::env(PARTITION_HOLD_UNCERTAINTY) + $::env(PARTITION_HOLD_DERATE) * [dict get $latencies $design]}]
+      set_clock_uncertainty -hold $uncertainty [get_pins [$inst getName]/core_clk]
+      puts [format "PARTITION HOLD %-8s %.1f ps" [$inst getName] $uncertainty]
     }
   }
 }

@@ -71,6 +71,51 @@ proc clock_branch {clock_pin} {
   return [list leaf [$leaf getName]]
 }
 
+# The clock gate of a branch, or the buffer that drives its leaf, and the buffers above, nearest first.
+proc branch_drivers {kind name} {
+  set block [ord::get_db_block]
+  if {$kind eq "gate"} {
+    set inst [$block findInst $name]
+    set drivers [list $inst]
+    set net [[$inst findITerm CLK] getNet]
+  } else {
+    set drivers {}
+    set net [$block findNet $name]
+  }
+  while {$net ne "NULL" && [llength $drivers] < 4} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $drivers
+}
+
+# The next larger clock gate or buffer of the same Vt. Clock gates are kept from synthesis and
+# repair, so they are sized here by name.
+proc clock_cell_next_size {master} {
+  set name [$master getName]
+  if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+    foreach larger {2 3 4 5} {
+      if {$larger > $size} {
+        set candidate [[ord::get_db] findMaster ICGx${larger}_ASAP7_75t_$vt]
+        if {$candidate ne "NULL"} {
+          return $candidate
+        }
+      }
+    }
+    return ""
+  }
+  return [next_size $master]
+}
+
 proc port_register_latencies {clock corner pins} {
   lassign [::clock_arrival::measure $clock] name latencies means
   set wanted {}
@@ -129,8 +174,8 @@ proc balance_port_clocks {clock corner window} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name portclk_$count \
         -net_name portclk_net_$count -location $location
       incr buffers
-      lassign [port_register_latencies $clock $corner $members] mean latencies
-      set times [dict values $latencies]
+      lassign [port_register_latencies $clock $corner $members] mean branch_latencies
+      set times [dict values $branch_latencies]
       if {![llength $times]} {
         error "no clock arrival at the port registers of $name after buffering"
       }
@@ -140,6 +185,52 @@ proc balance_port_clocks {clock corner window} {
     puts [format "PORT CLOCKS %-4s %-40s %3d registers, %d buffers, %.1f to %.1f ps" \
       $kind $name [llength $members] $buffers $early $late]
   }
+
+  # LATE BRANCHES
+  # A branch that reaches its port registers after the window gets its clock gate and then the
+  # buffers above it sized up, a step at a time, as long as each step brings its latest register
+  # earlier and keeps its earliest inside the window.
+  dict for {branch members} $branches {
+    lassign $branch kind name
+    lassign [port_register_latencies $clock $corner $members] mean latencies
+    set times [dict values $latencies]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    if {$late <= $mean + $window} {
+      continue
+    }
+    set before $late
+    set sized 0
+    foreach inst [branch_drivers $kind $name] {
+      while {$late > $mean + $window && $sized < 8} {
+        set master [$inst getMaster]
+        set bigger [clock_cell_next_size $master]
+        if {$bigger eq ""} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [$bigger getName]] 0]
+        lassign [port_register_latencies $clock $corner $members] new_mean latencies
+        set times [dict values $latencies]
+        set new_early [tcl::mathfunc::min {*}$times]
+        set new_late [tcl::mathfunc::max {*}$times]
+        if {$new_late > $late - 0.5 || $new_early < $new_mean - $window} {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [$master getName]] 0]
+          break
+        }
+        set mean $new_mean
+        set early $new_early
+        set late $new_late
+        incr sized
+      }
+    }
+    puts [format "PORT CLOCKS late %-4s %-40s %3d registers, %d cells sized up, latest %.1f -> %.1f ps (mean %.1f)" \
+      $kind $name [llength $members] $sized $before $late $mean]
+  }
+
+  lassign [port_register_latencies $clock $corner $pins] mean latencies
+  set times [dict values $latencies]
+  puts [format "PORT CLOCKS %d port registers from %.1f to %.1f ps, register mean %.1f ps" \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 
   # A clock gate whose enable comes from a port counts its setup from its own clock pin, which
   # the tree puts near the root. Such a gate gets buffers in front of it until its enable meets

@@ -6,8 +6,10 @@ set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # LIBRARIES
-# The SRAM views are typical only, so they serve every corner.
-foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY)] {
+# The SRAM views are typical only, so they serve every corner. The partitions' views are those of
+# this corner.
+set partitions [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIBERTY)]
+foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY) $partitions] {
   read_liberty $lib
 }
 read_db $::env(VIEW_SOURCE)

@@ -33,3 +33,11 @@ PLACE_DENSITY := 0.62
 # 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
 ECO_REROUTE := all
 ECO_SETUP := 1
+# The flow's session read setup up to 16 ps kinder than sign-off on the slot gates' enables (runs R13,
+# R14), and after repair to 10 ps a path into price bank 3's address still missed by 1.1 ps at sign-off
+# (run R15): the ECO repairs setup to 25 ps.
+ECO_SETUP_MARGIN := 25
+
+# Port skew was 70.1 ps at SS against 53.6 ps (run R15): the port registers' branches are brought
+# to the register mean on the extracted routed database, as at the top.
+PORT_CLOCK_BALANCE := 1

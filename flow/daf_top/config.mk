@@ -13,9 +13,12 @@ PARTITION_LIBERTY := build/daf_lane/views/daf_lane_slow.lib build/daf_assoc/view
 PARTITION_GDS := build/daf_lane/final.gds build/daf_assoc/final.gds
 PARTITION_LATENCY := build/daf_lane/views/daf_lane_slow.latency build/daf_assoc/views/daf_assoc_slow.latency
 
-# Hold at the partitions' clock pins is repaired against the constraints' 8 ps and 24 ps more, which
-# their views leave out (flat timing F3: stg_data_valid 21.7 ps worse than on wired views).
-PARTITION_HOLD_UNCERTAINTY := 32
+# Hold at the partitions' clock pins is repaired against the constraints' 8 ps and the 5% late derate
+# of each partition's own latency, which its view leaves out (21 ps at the lanes, 23 ps at the
+# association). With a flat 32 ps the rows south of the association held 1,202 cells after the tree,
+# against 711 in S3, and the global route overflowed at its south-east corner (runs G11a to G11d).
+PARTITION_HOLD_UNCERTAINTY := 8
+PARTITION_HOLD_DERATE := 0.05
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
@@ -87,6 +90,10 @@ TOP_SUPPLY_LAYER := M9
 SDC_FUNC := sdc/daf_top_func.sdc
 SDC_SHIFT := sdc/daf_top_shift.sdc
 PLACE_DENSITY := 0.6
+
+# VIEWS
+# The abstract blocks its bounding box, and the notch is the MCU's: it is cut back to the L.
+ABSTRACT_OUTLINE := scripts/notch_abstract.py
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
 export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER
