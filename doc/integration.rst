@@ -52,3 +52,52 @@ arrival at the partition's registers, every lane input has 750 ps of the 1,071.8
 partition, and the candidate and overflow outputs 800 ps, changing no sooner than 20 ps after that arrival.
 The association's candidate inputs arrive within 470 ps and no sooner than 20 ps, and its other ports have
 750 ps outside. The port budget table gives the figures these rest on. Both partitions end their grid in M6 straps, which the top joins with M7 straps.
+
+Hand-off views
+--------------
+
+`make LEVEL=daf_top handoff` builds the engine's views and copies them into `build/daf_top/handoff`. The
+partitions' views are made first by their own levels, and the top reads them. The layout holds the
+partitions' layout, merged in when the top's DEF is streamed out. The timing models are timed from the
+functional constraints, each corner in a session of its own, and each reads the partitions' models of the
+same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - make target
+     - built by
+   * - layout
+     - `final.gds`
+     - `final`
+     - `flow/common/gds.sh`, from the DEF of `flow/common/final.tcl`
+   * - abstract
+     - `daf_top.lef`
+     - `views`
+     - `flow/common/abstract.tcl`, then `scripts/notch_abstract.py`
+   * - timing models, SS, TT and FF
+     - `daf_top_slow.lib`, `daf_top_typical.lib`, `daf_top_fast.lib`
+     - `views`
+     - `flow/common/timing_model.tcl`
+   * - netlist
+     - `final.v`
+     - `final`
+     - `flow/common/final.tcl`
+   * - parasitics
+     - `final.spef`
+     - `final`
+     - `flow/common/final.tcl`
+   * - constraints, functional and scan shift
+     - `daf_top_func.sdc`, `daf_top_shift.sdc`
+     - `handoff`
+     - written by hand in `sdc/`
+
+The abstract states the L. Its obstructions cover the L only, and an OVERLAP polygon in its OBS gives the
+outline. A tool that reads it needs a layer named `OVERLAP` of type OVERLAP in its technology LEF. The
+kit's technology LEF has none, so OpenROAD given that file warns once and skips the polygon.
+
+`make check-notch` checks the final layout and DEF for anything of the engine in the notch: every shape of
+the layout on every layer, and the DEF's pins, cells, wires, supply straps and fill. The notch is the
+north-east quarter of the die's bounding box, taken from the DEF.
