@@ -539,3 +539,102 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,279
      - `top_second_pass.rst`
+   * - R12
+     - `daf_lane`
+     - 8dae933
+     - SIGNOFF PASS (lockup latches beside their flops, views with wires)
+     - +22.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure.rst`
+   * - R13
+     - `daf_assoc`
+     - 8dae933
+     - sign-off: setup -4.0 ps at SS on two slot gates' enables (no ECO)
+     - -4.0
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `closure.rst`
+   * - R14
+     - `daf_assoc`
+     - dfc1cf8
+     - sign-off: setup -5.8 ps at SS on the same enables after the ECO's setup repair
+     - -5.8
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `closure.rst`
+   * - R15
+     - `daf_assoc`
+     - 712aed4
+     - SIGNOFF FAIL: setup -1.1 ps into price bank 3's address, port skew 70.1 ps; IR, latch slew, DRC, LVS pass
+     - -1.1
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `closure.rst`
+   * - I2
+     - `daf_top`
+     - f217e0f (S3's database)
+     - static IR with the partitions' grid halo at 1.56, 0.5 and 0.3 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure.rst`
+   * - G11a
+     - `daf_top`
+     - 8dae933
+     - global route stopped: overflow at the association's east edge and u_lane3's west edge (pin slew limit, 0.3 um halo on every side)
+     - 
+     - 
+     - 
+     - 18
+     - 
+     - 
+     - `closure.rst`
+   * - G11b
+     - `daf_top`
+     - f217e0f
+     - global route stopped: overflow at the same corner (pin slew limit, 0.3 um halo on the south side)
+     - 
+     - 
+     - 
+     - 35
+     - 
+     - 
+     - `closure.rst`
+   * - G11c
+     - `daf_top`
+     - 967a270
+     - global route stopped: overflow at the association's south-east corner (no pin slew limit)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure.rst`
+   * - G11d
+     - `daf_top`
+     - 27e7fc2
+     - global route failed with congestion (GRT-0116); 1,202 cells south of the association after the tree, S3 711
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure.rst`

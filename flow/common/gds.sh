@@ -17,7 +17,14 @@ export GDS_ALLOW_EMPTY='fake.*'
 
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $kit/KLayout/asap7.lyt \
   --output $BUILD/klayout.lyt --lef-files $lefs --reference-dir $BUILD
+# The top's outline is an L, and the notch's placement blockage is no layout.
+if [ -n "${GDS_OUTLINE:-}" ]; then
+  sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $BUILD/klayout.lyt
+fi
 klayout -zz -rd design_name=$DESIGN -rd in_def=$BUILD/final.def -rd in_files="$gds" -rd seal_file= \
   -rd out_file=$BUILD/final.tmp.gds -rd tech_file=$BUILD/klayout.lyt -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py
+if [ -n "${GDS_OUTLINE:-}" ]; then
+  $PYTHON_EXE $GDS_OUTLINE $BUILD/final.tmp.gds $DESIGN
+fi
 mv $BUILD/final.tmp.gds $BUILD/final.gds

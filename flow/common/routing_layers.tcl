@@ -18,6 +18,9 @@ proc global_routing_layers {} {
   }
   set_global_routing_layer_adjustment $bottom 0.35
   set_global_routing_layer_adjustment M3-$top 0.25
+  if {$::env(GRT_TOP_ADJUSTMENT) ne ""} {
+    set_global_routing_layer_adjustment $top $::env(GRT_TOP_ADJUSTMENT)
+  }
 }
 
 # Back to the signal layers, for the detailed router after a global route in the same session.

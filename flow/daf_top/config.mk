@@ -38,6 +38,10 @@ MAX_ROUTING_LAYER := M7
 # The global router sees M7 over the partitions only with a layer in range above it: M8 is
 # given to it with no tracks, and no signal is routed there (flow/common/routing_layers.tcl).
 GRT_GUARD_LAYER := M8
+# u_lane1's bus crosses u_lane0 on M7 alone, where no cell pin needs the tracks that the other layers keep
+# back. With a quarter of them held, the router sent nets from u_lane1 sideways over the east end of
+# u_lane0, where the top has no horizontal layer, and kept overflowing there (runs G3, G9, G12).
+GRT_TOP_ADJUSTMENT := 0.1
 
 # CLOCK TREE
 # The tree builder's own legalization moved the buffers of the egomotion stages' gated trees out
@@ -94,6 +98,7 @@ PLACE_DENSITY := 0.6
 # VIEWS
 # The abstract blocks its bounding box, and the notch is the MCU's: it is cut back to the L.
 ABSTRACT_OUTLINE := scripts/notch_abstract.py
+GDS_OUTLINE := flow/daf_top/outline.py
 
 export CHANNEL BACK_CHANNEL STRIP MACRO_HALO RAM_PIN_ROOM
 export LANE_ORIENTATIONS STRAP_PITCH M7_PITCH MESH_PITCH FEED_PITCH GRID_HALO RAM_GRID_HALO TOP_SUPPLY_LAYER
