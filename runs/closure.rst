@@ -158,8 +158,8 @@ enables from `cand0_tag[0]`, behind an AND3x1 with 220 ps of slew. Its routed da
 an ECO since run R8, because the touched-net reroute stopped with DRT-1231. It now takes the top's ECO, every
 wire rerouted along the kept guides, with setup repair (R14).
 
-Where the build stands
-----------------------
+Where the first build stood
+---------------------------
 
 * Lane, run R12 (new grid-independent fixes, views with wires): SIGNOFF PASS.
 * Association, run R15 (M5 straps at 4.59 um, ECO with every wire rerouted, setup repair and enable sizing):
@@ -171,3 +171,54 @@ Where the build stands
   west of staging bank 0 cut short, ended in global route with congestion (GRT-0116). The top's figures in the
   README remain those of S3. The port clock balancing, slew sizing and IR changes above were measured on S3's
   database only, and the flat timing of the new levels was not run.
+
+
+Second build
+------------
+
+All three levels were built again from an empty build folder at commit b4a668e, the lane at six threads
+and the association at four side by side, and the top at twelve after them. The lane came out as R12 did,
+to the picosecond (R16: flow +22.0 ps setup, +9.2 ps hold, latency 259.6 ps), and signed off.
+
+Association port skew and setup (R17)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port registers that R15 reported late sit behind the slot gates of lanes 1 and 3 and behind
+`g_lane[1].u_gate_lane`, whose branches the tree builder had left 30 to 70 ps after the register mean. The
+port clock balancing, which had only delayed early branches, now also sizes up the clock gate of a late
+branch and then the buffers above it, one step at a time, as long as each step brings the branch's latest
+register earlier and keeps its earliest inside the window (`flow/common/port_clocks.tcl`). The association
+now runs it in its ECO. R15's setup miss into price bank 3 was a path that the ECO had repaired to its 10 ps
+margin, so the association's ECO repairs setup to 25 ps (`ECO_SETUP_MARGIN`), beyond the 16 ps by which this
+session read the slot gates' enables kinder than sign-off in R13 and R14. From the ECO's log:
+
+.. code-block:: text
+
+   PORT CLOCKS 5470 port registers on 44 branches, register mean 298.9 ps
+   PORT CLOCKS late gate g_lane\[1\].u_gate_lane.u_icg  108 registers, 6 cells sized up, latest 369.8 -> 319.0 ps
+   PORT CLOCKS late gate u_scan.g_slot\[1\].g_lane\[1\].u_gate_slot.u_icg  296 registers, 4 cells sized up,
+        latest 351.1 -> 323.2 ps
+   PORT CLOCKS 5470 port registers from 280.9 to 323.6 ps, register mean 297.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - association
+     - R15
+     - R17
+   * - setup at SS (sign-off)
+     - -1.1 ps
+     - +8.0 ps
+   * - port skew (sign-off, limit 53.6 ps)
+     - 70.1 ps
+     - 48.4 ps
+   * - port registers against the mean (ECO's session, SS)
+     - 
+     - -16.4 to +26.3 ps
+
+The flow's own final report read -1.7 ps on `rbd_ready` into a spare gate's enable. That session loads both
+corners, so the reference register that the input budget counts from is the one nearest the mean at both
+(`u_scan.g_pick_part[0].candidates[105]`, 335.3 ps late arrival at SS against a register mean of 297.3 ps in
+the ECO). Sign-off times one corner a session and passed the path.
+Its first run of R17 failed only because the two pending rows no longer failed, and they were taken out.
+
