@@ -314,6 +314,8 @@ signoff:
 	$(MAKE) -k xcheck-final xcheck-final-bad
 	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=1
 	$(MAKE) -k ir-sum ir-sum-bad
+	$(MAKE) -k LEVEL=daf_top THREADS=$(TOP_THREADS) handoff
+	$(MAKE) -k check-notch check-notch-bad
 
 signoff-%: FORCE
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS)

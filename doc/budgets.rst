@@ -192,5 +192,14 @@ lanes +54.0 / +39.3 ps at worst, `u_assoc` -20.0 (`stg_read_ready`) / +45.0 ps. 
 `ins_overflow_valid` into the top's overflow counter, and the association's hold miss is at its skid
 registers; both are listed in the runs record of the top's second pass and not repaired yet.
 
-The figures are copied from each run's `report.txt`; excerpts are in the runs record of the top's second
-pass.
+On the rebuilt levels (run F4: the top of S5, lane R16, association R17) every partition's own paths meet
+setup and hold in both modes, and the boundaries read, setup SS in / out: `u_lane0` +163.6 / +84.7,
+`u_lane1` +188.2 / +29.6, `u_lane2` +144.0 / +101.5, `u_lane3` +101.2 / +85.6, `u_assoc` +206.1 / +338.8 ps;
+hold FF in / out: `u_lane0` +87.6 / +14.9, `u_lane1` +91.0 / +87.0, `u_lane2` +181.3 / +64.9, `u_lane3`
++92.4 / +84.1, `u_assoc` +14.9 / -8.9 ps. The overflow count, the scan inputs and the skid registers no
+longer miss. What misses is the association's status counts into the top's status registers
+(`sts_gated_count[3]` into `status_gated[3]`, -19.0 ps of hold at SS and -8.9 ps at FF), which the top's hold
+repair on the association's view does not see, and the status gate's enable (-21.6 ps of setup at SS).
+
+The figures are copied from each run's `report.txt`; excerpts are in the runs records of the top's second
+pass and of the closure.

@@ -638,3 +638,69 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `closure.rst`
+   * - R16
+     - `daf_lane`
+     - b4a668e
+     - from an empty build folder, 6 threads: SIGNOFF PASS
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `closure.rst`
+   * - R17
+     - `daf_assoc`
+     - b4a668e
+     - from an empty build folder, 4 threads: SIGNOFF PASS (port clock balancing of late branches, ECO setup margin 25 ps)
+     - +8.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,198
+     - `closure.rst`
+   * - G12
+     - `daf_top`
+     - b4a668e
+     - global route stopped at iteration 30: 4, 58, 46 overflowing cells over u_lane0's east end
+     - 
+     - 
+     - 
+     - 46
+     - 
+     - 
+     - `closure.rst`
+   * - G13
+     - `daf_top`
+     - e821228 (G12's tree)
+     - global route converged with M7 at 90% of its tracks; routed with 0 violations
+     - -52.3 (groute)
+     - -104
+     - +1.4
+     - 0
+     - 0
+     - 4,213
+     - `closure.rst`
+   * - S5
+     - `daf_top`
+     - e821228 (G13 with ECO)
+     - sign-off at 12 threads: SIGNOFF FAIL (setup, hold, clock slew, data slew, crossings; the IR row no longer needed)
+     - -55.1
+     - -219
+     - -0.3
+     - 0
+     - 0
+     - 4,230
+     - `closure.rst`
+   * - F4
+     - all
+     - S5's top, lane R16, association R17
+     - flat timing in func and shift at SS and FF: partitions and boundaries clean but the association's status counts
+     - -21.6 (top)
+     - 
+     - -19.0 (top, SS), -8.9 (FF)
+     - 
+     - 
+     - 
+     - `closure.rst`

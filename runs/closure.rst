@@ -180,6 +180,60 @@ All three levels were built again from an empty build folder at commit b4a668e, 
 and the association at four side by side, and the top at twelve after them. The lane came out as R12 did,
 to the picosecond (R16: flow +22.0 ps setup, +9.2 ps hold, latency 259.6 ps), and signed off.
 
+Wall time by stage, in minutes (lane 6 threads, association 4 beside it, top 12; the top's global
+route is G13's, from G12's tree database; the final report's own time is not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane (R16)
+     - association (R17)
+     - top (G13, S5)
+   * - synthesis
+     - 1.1
+     - 0.9
+     - 0.7
+   * - floorplan
+     - 0.2
+     - 0.2
+     - 0.3
+   * - scan
+     - 0.3
+     - 0.4
+     - 1.0
+   * - power grid
+     - 0.2
+     - 0.2
+     - 0.3
+   * - placement
+     - 1.8
+     - 3.3
+     - 7.9
+   * - clock tree
+     - 0.7
+     - 2.0
+     - 5.0
+   * - global route and repair
+     - 1.8
+     - 7.9
+     - 19.6
+   * - detailed route
+     - 23.1
+     - 32.3
+     - 50.5
+   * - ECO with reroute
+     - 0.8
+     - 38.5
+     - 48.4
+   * - GDS stream
+     - 0.1
+     - 0.1
+     - 0.4
+
+Sign-off took 10 minutes for the lane at six threads, 47 for the association at three (its clock checks
+alone 45) and about half an hour for the top at twelve.
+
 Association port skew and setup (R17)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -221,4 +275,107 @@ corners, so the reference register that the input budget counts from is the one 
 (`u_scan.g_pick_part[0].candidates[105]`, 335.3 ps late arrival at SS against a register mean of 297.3 ps in
 the ECO). Sign-off times one corner a session and passed the path.
 Its first run of R17 failed only because the two pending rows no longer failed, and they were taken out.
+
+Top global route (G12, G13)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Hold into the partitions had been repaired against a flat 32 ps at their clock pins. The partitions' views
+now carry their wires, so what they still leave out is the late derate on the capture side, 5% of a
+partition's own latency. The top now repairs against the constraints' 8 ps plus that derate (21 ps at the
+lanes, 23 ps at the association). After the tree the strip south of the association (x 120 to 149 um,
+y 75 to 89 um) held 461 cells, 189 of them hold buffers, against 1,202 in G11d.
+
+The global route of G12 then overflowed elsewhere, at the east end of `u_lane0`: nets from `u_lane1` to the
+association (`cand_data[645]` leaves `u_lane1` at x = 98.8 um and enters the association at x = 97.8 um)
+were sent sideways over `u_lane0` at x 142 to 149 um, where the top has no horizontal layer. G3 and G9
+overflowed at the same spot. Its reports every ten iterations held 4, 58 and 46 overflowing grid cells, all
+of capacity 0, and it was stopped:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+        srcs: net:cand_data\[645\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (145.3500, 267.9000) - (145.9200, 268.4700) on Layer -
+
+`u_lane1`'s bus crosses `u_lane0` on M7 alone, where no cell pin needs tracks, yet the router held back a
+quarter of M7 there as on every layer. M7 now keeps 90% of its tracks for the global router at the top
+(`GRT_TOP_ADJUSTMENT`). G13, from G12's tree database, converged after ten extra iterations with no overflow
+(M7 8.1% used), and detailed routing ended with no violation.
+
+Top sign-off (S5)
+^^^^^^^^^^^^^^^^^
+
+The routed top went through its ECO (175 hold buffers, 280 cells added or resized, every wire rerouted) and
+was signed off at twelve threads. The lockup latches' clock slew, the port skew, LVS, DRC, equivalence, the
+bench and gate-level simulation pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item at the top
+     - S3
+     - S5
+   * - setup at SS
+     - -34.5 ps, `det_data` into the input registers
+     - -55.1 ps, `mrg_ready` into the status gate's enable (10 endpoints, 219 ps in all)
+   * - hold
+     - +1.1 ps
+     - -0.3 ps at SS, `u_assoc/sts_gated_count[3]` into `status_gated[3]`
+   * - port skew (limit 53.6 ps)
+     - 66.9 ps
+     - passes
+   * - lockup latch clock slew at TT
+     - 29 pins over 60 ps
+     - passes
+   * - flop clock slew at TT
+     - none listed among the 29 pins
+     - 19 pins over 60 ps, `lane_id[36]/CLK` 94.4 ps
+   * - data slew at SS (limit 0.32 ns)
+     - 11 pins, 0.3495 ns
+     - 23 pins, 0.3594 ns (`place7429/A`)
+   * - scan inputs as crossings
+     - 
+     - `scan_in` into the partitions listed as asynchronous in func mode
+
+What is known of each miss:
+
+* The status gate's enable. The ECO put two buffers ahead of the gate's clock pin and sized its enable's
+  driver up twice, and its own session then read +15.1 ps. The flow's final report, with both corners
+  loaded, reads -47.2 ps and sign-off -55.1 ps. The difference between the ECO's session and the later ones
+  is not yet explained.
+* The flop clock slews sit on one leaf of the lane 0 dispatch gate's tree
+  (`clknet_3_4__leaf_u_dispatch.g_lane[0].lane_clk`), whose six sinks span 110 um of the west channel
+  (y 108.8 to 218.4 um). That comes from the tree builder's clustering and needs a new tree.
+* The data slews stand on nets that the ECO routed again after its slew repair, which read no driver over
+  the limit before the reroute.
+* Since the func constraints cut setup from `scan_in`, sign-off takes those inputs as asynchronous in func
+  mode. They are now listed as crossings of the scheme `other` with the same proof (`signoff/daf_top.toml`).
+
+Flat timing of the rebuilt levels (F4)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+`make flat-timing` on S5's top with R16's lane and R17's association, in both modes at SS and FF:
+
+.. code-block:: text
+
+   mode,corner,group,setup_wns_ps,hold_wns_ps,setup_violations,hold_violations
+   func,SS,u_lane0,40.232040,30.149160,0,0
+   func,SS,u_assoc,23.745117,28.964609,0,0
+   func,SS,top,-21.600056,-19.016233,1,19
+   func,FF,top,118.316467,-8.922169,0,15
+   u_assoc  out  338.8 stg_fused_valid  -19.0 sts_gated_count[3]
+
+Every partition meets setup and hold in both modes, as do all four lanes' boundaries and the association's
+inputs. The three misses of F3 are gone: the lanes' `ins_overflow_valid` now has +29.6 ps at worst, no scan
+input is timed in func mode, and the association's skid registers keep +41.9 ps of hold. Two classes remain,
+both at the top's own registers: the status gate's enable (-21.6 ps of setup, against -55.1 ps on the views
+at sign-off) and hold from the association's status counts into `status_gated` and `status_rebids` (-19.0 ps
+at SS, -8.9 ps at FF). The top's hold repair widens the uncertainty only at the partitions' clock pins, that
+is, for paths that end in a partition; these paths start in one, and the view leaves out the early derate on
+the association's own clock path.
+
+The IR sum on R16, R17 and S5 (`make ir-sum`) passed: the top's own worst drop is 2.18% on either rail (VDD
+at `u_lane0`'s rows, VSS at `u_lane3`'s), and the worst sum 2.63% (VDD at `u_lane0`, 0.45% of its own and 2.18%
+of the top's). `make ir-sum-bad` failed as it must, at 5.08%.
 

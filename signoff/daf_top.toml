@@ -101,6 +101,13 @@ from = ["u_control.commit_request", "u_control.commit_acknowledge", "u_control.s
 reason = "four-phase request and acknowledge of the configuration commit and the status snapshot, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_assoc.scan_in", "u_lane*.scan_in"]
+reason = "the scan inputs reach only the SI pins of the partitions' first scan flops; with scan_en low in func mode the SDFH next state is the inverse of D, so no value on them is captured, and their setup is cut in func mode for that reason; shift mode times them against core_clk"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
