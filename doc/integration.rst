@@ -53,6 +53,36 @@ partition, and the candidate and overflow outputs 800 ps, changing no sooner tha
 The association's candidate inputs arrive within 470 ps and no sooner than 20 ps, and its other ports have
 750 ps outside. The port budget table gives the figures these rest on. Both partitions end their grid in M6 straps, which the top joins with M7 straps.
 
+Measured figures
+----------------
+
+The latest build (lane R16, association R17, top S5) gave the figures below. The top is not signed off; its
+open items are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - association
+     - top
+   * - static drop, VDD / VSS
+     - 0.45% / 0.44%
+     - 0.42% / 0.38%
+     - 2.18% / 2.18%, summed with a partition's own 2.63% at most
+   * - mean clock latency behind the clock pin, SS
+     - 259.6 ps
+     - 300.1 ps
+     - 619.6 ps from `core_clk` to the registers
+   * - port skew, SS (limit 53.6 ps)
+     - 25.1 ps
+     - 48.4 ps
+     - 32.1 ps
+   * - placed cells
+     - 25,611
+     - 42,579
+     - 28,240 of its own
+
 Hand-off views
 --------------
 

@@ -324,7 +324,7 @@ bench and gate-level simulation pass.
      - -0.3 ps at SS, `u_assoc/sts_gated_count[3]` into `status_gated[3]`
    * - port skew (limit 53.6 ps)
      - 66.9 ps
-     - passes
+     - 32.1 ps
    * - lockup latch clock slew at TT
      - 29 pins over 60 ps
      - passes
@@ -351,6 +351,9 @@ What is known of each miss:
   the limit before the reroute.
 * Since the func constraints cut setup from `scan_in`, sign-off takes those inputs as asynchronous in func
   mode. They are now listed as crossings of the scheme `other` with the same proof (`signoff/daf_top.toml`).
+* The same cut added one exception and 13 excepted endpoints to the recorded figures (`record` failed on
+  21 exceptions against 20 and 597 endpoints against 584), and the IR row in `signoff/pending` no longer
+  failed. The top was signed off again with the rows renewed and `--record` (run S6).
 
 Flat timing of the rebuilt levels (F4)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
