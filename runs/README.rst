@@ -704,3 +704,14 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `closure.rst`
+   * - S6
+     - `daf_top`
+     - 9577daf (S5's database)
+     - sign-off again with the rows renewed, the scan inputs' crossing listed and the record renewed: SIGNOFF OPEN (slack, clocks, electrical)
+     - -55.1
+     - -219
+     - -0.3
+     - 0
+     - 0
+     - 4,230
+     - `closure.rst`

@@ -343,7 +343,9 @@ What is known of each miss:
 * The status gate's enable. The ECO put two buffers ahead of the gate's clock pin and sized its enable's
   driver up twice, and its own session then read +15.1 ps. The flow's final report, with both corners
   loaded, reads -47.2 ps and sign-off -55.1 ps. The difference between the ECO's session and the later ones
-  is not yet explained.
+  is not yet explained. In sign-off's path the input delay counts from `u_overflow.g_bank[0].entry[71]/CLK`
+  at 667 ps, and the enable takes 259 ps from `mrg_ready` to the gate through an OR4x1, two placement
+  buffers (67 ps in the second, into 29 fF of wire) and the INVx13 that the ECO sized up (94 ps).
 * The flop clock slews sit on one leaf of the lane 0 dispatch gate's tree
   (`clknet_3_4__leaf_u_dispatch.g_lane[0].lane_clk`), whose six sinks span 110 um of the west channel
   (y 108.8 to 218.4 um). That comes from the tree builder's clustering and needs a new tree.
@@ -381,4 +383,7 @@ the association's own clock path.
 The IR sum on R16, R17 and S5 (`make ir-sum`) passed: the top's own worst drop is 2.18% on either rail (VDD
 at `u_lane0`'s rows, VSS at `u_lane3`'s), and the worst sum 2.63% (VDD at `u_lane0`, 0.45% of its own and 2.18%
 of the top's). `make ir-sum-bad` failed as it must, at 5.08%.
+
+Run S6, on S5's database with the top's rows renewed, the scan inputs' crossing listed and `--record`, ended
+SIGNOFF OPEN: crossings pass, and what fails is exactly the three rows in `signoff/pending`.
 
