@@ -28,6 +28,13 @@ GRT_GUARD_LAYER :=
 GRT_TOP_ADJUSTMENT :=
 CTS_NDR :=
 CTS_OBSTRUCTION_AWARE := 1
+ECO_ESTIMATE := 0
+ECO_SLEW_LIMIT :=
+ECO_ROUNDS := 1
+ECO2_REROUTE := touched
+PORT_GATE_MARGIN = $(SETUP_MARGIN)
+CLOCK_LEAF_SPAN :=
+CLOCK_MACRO_REACH :=
 
 include flow/$(LEVEL)/config.mk
 
@@ -101,10 +108,11 @@ final: $(BUILD)/final.gds
 
 FLOW_CORNERS := slow fast
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE
+export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
+  flow/common/clock_leaves.tcl \
   flow/$(LEVEL)/config.mk $(PARTITION_LATENCY) $(STAGE_INPUTS)
 	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
 
@@ -116,15 +124,25 @@ $(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/routing_layers.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
-$(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl \
+ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl \
   flow/common/partition_clocks.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
+
+$(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	$(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	ECO_FROM=8_route ECO_TO=9_eco $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+
+# A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
+$(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
+	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
+	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
+
+ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 
 $(BUILD)/final.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/final.odb: $(BUILD)/9_eco.odb flow/common/final.tcl $(STAGE_INPUTS)
-	$(TIME) $(OPENROAD) -log $(BUILD)/final.log flow/common/final.tcl
+$(BUILD)/final.odb: $(BUILD)/$(ECO_LAST).odb flow/common/final.tcl $(STAGE_INPUTS)
+	FINAL_FROM=$(ECO_LAST) $(TIME) $(OPENROAD) -log $(BUILD)/final.log flow/common/final.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.sh $(GDS_OUTLINE) $(PARTITION_GDS)
 	$(TIME) flow/common/gds.sh > $(BUILD)/final_gds.log 2>&1
@@ -155,17 +173,21 @@ $(BUILD)/views/$(DESIGN).lef: $(VIEW_SOURCE) flow/common/abstract.tcl $(ABSTRACT
 	$(if $(ABSTRACT_OUTLINE),python3 $(ABSTRACT_OUTLINE) $@)
 
 # A level that places partitions reads their views of the same corner, which the slow one's rule makes.
-$(BUILD)/views/$(DESIGN)_%.lib: $(VIEW_SOURCE) flow/common/timing_model.tcl flow/common/constraints.tcl $(SDC_FUNC) \
+$(BUILD)/views/$(DESIGN)_%.lib: $(VIEW_SOURCE) flow/common/timing_model.tcl scripts/hold_view.py flow/common/constraints.tcl $(SDC_FUNC) \
   $(PARTITION_LIBERTY)
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=$* $(TIME) $(OPENROAD) -log $(BUILD)/views/$(DESIGN)_$*.log flow/common/timing_model.tcl
+	python3 scripts/hold_view.py $@ $(BUILD)/views/$(DESIGN)_$*.spread $(BUILD)/views/$(DESIGN)_$*_min.lib
 
 # A level's hand-off set for the level above, or for the SoC at the top: layout (the top's with the
 # partitions' layout merged in), abstract, timing views, netlist, parasitics and both modes' constraints.
+handoff: export FLOW_CORNERS := $(FLOW_CORNERS)
 handoff: $(BUILD)/final.gds views
 	@mkdir -p $(BUILD)/handoff
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/views/$(DESIGN).lef \
-	  $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/handoff/
+	  $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/handoff/
+	HANDOFF_MODE=func $(OPENROAD) -log $(BUILD)/handoff/sdc_func.log flow/common/handoff_sdc.tcl
+	HANDOFF_MODE=shift $(OPENROAD) -log $(BUILD)/handoff/sdc_shift.log flow/common/handoff_sdc.tcl
 
 # A level that places partitions has their views made first by each partition's own level.
 $(PARTITION_LEF) $(PARTITION_LIBERTY) $(PARTITION_LATENCY): FORCE

@@ -68,6 +68,11 @@ foreach {pin net} $sram_pins {
   puts "SRAM [[$pin getInst] getName] hung on [[$best getNet] getName], [ord::dbu_to_microns $best_distance] um away"
 }
 
+if {[info exists ::env(CLOCK_LEAF_SPAN)] && $::env(CLOCK_LEAF_SPAN) ne ""} {
+  source flow/common/clock_leaves.tcl
+  split_clock_leaves $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_MACRO_REACH)
+}
+
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,4 +1,5 @@
-set input $::env(BUILD)/8_route.odb
+# One round of the ECO: ECO_FROM (a routed stage, with its extraction beside it) to ECO_TO.
+set input $::env(BUILD)/$::env(ECO_FROM).odb
 source flow/common/load.tcl
 source flow/common/constraints.tcl
 source flow/common/reports.tcl
@@ -8,12 +9,38 @@ set build $::env(BUILD)
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed database's own extraction, from a session of its own.
+# The routed database's own extraction, from a session of its own. With ECO_ESTIMATE, the nets that
+# the repair adds or changes lose it and get placement estimates: without these (EST-0027) they were
+# timed without wires, and the top's ECO sized the status gate's enable inverter up twice for 4.2 ps where the
+# rerouted wires then read 42.7 ps worse (runs S5 and, on the same databases, the session of the
+# notes on S5).
+# The port budgets count from the register nearest the mean clock arrival, found when the
+# constraints are read. Read before the parasitics, as the stages before do, that register is the
+# nearest without wires; with ECO_ESTIMATE the parasitics come first, as at sign-off.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $build/8_route.spef
+if {$::env(ECO_ESTIMATE)} {
+  estimate_parasitics -placement
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $build/$::env(ECO_FROM).spef
+  }
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  # The constraints' loads come after the parasitics, which are read again so that they count.
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $build/$::env(ECO_FROM).spef
+  }
+} else {
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $build/$::env(ECO_FROM).spef
+  }
+}
+
+# A level may repair slews to a limit below Liberty's (ECO_SLEW_LIMIT, ps), since wires that are
+# routed again read higher than before.
+if {$::env(ECO_SLEW_LIMIT) ne ""} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 }
 
 # REPAIR
@@ -21,7 +48,7 @@ foreach corner $::env(FLOW_CORNERS) {
 # resizes may move, and only the nets whose pins change are routed again.
 # A level may ship its routed database as it is (ECO_REPAIR = 0).
 if {!$::env(ECO_REPAIR)} {
-  write_db $build/9_eco.odb
+  write_db $build/$::env(ECO_TO).odb
   exit
 }
 
@@ -125,9 +152,20 @@ proc upsize_gate_enables {margin rounds} {
       set inst [sta::sta_to_db_inst [get_cells $name]]
       set bigger [next_size [$inst getMaster]]
       if {$bigger ne ""} {
-        puts [format "ECO: %s %s to %s for %s (%.1f ps)" $name [[$inst getMaster] getName] [$bigger getName] \
-          [get_full_name $pin] [get_property [lindex $paths 0] slack]]
+        set before [get_property [lindex $paths 0] slack]
+        set smaller [[$inst getMaster] getName]
         replace_cell [get_cells $name] [lindex [get_lib_cells [$bigger getName]] 0]
+        set after [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+        # A bigger driver loads the wire before it more: with the changed nets' wires estimated
+        # (ECO_ESTIMATE), a step that loses slack is taken back.
+        if {$::env(ECO_ESTIMATE) && $after <= $before} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells $smaller] 0]
+          puts [format "ECO: %s kept at %s for %s (%.1f ps, %.1f ps with %s)" $name $smaller \
+            [get_full_name $pin] $before $after [$bigger getName]]
+          continue
+        }
+        puts [format "ECO: %s %s to %s for %s (%.1f -> %.1f ps)" $name $smaller [$bigger getName] \
+          [get_full_name $pin] $before $after]
         incr sized
       }
     }
@@ -211,7 +249,48 @@ if {![llength $changed]} {
   }
   global_route -end_incremental
   detailed_routing_layers
-  detailed_route -output_drc $build/9_eco.drc -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net whose neighbours were
+  # routed again (runs G7, R4). The nets of the pins that the log names are then taken up too, or
+  # every signal net where it names none, and the route runs again, twice at most.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1} message]} {
+      break
+    }
+    if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+      error "detailed_route: $message"
+    }
+    set log_text ""
+    if {![catch {open $build/$::env(ECO_TO).log} stream]} {
+      set log_text [read $stream]
+      close $stream
+    }
+    set nets {}
+    foreach line [split $log_text "\n"] {
+      if {[string match *DRT-1231* $line]} {
+        foreach name [regexp -all -inline {[^\s'"]+/[^\s'".]+} $line] {
+          set iterm [$block findITerm $name]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    puts "ECO: detailed_route stopped with DRT-1231, attempt $attempt: wires of [dict size $nets] nets taken up"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -228,5 +307,5 @@ if {[catch {check_placement -verbose} message]} {
 if {![design_is_routed -verbose]} {
   lappend failures "nets are left unrouted"
 }
-write_db $build/9_eco.odb
+write_db $build/$::env(ECO_TO).odb
 finish_stage $failures

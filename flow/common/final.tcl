@@ -1,4 +1,4 @@
-set input $::env(BUILD)/9_eco.odb
+set input $::env(BUILD)/$::env(FINAL_FROM).odb
 source flow/common/load.tcl
 source flow/common/constraints.tcl
 source flow/common/reports.tcl

@@ -4,18 +4,31 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # LIBRARIES
 # Placement times the slow corner alone. From the clock tree on, hold is repaired at the fast
 # corner too, so each corner gets its own cells and the partitions' views of that corner.
+# A partition's view gives each clock-to-output arc its latest path; early paths read its hold
+# view (scripts/hold_view.py), so that hold repair here sees the partition's earliest outputs.
+proc read_partition_views {views args} {
+  foreach view $views {
+    set hold_view [string map {.lib _min.lib} $view]
+    if {![file exists $hold_view]} {
+      error "$view has no hold view $hold_view"
+    }
+    read_liberty {*}$args -max $view
+    read_liberty {*}$args -min $hold_view
+  }
+}
 if {[info exists ::env(FLOW_CORNERS)]} {
   define_corners {*}$::env(FLOW_CORNERS)
   foreach corner $::env(FLOW_CORNERS) {
-    set views [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIBERTY)]
-    foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY) $views] {
+    foreach lib [concat $::env(LIBERTY_$corner) $::env(MACRO_LIBERTY)] {
       read_liberty -corner $corner $lib
     }
+    read_partition_views [string map [list _slow.lib _$corner.lib] $::env(PARTITION_LIBERTY)] -corner $corner
   }
 } else {
-  foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY) $::env(PARTITION_LIBERTY)] {
+  foreach lib [concat $::env(LIBERTY_SS) $::env(MACRO_LIBERTY)] {
     read_liberty $lib
   }
+  read_partition_views $::env(PARTITION_LIBERTY)
 }
 
 if {[file extension $input] eq ".odb"} {

@@ -234,14 +234,14 @@ proc balance_port_clocks {clock corner window} {
 
   # A clock gate whose enable comes from a port counts its setup from its own clock pin, which
   # the tree puts near the root. Such a gate gets buffers in front of it until its enable meets
-  # setup, as long as its registers stay inside the window.
+  # setup with PORT_GATE_MARGIN to spare, as long as its registers stay inside the window.
   foreach gate $gates {
     set inst [sta::sta_to_db_inst [get_cells $gate]]
     set location [lmap value [$inst getLocation] {expr {$value / 1000.0}}]
     set buffers 0
     while {$buffers < 8} {
       set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay max]
-      if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $::env(SETUP_MARGIN)} {
+      if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $::env(PORT_GATE_MARGIN)} {
         break
       }
       incr count

@@ -79,3 +79,43 @@ if {!$routed} {
 set file [open $model w]
 puts -nonewline $file $text
 close $file
+
+# HOLD VIEW
+# write_timing_model gives each clock-to-output arc one table, that of the latest path. In a hold
+# check at the level above it then launches late: u_assoc's sts_gated_count[3] read 18.7 ps less
+# hold slack in flat timing than at the top (runs S5 and F4), 21.2 ps of spread between its latest
+# and earliest nominal arrival. For each output, the latest and earliest arrival from the clock at
+# each edge, without derates (the level above puts its own on the arcs), are written beside the
+# model, and scripts/hold_view.py makes from both a view that the level above reads for its
+# early paths.
+if {$routed} {
+  unset_timing_derate
+  set spread $views/${design}_$corner.spread
+  set stream [open $spread w]
+  puts $stream "# output\tedge\tlatest_ps\tearliest_ps, nominal arrivals from the clock"
+  set count 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set times {}
+      foreach side {max min} {
+        set paths [find_timing_paths -path_delay $side -${edge}_to $port]
+        if {![llength $paths]} {
+          break
+        }
+        set path [lindex $paths 0]
+        # An arc from an input, through the partition, keeps its one table.
+        if {[[get_property $path startpoint] is_top_level_port]} {
+          break
+        }
+        lappend times [get_property [lindex [get_property $path points] end] arrival]
+      }
+      if {[llength $times] == 2} {
+        puts $stream [join [list $name $edge {*}$times] \t]
+        incr count
+      }
+    }
+  }
+  close $stream
+  puts "VIEW $count output edges with their arrival spread"
+}

@@ -49,6 +49,12 @@ GRT_TOP_ADJUSTMENT := 0.1
 # away: 499 clock pins at up to 200 ps of slew at TT (run S1). Without it the buffers land where
 # the tree puts them and the detailed placer moves them off the SRAMs.
 CTS_OBSTRUCTION_AWARE := 0
+# One leaf of the lane 0 dispatch gate's tree drove registers 110 um apart along the lane's west
+# edge, and an SRAM hung 32 um from its leaf buffer: 19 clock pins at up to 94.4 ps of slew at TT
+# (run S5). Leaves are cut into runs of sinks at most 60 um long, and a macro clock pin over 12 um
+# from its buffer gets a buffer of its own (flow/common/clock_leaves.tcl).
+CLOCK_LEAF_SPAN := 60
+CLOCK_MACRO_REACH := 12
 
 # SCAN
 # The partitions keep their own chains; the top stitches only its own registers.
@@ -68,6 +74,17 @@ ECO_REROUTE := all
 # extracted routed database, and setup is repaired there too (det_data into beat_records).
 PORT_CLOCK_BALANCE := 1
 ECO_SETUP := 1
+
+# The ECO's changed nets were timed without wires, and its reroute of every net moved the routed
+# figures: the status gate's enable read +15.1 ps there and -55.1 ps at sign-off, and 23 data pins
+# reached 0.3594 ns of slew against 0.32 (run S5). The changed nets now get placement estimates, a
+# clock gate's enable keeps 20 ps, and slews are repaired to 300 ps: at 280 ps the first round
+# buffered 592 nets, against 71. A second round repairs what the reroute leaves, on its own
+# extraction, routing only the nets that it touches.
+ECO_ESTIMATE := 1
+PORT_GATE_MARGIN := 20
+ECO_SLEW_LIMIT := 300
+ECO_ROUNDS := 2
 
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
