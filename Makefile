@@ -310,6 +310,26 @@ ir-sum-bad:
 	  >build/checks/ir_sum_bad/verdict.txt; status=$$?; cat build/checks/ir_sum_bad/verdict.txt; \
 	  test $$status -eq 1 && grep -q '^IR SUM FAIL: VDD u_lane0' build/checks/ir_sum_bad/verdict.txt
 
+# The integration notes' tables, from the levels' sign-off outputs. Run names go into the captions.
+INTEGRATION_RUN_TOP ?= RUN_TOP
+INTEGRATION_RUN_LANE ?= RUN_LANE
+INTEGRATION_RUN_ASSOC ?= RUN_ASSOC
+INTEGRATION_RUNS = --run-top $(INTEGRATION_RUN_TOP) --run-lane $(INTEGRATION_RUN_LANE) --run-assoc $(INTEGRATION_RUN_ASSOC)
+
+.PHONY: integration-tables integration-tables-bad
+integration-tables:
+	scripts/integration_tables.py $(INTEGRATION_RUNS) --threads 2 --out build/integration_tables.rst
+
+# A detection budget written with a unit must stop the tables (exit 2) with the line named, and write none.
+integration-tables-bad:
+	python3 tests/cases/integration/break_budget.py sdc/daf_top_func.sdc build/checks/integration_bad/daf_top_func.sdc
+	rm -f build/checks/integration_bad/tables.rst
+	scripts/integration_tables.py --top-sdc build/checks/integration_bad/daf_top_func.sdc \
+	  --out build/checks/integration_bad/tables.rst 2>build/checks/integration_bad/verdict.txt; status=$$?; \
+	  cat build/checks/integration_bad/verdict.txt; test $$status -eq 2 && test ! -e build/checks/integration_bad/tables.rst && \
+	  grep -q "^INTEGRATION TABLES CANNOT RUN: .*daf_top_func.sdc line [0-9]*: cannot read delay '590ps'" \
+	  build/checks/integration_bad/verdict.txt
+
 # SIGN-OFF
 # Every level to GDS, the partitions' views from their routed databases, then each level's
 # sign-off run, partitions first, and the project's own checks of the final netlists.
