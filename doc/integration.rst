@@ -122,7 +122,16 @@ same corner.
    * - constraints, functional and scan shift
      - `daf_top_func.sdc`, `daf_top_shift.sdc`
      - `handoff`
-     - written by hand in `sdc/`
+     - `flow/common/handoff_sdc.tcl`, from `sdc/daf_top_func.sdc` and `sdc/daf_top_shift.sdc`
+
+The hand-off constraints are the project's, read on the final database with its parasitics and written out
+by `write_sdc`: each port budget names the register clock pin at the mean clock arrival that it counts from,
+so the file stands without the sign-off tool's helper. The project's files in `sdc/` give the reasons for
+each exception.
+
+`make integration-tables` writes the tables of outline, pins by edge, feed points and drops, SRAM powers,
+scan chains, clock entry points and partition clock pin latencies from the latest build
+(`scripts/integration_tables.py`).
 
 The abstract states the L. Its obstructions cover the L only, and an OVERLAP polygon in its OBS gives the
 outline. A tool that reads it needs a layer named `OVERLAP` of type OVERLAP in its technology LEF. The

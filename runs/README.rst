@@ -715,3 +715,14 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,230
      - `closure.rst`
+   * - G14
+     - `daf_top`
+     - be959d6
+     - clock tree with long leaves split, global and detailed route clean; first ECO round stopped in its incremental global route
+     - -68.1 (global route)
+     - 
+     - +8.3 (global route)
+     - 0
+     - 0
+     - 
+     - `closure.rst`

@@ -387,3 +387,73 @@ of the top's). `make ir-sum-bad` failed as it must, at 5.08%.
 Run S6, on S5's database with the top's rows renewed, the scan inputs' crossing listed and `--record`, ended
 SIGNOFF OPEN: crossings pass, and what fails is exactly the three rows in `signoff/pending`.
 
+
+Third pass on the top's misses (G14, stopped in the ECO)
+--------------------------------------------------------
+
+Each of S5's open rows was traced to its cause before a new run, on S5's own databases.
+
+*Hold from the partitions' outputs.* Flat timing (F4) read `status_gated[3]` at -19.0 ps where the top read
+-0.3 ps. A session on the association alone gives `sts_gated_count[3]` a latest nominal arrival of 389.8 ps
+(rise) and an earliest of 368.6 ps (fall); the view's one table per edge is the latest path (389.7 ps falling
+at 1.44 fF), so at the top the early paths launched about 18 ps late. Removing the derates before
+`write_timing_model` changed nothing in the view. The fix is a hold view per corner: `timing_model.tcl` writes
+each output's latest and earliest arrival, and `scripts/hold_view.py` moves the clock-to-output tables down
+by that spread into `*_min.lib`, which every stage at the top reads with `read_liberty -min`. The shift is
+15.5 to 27.4 ps at SS on the association and 15.5 to 22.9 ps on the lane (8.0 to 14.1 ps at FF). On
+`sts_gated_count[3]` the hold view gives 372.0 ps against flat timing's 372.6 ps nominal. Moving the tables
+all the way to the earliest arrival was tried first and read 9 ps early, because the view's session times its
+clock pin with no slew.
+
+*The status gate's enable.* On S5's routed database before the ECO, the path `mrg_ready` to
+`u_frame.u_status_gate.u_icg/ENA` read -49.7 ps, with `_37370_` (INVx8) at 50.8 ps. The ECO then sized
+`_37370_` up twice to INVx13 and believed +15.1 ps: the nets it touched had lost their extraction and were
+timed with no wire at all (EST-0027). On the final database the INVx13 took 93.5 ps and the path read
+-49.1 ps in a session with both corners, -55.1 ps at sign-off. The enable runs 250 um from the OR4 beside the
+`mrg_` registers (122, 35) to the gate in the west channel (21, 183). The ECO also read the constraints
+before the parasitics, so its port budgets counted from the register nearest the mean of an unwired tree.
+With `ECO_ESTIMATE` (top only) the parasitics come first, the changed nets get placement estimates, an
+enable driver that loses slack when sized up is put back, and a gate's enable keeps `PORT_GATE_MARGIN`
+(20 ps).
+
+*Clock slew.* The 19 register clock pins over 60 ps were the lane 0 dispatch gate's leaves
+`clknet_3_4__leaf` (sinks from y = 108.8 to 218.4 um along x = 26) and `clknet_3_5__leaf`, and one staging
+SRAM hung 32 um from its leaf buffer (90.7 ps). `flow/common/clock_leaves.tcl` cuts a leaf whose sinks span
+more than 60 um, and gives a macro clock pin over 12 um from its buffer its own copy of the buffer. In G14's
+tree it split six leaves (both lane 0 and lane 1 dispatch gates, a configuration gate and the SRAM's leaf).
+
+*Data slews.* The 23 pins over 0.32 ns were on nets that the ECO's full reroute moved after its repair. The
+ECO now repairs to 300 ps (`ECO_SLEW_LIMIT`), and a second round (`ECO_ROUNDS = 2`) repairs on the
+rerouted database's own extraction and routes only the nets it touches, taking up the nets that the router
+names when it stops with DRT-1231. At 280 ps the repair buffered 592 nets in a trial on S5's database,
+against 71 in S5's ECO, so 300 ps was taken.
+
+Run G14 (commit be959d6, twelve threads) started from S5's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - clock tree
+     - 3.2 min
+     - six leaves split; setup -92.6 ps on the reset path's estimate, hold +9.5 ps
+   * - global route
+     - 16.8 min
+     - no overflow; setup -68.1 ps at the status gate's enable, 588 hold buffers, 28,009 cells
+   * - detailed route
+     - 38.7 min
+     - no violation
+   * - ECO, first round
+     - stopped
+     - repair to 300 ps buffered 531 nets (916 buffers); the status gate took five clock buffers and read
+       +40.7 ps; the session was still in the incremental global route of the changed nets after 90 min
+       when it was stopped at the end of the working session
+
+G14 has no final database, so there is no sign-off figure from it, and S5's figures and pending rows stand.
+Not yet known: whether the first round's 916 buffers route without overflow, how long the incremental global
+route takes (S5's whole ECO took 48 min), and whether the second round's touched-net route meets DRT-1231.
+The five clock buffers ahead of the status gate make its registers about 100 ps later than the top's mean,
+so hold from the association's status counts into them grows by the same amount and is left to the hold
+repair.
