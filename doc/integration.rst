@@ -4,34 +4,882 @@ Honolulu-DAF integration notes
 These notes are for the SoC team that places the engine. The ports and registers are in the interface note,
 and the function in the specification.
 
-Placement and supply
---------------------
+Outline
+-------
 
-* The engine is an L: the bounding rectangle of 309.744 x 432.000 um less its north-east quarter, which is
-  left free for the safety island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the
-  notch, on any layer.
-* `det_` pins are on the south edge under the input logic (west half of the south-west quadrant), `mrg_` pins
-  on the south edge under the staging SRAMs, `core_clk` between them, and `ahb_`, `fabric_clk`,
-  `fabric_rst_n` and `scan_` on the west edge. The notch edges carry no pins.
-* Signals use M1 to M7. M7 also carries supply straps (0.288 um at a 5.4 um pitch for each pair) that land
-  on the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.2 um pitch for each
-  pair). The SoC feeds each rail at M9 points 43.2 um apart, VDD and VSS staggered by 21.6 um, one 16 um pad
-  over each point; the analysis feeds the M9 strap under a pad at five points 3.2 um apart along it. The
-  engine's static drop share is 2.25% at the top and 0.75% within each partition, judged with these feed
-  points only.
-* In shift mode the tester holds `core_rst_n` released while the clocks run, and every port keeps 40% of
-  the 10 ns tester cycle on each side.
+The engine is an L: the bounding rectangle less its north-east quarter, which is left free for the safety
+island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
+the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
+The figures below are those of run S5. The tables in these notes are written by `make integration-tables`
+from the build outputs, and each caption names the level, run and files it comes from.
+
+.. list-table:: Outline (daf_top run S5: build/daf_top/final.def)
+   :header-rows: 1
+
+   * - item
+     - coordinates (um)
+     - size
+   * - bounding box
+     - (0.000, 0.000) to (309.744, 432.000)
+     - 309.744 x 432.000 um
+   * - notch (north-east quarter)
+     - (154.872, 216.000) to (309.744, 432.000)
+     - 154.872 x 216.000 um
+   * - L
+     - (0.000, 0.000) to (309.744, 0.000) to (309.744, 216.000) to (154.872, 216.000) to (154.872, 432.000) to (0.000, 432.000)
+     - 100,357.1 um^2
+   * - blocked over the notch
+     - M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, placement
+     -
+
+.. list-table:: Edges of the outline, counterclockwise (daf_top run S5: build/daf_top/final.def)
+   :header-rows: 1
+
+   * - edge
+     - from (um)
+     - to (um)
+     - length (um)
+     - signal pins
+   * - south
+     - (0.000, 0.000)
+     - (309.744, 0.000)
+     - 309.744
+     - 270
+   * - east
+     - (309.744, 0.000)
+     - (309.744, 216.000)
+     - 216.000
+     - 0
+   * - notch, south edge
+     - (309.744, 216.000)
+     - (154.872, 216.000)
+     - 154.872
+     - 0
+   * - notch, west edge
+     - (154.872, 216.000)
+     - (154.872, 432.000)
+     - 216.000
+     - 0
+   * - north
+     - (154.872, 432.000)
+     - (0.000, 432.000)
+     - 154.872
+     - 0
+   * - west
+     - (0.000, 432.000)
+     - (0.000, 0.000)
+     - 432.000
+     - 124
+
+The lanes stand in two orientations, mirrors only. `u_lane0` and `u_lane1` are in R0 in the north-west
+quadrant, `u_lane2` is in MX (FS in the DEF) at the north end of the south-east quadrant, and `u_lane3` is in
+R0 south of it.
+
+.. list-table:: Partitions in the outline (daf_top run S5: build/daf_top/final.def; daf_lane run R16, daf_assoc run R17: build/LEVEL/final.def)
+   :header-rows: 1
+
+   * - instance
+     - level
+     - orientation
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - `u_lane0`
+     - daf_lane
+     - N
+     - (3.312, 222.000)
+     - (148.896, 299.760)
+     - 145.584 x 77.760
+   * - `u_lane1`
+     - daf_lane
+     - N
+     - (3.312, 311.760)
+     - (148.896, 389.520)
+     - 145.584 x 77.760
+   * - `u_lane2`
+     - daf_lane
+     - FS
+     - (160.896, 110.160)
+     - (306.480, 187.920)
+     - 145.584 x 77.760
+   * - `u_lane3`
+     - daf_lane
+     - N
+     - (160.896, 28.080)
+     - (306.480, 105.840)
+     - 145.584 x 77.760
+   * - `u_assoc`
+     - daf_assoc
+     - N
+     - (28.800, 89.040)
+     - (148.896, 210.000)
+     - 120.096 x 120.960
+
+Pins
+----
+
+Every signal pin is on the south or the west edge. The east edge, both notch edges and the north edge carry
+none. Pins stand at least 0.192 um apart on one layer, and the pin placer chooses the order of the bits within
+a bus, so bits are not in numeric order. The exact position of every pin is in the abstract (`daf_top.lef`).
+
+* South edge, from west to east: `core_rst_n`, the detection stream under the input logic, `core_clk`, and
+  the merged stream under the staging SRAMs. All are on M5.
+* West edge, from south to north: the test ports, `fabric_clk`, and the AHB-Lite slave with `fabric_rst_n`
+  among its pins. These are on M4 and M6, with the signals of one interface interleaved.
+
+.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S5: build/daf_top/final.def)
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - layers
+     - from (um)
+     - to (um)
+     - closest pitch (um)
+     - order along the edge
+   * - core
+     - south
+     - 1
+     - M5
+     - 50.076
+     - 50.076
+     -  
+     - `core_rst_n`
+   * - detections in
+     - south
+     - 132
+     - M5
+     - 50.268
+     - 75.420
+     - 0.192
+     - `det_valid`, `det_ready`, `det_last`, `det_first`, `det_data` (128, `det_data[9]` to `det_data[0]`)
+   * - core
+     - south
+     - 1
+     - M5
+     - 77.436
+     - 77.436
+     -  
+     - `core_clk`
+   * - merged out
+     - south
+     - 136
+     - M5
+     - 120.924
+     - 146.844
+     - 0.192
+     - `mrg_data[0]`, `mrg_valid`, `mrg_ready`, `mrg_last`, `mrg_kind` (4, `mrg_kind[3]` to `mrg_kind[0]`), `mrg_first`, `mrg_data` (127, `mrg_data[9]` to `mrg_data[100]`)
+   * - test
+     - west
+     - 28
+     - M4, M6
+     - 23.824
+     - 62.800
+     - 0.052
+     - interleaved in 18 runs: `scan_in` (13), `scan_out` (13), `scan_mode` (1), `scan_en` (1); first `scan_in[6]`, last `scan_out[3]`
+   * - fabric
+     - west
+     - 1
+     - M4
+     - 129.600
+     - 129.600
+     -  
+     - `fabric_clk`
+   * - AHB-Lite
+     - west
+     - 52
+     - M4, M6
+     - 194.128
+     - 203.868
+     - 0.140
+     - interleaved in 33 runs: `ahb_haddr` (8), `ahb_hrdata` (22), `ahb_hwdata` (15), `ahb_htrans` (1), `ahb_hsize` (2), `ahb_hreadyout` (1), `ahb_hresp` (1), `ahb_irq` (1), `ahb_hsel` (1); first `ahb_haddr[10]`, last `ahb_hwdata[31]`
+   * - fabric
+     - west
+     - 1
+     - M6
+     - 203.920
+     - 203.920
+     -  
+     - `fabric_rst_n`
+   * - AHB-Lite
+     - west
+     - 42
+     - M4, M6
+     - 204.060
+     - 207.952
+     - 0.052
+     - interleaved in 38 runs: `ahb_hwdata` (17), `ahb_hrdata` (10), `ahb_hready` (1), `ahb_haddr` (4), `ahb_htrans` (1), `ahb_hprot` (4), `ahb_hburst` (3), `ahb_hsize` (1), `ahb_hwrite` (1); first `ahb_hwdata[30]`, last `ahb_hwdata[13]`
+
+Supply and static drop
+----------------------
+
+Signals use M1 to M7. M7 also carries supply straps (0.288 um at a 5.4 um pitch for each pair) that land on
+the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.2 um pitch for each pair).
+The SoC feeds each rail at M9 pads on a 43.2 um grid, one 16 um pad over each point, and the analysis feeds
+the M9 strap under a pad at five points 3.2 um apart along it. No feed point lies in the notch.
+
+.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S5: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - pads
+     - points
+     - points a pad
+     - pad pitch x (um)
+     - pad pitch y (um)
+     - first pad centre (um)
+     - last pad column x, row y (um)
+   * - VDD
+     - M9
+     - 60
+     - 300
+     - 5, 3.200 um apart
+     - 43.200
+     - 43.200
+     - (5.080, 10.800)
+     - 307.480, 399.600
+   * - VSS
+     - M9
+     - 50
+     - 250
+     - 5, 3.200 um apart
+     - 43.200
+     - 43.200
+     - (29.680, 32.400)
+     - 288.880, 421.200
+
+Each partition's own analysis feeds its rails over its M6 pin shapes, which are the straps that the top's M7
+straps land on.
+
+.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S5, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/report.json)
+   :header-rows: 1
+
+   * - level
+     - rail
+     - fed at
+   * - daf_top
+     - VDD
+     - 300 points on M9
+   * - daf_top
+     - VSS
+     - 250 points on M9
+   * - daf_lane
+     - VDD
+     - 14 pin shapes on M6
+   * - daf_lane
+     - VSS
+     - 14 pin shapes on M6
+   * - daf_assoc
+     - VDD
+     - 22 pin shapes on M6
+   * - daf_assoc
+     - VSS
+     - 22 pin shapes on M6
+
+The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.75% within each
+partition and 2.25% at the top, all judged with the feed points above only. In run S5 the top's worst
+drop is 2.18% on both rails, and every partition instance stays at 2.63% or below once its own drop (runs
+R16 and R17) is added to the top's drop at the instance.
+
+.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S5, daf_lane run R16, daf_assoc run R17: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
+   :header-rows: 1
+
+   * - rail
+     - level
+     - share
+     - worst drop
+     - mV
+     - at (level coordinates, um)
+   * - VDD
+     - daf_top
+     - 2.25%
+     - 2.18%
+     - 15.30
+     - `u_lane0` at (76.104, 259.077)
+   * - VDD
+     - daf_lane
+     - 0.75%
+     - 0.45%
+     - 3.15
+     - `g_way_ram[1].u_sram.u_ram` at (64.412, 55.824)
+   * - VDD
+     - daf_assoc
+     - 0.75%
+     - 0.42%
+     - 2.96
+     - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.624)
+   * - VSS
+     - daf_top
+     - 2.25%
+     - 2.18%
+     - 15.30
+     - `u_lane3` at (233.688, 64.773)
+   * - VSS
+     - daf_lane
+     - 0.75%
+     - 0.44%
+     - 3.10
+     - `g_way_ram[1].u_sram.u_ram` at (64.412, 55.440)
+   * - VSS
+     - daf_assoc
+     - 0.75%
+     - 0.38%
+     - 2.69
+     - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.240)
+
+.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S5, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
+   :header-rows: 1
+
+   * - rail
+     - instance
+     - level
+     - own
+     - top at the instance
+     - sum
+     - limit
+   * - VDD
+     - `u_lane0`
+     - daf_lane
+     - 0.45%
+     - 2.18%
+     - 2.63%
+     - 3.00%
+   * - VDD
+     - `u_lane1`
+     - daf_lane
+     - 0.45%
+     - 2.17%
+     - 2.62%
+     - 3.00%
+   * - VDD
+     - `u_lane2`
+     - daf_lane
+     - 0.45%
+     - 1.98%
+     - 2.43%
+     - 3.00%
+   * - VDD
+     - `u_lane3`
+     - daf_lane
+     - 0.45%
+     - 2.08%
+     - 2.53%
+     - 3.00%
+   * - VDD
+     - `u_assoc`
+     - daf_assoc
+     - 0.42%
+     - 1.05%
+     - 1.48%
+     - 3.00%
+   * - VSS
+     - `u_lane0`
+     - daf_lane
+     - 0.44%
+     - 1.75%
+     - 2.19%
+     - 3.00%
+   * - VSS
+     - `u_lane1`
+     - daf_lane
+     - 0.44%
+     - 1.71%
+     - 2.15%
+     - 3.00%
+   * - VSS
+     - `u_lane2`
+     - daf_lane
+     - 0.44%
+     - 2.18%
+     - 2.63%
+     - 3.00%
+   * - VSS
+     - `u_lane3`
+     - daf_lane
+     - 0.44%
+     - 2.18%
+     - 2.63%
+     - 3.00%
+   * - VSS
+     - `u_assoc`
+     - daf_assoc
+     - 0.38%
+     - 1.73%
+     - 2.12%
+     - 3.00%
+
+SRAMs
+-----
+
+The engine holds 22 SRAMs: four `fakeram_256x64` in each lane, four `fakeregfile_128x64` in the association
+partition and the two `fakeram_256x128` staging SRAMs at the top. The specification gives 5 mW per 256x64,
+4 mW per 128x64 and 8 mW per 256x128 SRAM for IR analysis. Note that the static drop analysis draws each
+SRAM's Liberty power on the workload in addition to that figure, so the drops above count 2.6 to 5.2 mW more
+for each SRAM than the specification's figure alone.
+
+.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at TT, plus the stated IR figure (daf_top run S5, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - Liberty (mW)
+     - stated for IR (mW)
+     - used for IR (mW)
+   * - `u_staging.g_bank[0].u_sram.u_ram`
+     - fakeram_256x128
+     - 2.65
+     - 8.00
+     - 10.65
+   * - `u_staging.g_bank[1].u_sram.u_ram`
+     - fakeram_256x128
+     - 2.66
+     - 8.00
+     - 10.66
+   * - `u_lane0/g_way_ram[0].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane0/g_way_ram[1].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane0/g_way_ram[2].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane0/g_way_ram[3].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane1/g_way_ram[0].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane1/g_way_ram[1].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane1/g_way_ram[2].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane1/g_way_ram[3].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane2/g_way_ram[0].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane2/g_way_ram[1].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane2/g_way_ram[2].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane2/g_way_ram[3].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane3/g_way_ram[0].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_lane3/g_way_ram[1].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane3/g_way_ram[2].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.65
+     - 5.00
+     - 7.65
+   * - `u_lane3/g_way_ram[3].u_sram.u_ram`
+     - fakeram_256x64
+     - 2.66
+     - 5.00
+     - 7.66
+   * - `u_assoc/u_price.g_bank[0].u_bank.u_bank.u_rf`
+     - fakeregfile_128x64
+     - 5.15
+     - 4.00
+     - 9.15
+   * - `u_assoc/u_price.g_bank[1].u_bank.u_bank.u_rf`
+     - fakeregfile_128x64
+     - 5.15
+     - 4.00
+     - 9.15
+   * - `u_assoc/u_price.g_bank[2].u_bank.u_bank.u_rf`
+     - fakeregfile_128x64
+     - 5.15
+     - 4.00
+     - 9.15
+   * - `u_assoc/u_price.g_bank[3].u_bank.u_bank.u_rf`
+     - fakeregfile_128x64
+     - 5.15
+     - 4.00
+     - 9.15
+   * - all 22 SRAMs
+     -  
+     -  
+     -  
+     - 180.39
 
 Clocks and resets
 -----------------
 
 * `core_clk` (933 MHz) and `fabric_clk` (400 MHz) are asynchronous. In shift mode both carry the 100 MHz
   tester clock with `scan_en` and `scan_mode` at 1.
+* `core_clk` enters on the south edge between the two streams, and `fabric_clk` on the west edge below the
+  AHB-Lite pins. The port budgets count from the mean clock arrival at the port registers, which is given
+  below for each corner.
 * `core_rst_n` may be asserted at any time; it is synchronized inside. `fabric_rst_n` must be released on a
   `fabric_clk` edge, as AHB requires of HRESETn.
 * Minimum reset lengths, with both clocks running: `core_rst_n` 16 `core_clk` and 4 `fabric_clk` cycles,
   `fabric_rst_n` 4 `fabric_clk` and 8 `core_clk` cycles. After a core reset, software commits the
   configuration again.
+
+.. list-table:: Clock entry points (daf_top run S5: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
+   :header-rows: 1
+
+   * - clock
+     - port
+     - edge
+     - position (um)
+     - layer
+     - period
+     - mean arrival at the top's registers, SS / TT / FF (ps)
+   * - `core_clk`
+     - `core_clk`
+     - south
+     - (77.436, 0.000)
+     - M5
+     - 1,071.8 ps in func, 10,000.0 ps in shift
+     - 619.6 / 463.8 / 378.1
+   * - `fabric_clk`
+     - `fabric_clk`
+     - west
+     - (0.000, 129.600)
+     - M4
+     - 2,500.0 ps in func, 10,000.0 ps in shift
+     - 161.4 / 116.6 / 92.5
+
+The partitions take `core_clk` at one pin each. The top's tree trims each partition clock pin so that the
+partition's registers, at the pin's arrival plus the partition's own mean latency, are clocked near the top's
+own register mean. The table gives the arrival at each pin in run S5 and the latency behind it from the
+partitions' latency views (runs R16 and R17). In run S5 the partitions' registers are clocked
+0.9 to 35.5 ps ahead of the top's own, `u_lane0` the earliest.
+
+.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 619.6 ps (daf_top run S5: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R16, daf_assoc run R17: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
+   :header-rows: 1
+
+   * - instance
+     - level
+     - orientation
+     - clock pin (um)
+     - arrival early (ps)
+     - arrival late (ps)
+     - arrival mean (ps)
+     - own latency (ps)
+     - register mean (ps)
+     - against the top (ps)
+   * - `u_lane0`
+     - daf_lane
+     - N
+     - (83.052, 222.096)
+     - 303.9
+     - 345.0
+     - 324.4
+     - 259.6
+     - 584.0
+     - -35.5
+   * - `u_lane1`
+     - daf_lane
+     - N
+     - (83.052, 311.856)
+     - 337.0
+     - 381.1
+     - 359.1
+     - 259.6
+     - 618.7
+     - -0.9
+   * - `u_lane2`
+     - daf_lane
+     - FS
+     - (240.636, 187.824)
+     - 324.5
+     - 368.1
+     - 346.3
+     - 259.6
+     - 605.9
+     - -13.6
+   * - `u_lane3`
+     - daf_lane
+     - N
+     - (240.636, 28.176)
+     - 322.5
+     - 368.2
+     - 345.3
+     - 259.6
+     - 604.9
+     - -14.7
+   * - `u_assoc`
+     - daf_assoc
+     - N
+     - (69.804, 89.136)
+     - 280.8
+     - 319.7
+     - 300.3
+     - 300.1
+     - 600.4
+     - -19.2
+
+Scan
+----
+
+The engine has 13 scan chains. Each lane instance keeps its two chains and the association partition its
+two, so ten chains run through the partitions and three through the top's own registers. Chain 12 holds the
+top's `fabric_clk` registers, and no chain mixes the two clocks. At the 100 MHz tester clock the longest chain,
+4,939 flops in the association partition, takes 49.39 us to load. `scan_en` and `scan_mode` are held at 1
+throughout shift. In functional use both must be 0.
+
+.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S5, daf_lane run R16, daf_assoc run R17: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
+   :header-rows: 1
+
+   * - scan in
+     - scan out
+     - clock
+     - instance
+     - level
+     - flops
+     - one load (us)
+   * - `scan_in[0]`
+     - `scan_out[0]`
+     - `core_clk`
+     - `u_lane0`
+     - daf_lane
+     - 1,135
+     - 11.35
+   * - `scan_in[1]`
+     - `scan_out[1]`
+     - `core_clk`
+     - `u_lane0`
+     - daf_lane
+     - 1,136
+     - 11.36
+   * - `scan_in[2]`
+     - `scan_out[2]`
+     - `core_clk`
+     - `u_lane1`
+     - daf_lane
+     - 1,135
+     - 11.35
+   * - `scan_in[3]`
+     - `scan_out[3]`
+     - `core_clk`
+     - `u_lane1`
+     - daf_lane
+     - 1,136
+     - 11.36
+   * - `scan_in[4]`
+     - `scan_out[4]`
+     - `core_clk`
+     - `u_lane2`
+     - daf_lane
+     - 1,135
+     - 11.35
+   * - `scan_in[5]`
+     - `scan_out[5]`
+     - `core_clk`
+     - `u_lane2`
+     - daf_lane
+     - 1,136
+     - 11.36
+   * - `scan_in[6]`
+     - `scan_out[6]`
+     - `core_clk`
+     - `u_lane3`
+     - daf_lane
+     - 1,135
+     - 11.35
+   * - `scan_in[7]`
+     - `scan_out[7]`
+     - `core_clk`
+     - `u_lane3`
+     - daf_lane
+     - 1,136
+     - 11.36
+   * - `scan_in[8]`
+     - `scan_out[8]`
+     - `core_clk`
+     - `u_assoc`
+     - daf_assoc
+     - 4,939
+     - 49.39
+   * - `scan_in[9]`
+     - `scan_out[9]`
+     - `core_clk`
+     - `u_assoc`
+     - daf_assoc
+     - 4,939
+     - 49.39
+   * - `scan_in[10]`
+     - `scan_out[10]`
+     - `core_clk`
+     - top
+     - daf_top
+     - 2,349
+     - 23.49
+   * - `scan_in[11]`
+     - `scan_out[11]`
+     - `core_clk`
+     - top
+     - daf_top
+     - 2,350
+     - 23.50
+   * - `scan_in[12]`
+     - `scan_out[12]`
+     - `fabric_clk`
+     - top
+     - daf_top
+     - 199
+     - 1.99
+
+Port budgets
+------------
+
+The budgets of the top's own ports are the specification's: `det_` and `mrg_` inputs 590 ps and outputs
+536 ps of the core period, and `ahb_` 1.125 ns of the fabric period, each counted from the mean clock arrival at
+the port registers. `core_rst_n` is bounded to one core period instead of being timed against an edge. In
+shift mode every port keeps 40% of the 10 ns tester cycle on each side, so that a path from an input to an
+output (the core reset clearing `mrg_valid` and `det_ready`) fits in one cycle.
+
+.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S5: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - direction
+     - func
+     - func exceptions
+     - shift
+     - shift exceptions
+   * - core
+     - `core_rst_n`
+     - input
+     - 0.0 / 0.0 from the `core_clk` register mean
+     - paths at most 1,071.8 ps, clock latency ignored; hold checks cut
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     - paths at most 10,000.0 ps, clock latency ignored; hold checks cut
+   * - fabric
+     - `fabric_rst_n`
+     - input
+     - 1,125.0 / 0.0 from the `fabric_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `fabric_clk` register mean
+     -  
+   * - detections in
+     - `det_first`, `det_last`, `det_valid`, `det_data[127:0]`
+     - input
+     - 590.0 / 0.0 from the `core_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - detections in
+     - `det_ready`
+     - output
+     - 536.0 / 0.0 from the `core_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - merged out
+     - `mrg_first`, `mrg_last`, `mrg_valid`, `mrg_data[127:0]`, `mrg_kind[3:0]`
+     - output
+     - 536.0 / 0.0 from the `core_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - merged out
+     - `mrg_ready`
+     - input
+     - 590.0 / 0.0 from the `core_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - AHB-Lite
+     - `ahb_hready`, `ahb_hsel`, `ahb_hwrite`, `ahb_haddr[11:0]`, `ahb_hburst[2:0]`, `ahb_hprot[3:0]`, `ahb_hsize[2:0]`, `ahb_htrans[1:0]`, `ahb_hwdata[31:0]`
+     - input
+     - 1,125.0 / 0.0 from the `fabric_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `fabric_clk` register mean
+     -  
+   * - AHB-Lite
+     - `ahb_hreadyout`, `ahb_hresp`, `ahb_irq`, `ahb_hrdata[31:0]`
+     - output
+     - 1,125.0 / 0.0 from the `fabric_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `fabric_clk` register mean
+     -  
+   * - test
+     - `scan_en`
+     - input
+     - 300.0 / 0.0 from the `core_clk` register mean
+     - held at 0
+     - none
+     - held at 1
+   * - test
+     - `scan_in[11:0]`
+     - input
+     - 300.0 / 0.0 from the `core_clk` register mean
+     - setup checks cut
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - test
+     - `scan_in[12]`
+     - input
+     - 300.0 / 0.0 from the `fabric_clk` register mean
+     - setup checks cut
+     - 4,000.0 / 0.0 from the `fabric_clk` register mean
+     -  
+   * - test
+     - `scan_mode`
+     -  
+     - none
+     - held at 0
+     - none
+     - held at 1
+   * - test
+     - `scan_out[11:0]`
+     - output
+     - 300.0 / 0.0 from the `core_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `core_clk` register mean
+     -  
+   * - test
+     - `scan_out[12]`
+     - output
+     - 300.0 / 0.0 from the `fabric_clk` register mean
+     -  
+     - 4,000.0 / 0.0 from the `fabric_clk` register mean
+     -
 
 Streams
 -------
@@ -40,8 +888,6 @@ Streams
   beat valid until it is taken, also through a core reset of the engine.
 * The consumer drops an unfinished merged list when it sees `mrg_first`. The order of records within a list
   is free.
-* Port budgets at the top are the specification's: `det_` and `mrg_` inputs 590 ps and outputs 536 ps of the
-  core period, `ahb_` 1.125 ns of the fabric period, against the mean clock arrival at the port registers.
 
 Partitions
 ----------
