@@ -71,7 +71,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -329,6 +329,32 @@ integration-tables-bad:
 	  cat build/checks/integration_bad/verdict.txt; test $$status -eq 2 && test ! -e build/checks/integration_bad/tables.rst && \
 	  grep -q "^INTEGRATION TABLES CANNOT RUN: .*daf_top_func.sdc line [0-9]*: cannot read delay '590ps'" \
 	  build/checks/integration_bad/verdict.txt
+
+# The final budget table of the port budget notes, from the partitions' constraints and the flat timing
+# ports. The run name heads the slack columns.
+BUDGET_RUN ?= F5
+BUDGET_PORTS ?= build/flat_timing/ports.csv
+BUDGET_TABLE ?= build/budget_table.rst
+
+budget-table:
+	scripts/budget_table.py --run $(BUDGET_RUN) --ports $(BUDGET_PORTS) --out $(BUDGET_TABLE)
+
+# A lane budget written as an expression must stop the table (exit 2) with its line named, and ports without
+# the association's ready inputs must fail on their empty group (exit 1). Neither may write a table.
+BUDGET_BAD := build/checks/budget_table_bad
+
+budget-table-bad:
+	python3 tests/cases/budget_table/break_inputs.py sdc $(BUDGET_PORTS) $(BUDGET_BAD)
+	rm -f $(BUDGET_BAD)/table.rst
+	scripts/budget_table.py --run BAD --sdc-dir $(BUDGET_BAD)/sdc --ports $(BUDGET_PORTS) --out $(BUDGET_BAD)/table.rst \
+	  2>$(BUDGET_BAD)/sdc_verdict.txt; status=$$?; cat $(BUDGET_BAD)/sdc_verdict.txt; \
+	  test $$status -eq 2 && test ! -e $(BUDGET_BAD)/table.rst && \
+	  grep -q "^BUDGET TABLE CANNOT RUN: $(BUDGET_BAD)/sdc/daf_lane_func.sdc line [0-9]*: cannot read \[expr" $(BUDGET_BAD)/sdc_verdict.txt
+	scripts/budget_table.py --run BAD --ports $(BUDGET_BAD)/ports.csv --out $(BUDGET_BAD)/table.rst \
+	  2>$(BUDGET_BAD)/ports_verdict.txt; status=$$?; cat $(BUDGET_BAD)/ports_verdict.txt; \
+	  test $$status -eq 1 && test ! -e $(BUDGET_BAD)/table.rst && \
+	  grep -q "^BUDGET TABLE FAIL: sdc/daf_assoc_func.sdc line [0-9]*: group ready_inputs matches no port of daf_assoc" \
+	  $(BUDGET_BAD)/ports_verdict.txt
 
 # SIGN-OFF
 # Every level to GDS, the partitions' views from their routed databases, then each level's
