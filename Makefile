@@ -130,13 +130,13 @@ ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clock
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	ECO_FROM=8_route ECO_TO=9_eco $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 
 # A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
-	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
+	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 
@@ -360,7 +360,8 @@ budget-table-bad:
 # Every level to GDS, the partitions' views from their routed databases, then each level's
 # sign-off run, partitions first, and the project's own checks of the final netlists.
 # The two partitions run side by side, each at a pinned thread count, since the detailed
-# router's result depends on it.
+# router's result depends on it. Each partition's sign-off run starts when its views are written
+# and goes on while the top is built.
 SIGNOFF_THREADS ?= 8
 LANE_THREADS ?= 6
 ASSOC_THREADS ?= 4
@@ -368,13 +369,14 @@ TOP_THREADS ?= 12
 
 signoff:
 	@mkdir -p build/logs
-	$(MAKE) LEVEL=daf_lane THREADS=$(LANE_THREADS) handoff >build/logs/daf_lane_flow.log 2>&1 & lane=$$!; \
-	  $(MAKE) LEVEL=daf_assoc THREADS=$(ASSOC_THREADS) handoff >build/logs/daf_assoc_flow.log 2>&1; assoc=$$?; \
-	  wait $$lane; lane=$$?; test $$lane -eq 0 && test $$assoc -eq 0
-	$(MAKE) LEVEL=daf_top THREADS=$(TOP_THREADS) final
-	$(MAKE) -k signoff-daf_lane SIGNOFF_THREADS=$(LANE_THREADS) & lane=$$!; \
-	  $(MAKE) -k signoff-daf_assoc SIGNOFF_THREADS=$(ASSOC_THREADS); assoc=$$?; \
-	  wait $$lane; lane=$$?; test $$lane -eq 0 && test $$assoc -eq 0
+	{ $(MAKE) LEVEL=daf_lane THREADS=$(LANE_THREADS) handoff >build/logs/daf_lane_flow.log 2>&1 && \
+	  $(MAKE) -k signoff-daf_lane SIGNOFF_THREADS=$(LANE_THREADS) >build/logs/daf_lane_signoff.log 2>&1; } & lane=$$!; \
+	  $(MAKE) LEVEL=daf_assoc THREADS=$(ASSOC_THREADS) handoff >build/logs/daf_assoc_flow.log 2>&1 || { wait $$lane; exit 1; }; \
+	  $(MAKE) -k signoff-daf_assoc SIGNOFF_THREADS=$(ASSOC_THREADS) >build/logs/daf_assoc_signoff.log 2>&1 & assoc=$$!; \
+	  $(MAKE) LEVEL=daf_top THREADS=$(TOP_THREADS) final; top=$$?; \
+	  wait $$lane; lane=$$?; wait $$assoc; assoc=$$?; \
+	  tail -n 3 build/logs/daf_lane_signoff.log build/logs/daf_assoc_signoff.log; \
+	  test $$lane -eq 0 && test $$assoc -eq 0 && test $$top -eq 0
 	$(MAKE) -k signoff-daf_top
 	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final
 	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final

@@ -190,8 +190,12 @@ if {$::env(PORT_CLOCK_BALANCE)} {
 # Setup keeps a margin of its own: on the association's routed database this session read +2.2 ps
 # where sign-off read -4.0 ps (run R13), and after repair to 10 ps a path into a price bank's
 # address still missed by 1.1 ps at sign-off (run R15).
+# In a second round the global routes are read back from the database's guides. Removing a buffer
+# there merges two nets' routes, and the router stopped with GRT-0703 (no segment ends at the
+# buffer's pin position, run G15), so that round keeps its buffers (ECO_KEEP_BUFFERS).
 if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  set keep_buffers [expr {$::env(ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$keep_buffers
   upsize_gate_enables [expr {2 * $::env(ECO_SETUP_MARGIN)}] 3
 }
 if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {

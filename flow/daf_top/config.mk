@@ -78,12 +78,14 @@ ECO_SETUP := 1
 # The ECO's changed nets were timed without wires, and its reroute of every net moved the routed
 # figures: the status gate's enable read +15.1 ps there and -55.1 ps at sign-off, and 23 data pins
 # reached 0.3594 ns of slew against 0.32 (run S5). The changed nets now get placement estimates, a
-# clock gate's enable keeps 20 ps, and slews are repaired to 300 ps: at 280 ps the first round
-# buffered 592 nets, against 71. A second round repairs what the reroute leaves, on its own
-# extraction, routing only the nets that it touches.
+# clock gate's enable keeps 20 ps, and a second round repairs what the first round's reroute leaves,
+# on its own extraction, routing only the nets that it touches. Slews are repaired to Liberty's
+# limit less the ECO's 5%: at 300 ps the first round buffered 531 nets with 916 buffers (280 ps: 592
+# nets), against 71 nets in S5, and its incremental global route was still maze routing after
+# 60 min (run G14).
 ECO_ESTIMATE := 1
 PORT_GATE_MARGIN := 20
-ECO_SLEW_LIMIT := 300
+ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 2
 
 # POWER GRID
