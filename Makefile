@@ -32,6 +32,8 @@ ECO_ESTIMATE := 0
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 1
 ECO2_REROUTE := touched
+ECO_VT_SWAP := 0
+ECO_VT_SLEW_MARGIN := 5
 PORT_GATE_MARGIN = $(SETUP_MARGIN)
 CLOCK_LEAF_SPAN :=
 CLOCK_MACRO_REACH :=
@@ -108,7 +110,7 @@ final: $(BUILD)/final.gds
 
 FLOW_CORNERS := slow fast
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN
+export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE ECO_REPAIR ECO_REROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN ECO_VT_SLEW_MARGIN
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
@@ -140,9 +142,17 @@ $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 
+# A level may swap the Vt of drivers still over the slew limit on the last ECO's extraction (ECO_VT_SWAP).
+$(BUILD)/9_vt.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/9_vt.odb: $(BUILD)/$(ECO_LAST).odb flow/common/eco_vt.tcl flow/common/extract.tcl $(STAGE_INPUTS)
+	EXTRACT_STAGE=$(ECO_LAST) $(OPENROAD) -log $(BUILD)/$(ECO_LAST)_extract.log flow/common/extract.tcl
+	VT_FROM=$(ECO_LAST) $(TIME) $(OPENROAD) -log $(BUILD)/9_vt.log flow/common/eco_vt.tcl
+
+FINAL_SOURCE := $(if $(filter 1,$(ECO_VT_SWAP)),9_vt,$(ECO_LAST))
+
 $(BUILD)/final.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
-$(BUILD)/final.odb: $(BUILD)/$(ECO_LAST).odb flow/common/final.tcl $(STAGE_INPUTS)
-	FINAL_FROM=$(ECO_LAST) $(TIME) $(OPENROAD) -log $(BUILD)/final.log flow/common/final.tcl
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_SOURCE).odb flow/common/final.tcl $(STAGE_INPUTS)
+	FINAL_FROM=$(FINAL_SOURCE) $(TIME) $(OPENROAD) -log $(BUILD)/final.log flow/common/final.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/common/gds.sh $(GDS_OUTLINE) $(PARTITION_GDS)
 	$(TIME) flow/common/gds.sh > $(BUILD)/final_gds.log 2>&1

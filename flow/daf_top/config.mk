@@ -87,6 +87,8 @@ ECO_ESTIMATE := 1
 PORT_GATE_MARGIN := 20
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 2
+# After both rounds one INVx2 into a long net read 0.3297 ns at sign-off (run S7, on G15's database).
+ECO_VT_SWAP := 1
 
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
