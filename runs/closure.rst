@@ -457,3 +457,92 @@ route takes (S5's whole ECO took 48 min), and whether the second round's touched
 The five clock buffers ahead of the status gate make its registers about 100 ps later than the top's mean,
 so hold from the association's status counts into them grows by the same amount and is left to the hold
 repair.
+
+
+Fourth pass: the top through both ECO rounds (G15, S7, S8)
+---------------------------------------------------------
+
+Run G15 took G14's routed database on through the ECO. At 300 ps G14's first round had buffered 531 nets
+with 916 buffers and stalled in its incremental global route, so the limit went back to Liberty's 0.32 ns
+less the ECO's 5%. The second round first stopped in its setup repair with GRT-0703: removing a buffer merges
+two nets' global routes, and in a second round those routes are read back from the database's guides, where
+no segment ended at the buffer's pin. The second round now keeps its buffers (`ECO_KEEP_BUFFERS`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - ECO, first round
+     - 45.6 min
+     - 43 buffers in 71 nets and 16 drivers sized up for slew; five clock buffers ahead of the status gate
+       (enable +40.7 ps in the session); setup -2.3 to +15.4 ps on 10 endpoints; 702 hold buffers at 325
+       endpoints; every wire routed again, 0 violations in 41.7 min
+   * - ECO, second round
+     - 52.1 min
+     - 3 buffers and 3 drivers for slew; the spare gate's branch sized up (its latest register 687.2 to 650.4 ps); setup -36.9 to
+       +10.3 ps on 53 endpoints (`beat_records`, behind the first round's hold buffers), 71 Vt swaps; 14 hold
+       buffers; the reroute of the 196 touched nets stopped with DRT-1231 on
+       `u_overflow.g_bank[0].entry[337]/SE`, and every wire was routed again, 0 violations
+   * - final
+     - 4 min
+     - flow setup +3.2 ps, 28,783 cells, SLVT 7.1% (7.4% after the Vt swap below)
+
+Sign-off of that database (run S7) passed setup (+3.2 ps at SS, `u_overflow.read_bank` to
+`u_packer.held_second_record[49]`), hold (+1.0 ps at FF, `error_count[4]` to `status_errors[4]`), the status
+gate's enable (+112.3 ps at TT, no longer the worst path at SS), clock slew (50.4 ps at TT at worst, against
+94.4 ps in S5) and port skew (19.9 ps against 53.6 ps). The rows for slack and clocks then had nothing
+under them. One pin remained over the slew limit: `_36613_/Y`, an INVx2 into a long net, at 0.3297 ns.
+
+The flow's own extraction of the final database read that pin at 329.73 ps, the same as sign-off's to
+0.1 ps, so the last slews are taken on the routed database by a Vt swap (`flow/common/eco_vt.tcl`, stage
+`9_vt`): a driver over the limit less 5% takes the next faster Vt of the same footprint, so nothing moves
+and no wire is routed again. It swapped 149 cells, hold stayed at +1.0 ps, and run S8 on the result ended
+SIGNOFF PASS with no pending row (29 checks passed, worst data slew 0.3023 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S5
+     - S8
+   * - setup at SS
+     - -55.1 ps
+     - +3.2 ps
+   * - hold at FF
+     - -0.3 ps (SS)
+     - +1.0 ps
+   * - clock pins over 60 ps at TT
+     - 19 (94.4 ps)
+     - 0 (50.4 ps)
+   * - data pins over 0.32 ns
+     - 23 (0.3594 ns)
+     - 0 (0.3023 ns)
+   * - port skew, `core_clk`
+     - 
+     - 19.9 ps
+   * - static IR drop
+     - 2.18%
+     - 2.18%
+
+*Slews at the partitions' pins.* Of the 149 swaps, 136 were of drivers of partition pins, and 464 partition
+pins stayed over the stage's limit. A session on the final database with the kit's 320 ps applied to every
+pin found 507 pins over it at SS, all of them partition pins, which neither the top's repair nor sign-off
+had judged: a partition's timing view, as `write_timing_model` writes it, gives its pins no slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - pins over 0.32 ns
+     - worst
+   * - `u_lane3` candidates into `u_assoc`
+     - 213 at the association, 91 at the lane's own output pins
+     - `u_assoc/cand3_data[251]`, 1.029 ns over 277 um (half-perimeter) with no repeater
+   * - `u_lane1` candidates into `u_assoc`
+     - 62 and 5
+     -
+   * - the top's cells into `u_lane2`, `u_lane3`, `u_lane1`, `u_lane0`
+     - 82, 33, 14 and 7
+     - `qry_record`, `ins_record`, `cfg_*`

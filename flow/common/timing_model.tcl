@@ -66,6 +66,23 @@ if {[regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text] != 2} {
   error "$model does not list VDD and VSS once each"
 }
 
+# The model gives its pins no slew limit, so the level above would drive them with any slew: the
+# top's wires between the lanes and the association reached 1.03 ns at the association's pins (run
+# G15). Each pin takes the kit's default limit as its own, since a library default is read by some
+# tools for output pins alone.
+set file [open $::env(DFF_LIBERTY)]
+set kit [read $file]
+close $file
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $kit -> kit_limit] || ![regexp {time_unit\s*:\s*"1ps"} $kit]} {
+  error "$::env(DFF_LIBERTY) gives no default_max_transition in ps"
+}
+if {![regexp {\n *time_unit *: *"1ps";} $text]} {
+  error "$model does not give its times in ps"
+}
+if {![regsub -all {\n( *)direction : (input|output);} $text "&\n\\1max_transition : $kit_limit;" text]} {
+  error "$model has no pin to give a slew limit"
+}
+
 # Without a tree the model still gives the clock pin an insertion delay, that of the bare clock
 # nets (over 3 ns), while its arcs are timed with an ideal clock. The level above takes that
 # insertion off every clock-to-output arc under an ideal clock, so the figures go until the tree
