@@ -726,3 +726,62 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 
      - `closure.rst`
+   * - G15
+     - `daf_top`
+     - 53c54bc, from G14's routed database
+     - both ECO rounds (the second kept its buffers, and its touched-net route stopped with DRT-1231, so every
+       wire was routed again) and GDS
+     - +3.2
+     - 0
+     - -2.9 (flow)
+     - 0
+     - 0
+     - 4,281
+     - `closure.rst`
+   * - S7
+     - `daf_top`
+     - 53c54bc (G15's database)
+     - sign-off at 11 threads: setup, hold, clocks and port skew pass; one data pin at 0.3297 ns (open); the
+       slack and clocks rows had nothing under them
+     - +3.2
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 4,281
+     - `closure.rst`
+   * - S8
+     - `daf_top`
+     - 4c853c7 (G15 with the Vt swap stage)
+     - sign-off with `--record`: SIGNOFF PASS, no pending row, on views that gave the partitions' pins no slew
+       limit
+     - +3.2
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 4,281
+     - `closure.rst`
+   * - F5
+     - all
+     - S8's top, lane R16, association R17
+     - flat timing in func and shift at SS and FF: setup met everywhere; hold -0.8 ps at FF on seven top
+       status registers
+     - +3.2 (top)
+     - 
+     - -0.8 (top, FF)
+     - 
+     - 
+     - 
+     - `closure.rst`
+   * - S9
+     - `daf_top`
+     - 37812ca (S8's database, views with pin slew limits)
+     - sign-off's electrical check alone: 507 partition pins over 0.32 ns at SS, worst 1.029 ns (pending)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closure.rst`

@@ -546,3 +546,37 @@ had judged: a partition's timing view, as `write_timing_model` writes it, gives 
    * - the top's cells into `u_lane2`, `u_lane3`, `u_lane1`, `u_lane0`
      - 82, 33, 14 and 7
      - `qry_record`, `ins_record`, `cfg_*`
+
+The views now give every pin the kit's 0.32 ns as its own `max_transition` (`flow/common/timing_model.tcl`).
+A library-wide `default_max_transition` was tried first: sign-off then judged the lanes' output pins alone
+(96 pins, worst `u_lane3/cand_data[223]` at 0.526 ns). With the per-pin limit, sign-off's electrical check on
+S8's database (run S9, `--only electrical`) finds the same 507 pins at SS (worst 1.029 ns), 283 at TT and
+237 at FF, and they stand in `signoff/pending`. The lane's candidate outputs leave from registers at the
+pins whose view gives 537 ps of transition into 92 fF, and the wires run up to 390 um (half-perimeter).
+The plan's transit estimate assumed repeated wires; the top has placed none on these nets.
+
+*Flat timing (F5).* With S8's top, R16's lane and R17's association, every setup path meets in both modes,
+the top by +3.2 ps at SS, and hold meets at SS (+12.5 ps at the top). At FF seven endpoints of the top miss
+hold by at most 0.8 ps: the association's status counts into the top's status registers
+(`sts_gated_count[0]` into `status_gated[0]`, -0.8 ps) and `u_input.fill[1]`. F4 read -19.0 ps at SS and
+-8.9 ps at FF on the same paths, so the hold views took 18 of the 19 ps. The rest lies within the ECO's 2 ps
+hold margin, which these paths need raised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - F4 (S5's top)
+     - F5 (S8's top)
+   * - top setup at SS
+     - -21.6 ps
+     - +3.2 ps
+   * - top hold at SS
+     - -19.0 ps
+     - +12.5 ps
+   * - top hold at FF
+     - -8.9 ps
+     - -0.8 ps (7 endpoints)
+   * - partitions' own paths, setup SS / hold FF
+     - +23.7 / +6.3 ps at worst
+     - +23.7 / +6.3 ps at worst
