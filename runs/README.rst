@@ -785,3 +785,15 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `closure.rst`
+   * - G16
+     - `daf_top`
+     - 37812ca, in a separate build folder
+     - placement and clock tree with the partitions' limited views; global route at four threads ended with
+       congestion at the east edge of `u_lane0`, and the run at twelve threads was stopped in its extra iterations
+     - +39.1 (placement)
+     - 
+     - +9.5 (tree)
+     - 3,307
+     - 
+     - 3,812
+     - `closure.rst`

@@ -460,7 +460,7 @@ repair.
 
 
 Fourth pass: the top through both ECO rounds (G15, S7, S8)
----------------------------------------------------------
+----------------------------------------------------------
 
 Run G15 took G14's routed database on through the ECO. At 300 ps G14's first round had buffered 531 nets
 with 916 buffers and stalled in its incremental global route, so the limit went back to Liberty's 0.32 ns
@@ -580,3 +580,23 @@ hold margin, which these paths need raised.
    * - partitions' own paths, setup SS / hold FF
      - +23.7 / +6.3 ps at worst
      - +23.7 / +6.3 ps at worst
+
+*A first run with the limited views (G16).* The top was placed again in a separate build folder from the
+partitions' limited views and taken to global route, first at four threads and then at twelve. The
+placement's own repair found no slew violation: its placement estimates read these nets far below their
+routed slews, so the limit changed only the timing-driven placement's repair rounds (709 slew violations
+in the first round, against 512 before), whose buffers the placer keeps. The placement had 25,342 cells
+(setup +39.1 ps on estimates). At four threads the global route kept nine congested gcells from its
+40th extra iteration to its 100th, at x = 146 to 149 um and y = 248 to 270 um on the east edge of `u_lane0`
+where no horizontal track is free (`cand_sid` nets), and ended with 3,307 overflows, 2,817 of them on M6.
+The run at twelve threads was still in its extra iterations when it was stopped at the end of the working
+session. Neither run reached the repair on global-route parasitics, which is where these nets can be seen.
+
+What the next run needs, in order:
+
+* Repeaters on the candidate buses of `u_lane3` and `u_lane1` and on the top's nets into `u_lane2` and
+  `u_lane3`, planned where the top has rows along each route (the south-west quadrant and the channels), and
+  inserted on global-route parasitics, before detailed routing, so that no ECO has to route them.
+* The congestion at the east edge of `u_lane0` found in G16, before anything else is judged.
+* Hold at FF into the top's status registers (-0.8 ps in F5): the ECO's hold margin at the association's
+  status outputs.
