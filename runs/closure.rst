@@ -581,6 +581,10 @@ hold margin, which these paths need raised.
      - +23.7 / +6.3 ps at worst
      - +23.7 / +6.3 ps at worst
 
+On S8's database the sum of drops (`make ir-sum`, 2.63% at most), the top's floorplan check on the final
+database, scan shift through all 13 chains, the top's hand-off views (`make LEVEL=daf_top handoff`, whose
+timing models now carry the pin limit too) and the notch check with its bad case passed.
+
 *A first run with the limited views (G16).* The top was placed again in a separate build folder from the
 partitions' limited views and taken to global route, first at four threads and then at twelve. The
 placement's own repair found no slew violation: its placement estimates read these nets far below their
