@@ -95,6 +95,50 @@ proc partition_hold_uncertainty {} {
       puts [format "PARTITION HOLD %-8s %.1f ps" [$inst getName] $uncertainty]
     }
   }
+  partition_output_hold_margin
+}
+# The top's registers that a partition's outputs reach are repaired with a few picoseconds more
+# hold than the constraints give: their paths start on the partition's own tree, whose early
+# derate the hold view does not carry. Flat timing read hold 2.8 ps below the top's repair on seven
+# status registers fed by the association's counts (-0.8 ps at FF, run F5).
+proc partition_output_hold_margin {} {
+  if {![info exists ::env(PARTITION_OUTPUT_HOLD_MARGIN)] || $::env(PARTITION_OUTPUT_HOLD_MARGIN) == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  # get_fanout is asked one pin at a time: with all the outputs at once it returned 14 endpoints
+  # where the association's status outputs alone reach 43. Names are kept as STA spells them.
+  set clock_pins {}
+  foreach output $outputs {
+    foreach pin [get_fanout -from [get_pins $output] -endpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+      }
+      set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+      if {$clock ne ""} {
+        dict set clock_pins [get_full_name $clock] $clock
+      }
+    }
+  }
+  set clock_pins [dict values $clock_pins]
+  if {![llength $clock_pins]} {
+    error "no register clock pin found behind the partitions' outputs"
+  }
+  set uncertainty [expr {$::env(PARTITION_HOLD_UNCERTAINTY) + $::env(PARTITION_OUTPUT_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $uncertainty $clock_pins
+  puts [format "PARTITION OUTPUT HOLD %d registers at %.1f ps" [llength $clock_pins] $uncertainty]
 }
 
 proc balance_partition_clocks {} {

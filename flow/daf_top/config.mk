@@ -19,6 +19,9 @@ PARTITION_LATENCY := build/daf_lane/views/daf_lane_slow.latency build/daf_assoc/
 # against 711 in S3, and the global route overflowed at its south-east corner (runs G11a to G11d).
 PARTITION_HOLD_UNCERTAINTY := 8
 PARTITION_HOLD_DERATE := 0.05
+# The top's registers behind a partition's outputs get 4 ps more: flat timing read hold 2.8 ps
+# below the top's repair on status registers fed by the association (-0.8 ps at FF, run F5).
+PARTITION_OUTPUT_HOLD_MARGIN := 4
 CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
