@@ -20,6 +20,8 @@ HOLD_MARGIN := 10
 PARTITION_HOLD_UNCERTAINTY := 8
 PARTITION_HOLD_DERATE := 0.0
 PARTITION_OUTPUT_HOLD_MARGIN := 0
+PRE_ROUTE_PIN_LIMITS := 1
+FRONT_REPEATERS :=
 ECO_REPAIR := 1
 ECO_REROUTE := touched
 ECO_SETUP := 0
@@ -100,7 +102,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/$(LEVEL)/pdn.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/4_pdn.log flow/$(LEVEL)/pdn.tcl
 
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/common/place.tcl flow/common/constraints.tcl $(SDC_FUNC)
-	$(TIME) $(OPENROAD) -log $(BUILD)/5_place.log flow/common/place.tcl
+	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/5_place.log flow/common/place.tcl
 
 # From the tree on, every stage repairs and reports at the slow and the fast corner.
 cts: $(BUILD)/6_cts.odb
@@ -117,29 +119,29 @@ $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
   flow/common/clock_leaves.tcl \
   flow/$(LEVEL)/config.mk $(PARTITION_LATENCY) $(STAGE_INPUTS)
-	$(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
+	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/6_cts.log flow/common/cts.tcl
 
 $(BUILD)/7_groute.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/common/groute.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
-	$(TIME) $(OPENROAD) -log $(BUILD)/7_groute.log flow/common/groute.tcl
+	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/7_groute.log flow/common/groute.tcl
 
 $(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/routing_layers.tcl
-	$(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
+	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
-ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl \
+ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl flow/common/repeaters.tcl \
   flow/common/partition_clocks.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
 
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=0 ECO_FRONT=$(FRONT_REPEATERS) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 
 # A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
-	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
+	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 

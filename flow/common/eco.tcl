@@ -181,6 +181,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# A level may put a strong buffer in front of each partition output over the slew limit, in the
+# first round alone (flow/common/repeaters.tcl).
+if {$::env(ECO_FRONT) ne ""} {
+  source flow/common/repeaters.tcl
+  insert_front_repeaters slow $::env(ECO_FRONT)
+}
 repair_design -slew_margin 5 -cap_margin 5
 upsize_slew_drivers slow 3
 if {$::env(PORT_CLOCK_BALANCE)} {

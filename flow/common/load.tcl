@@ -6,11 +6,32 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # corner too, so each corner gets its own cells and the partitions' views of that corner.
 # A partition's view gives each clock-to-output arc its latest path; early paths read its hold
 # view (scripts/hold_view.py), so that hold repair here sees the partition's earliest outputs.
+# A level may time its partitions' pins without their slew limits up to detailed routing
+# (PARTITION_PIN_LIMITS = 0): the views are read from copies without them.
+proc open_partition_view {view} {
+  set dir $::env(BUILD)/open_views
+  file mkdir $dir
+  set file [open $view]
+  set text [read $file]
+  close $file
+  if {![regsub -all {(\n *direction : (?:input|output);)\n *max_transition : [0-9.]+;} $text {\1} text]} {
+    error "$view gives its pins no slew limit to lift"
+  }
+  set copy $dir/[file tail $view]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
 proc read_partition_views {views args} {
   foreach view $views {
     set hold_view [string map {.lib _min.lib} $view]
     if {![file exists $hold_view]} {
       error "$view has no hold view $hold_view"
+    }
+    if {[info exists ::env(PARTITION_PIN_LIMITS)] && $::env(PARTITION_PIN_LIMITS) == 0} {
+      set view [open_partition_view $view]
+      set hold_view [open_partition_view $hold_view]
     }
     read_liberty {*}$args -max $view
     read_liberty {*}$args -min $hold_view

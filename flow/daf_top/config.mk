@@ -88,6 +88,20 @@ ECO_SETUP := 1
 # 60 min (run G14).
 ECO_ESTIMATE := 1
 PORT_GATE_MARGIN := 20
+# REPEATERS
+# Placed on views that give the partitions' pins the kit's slew limit, the top's timing-driven
+# placement kept 240 more buffers on the nets into and out of the partitions than without it, and
+# its global route then overflowed at the channel corners beside the association and u_lane0 where
+# the top has no horizontal track over a partition (3,307 overflows in run G16; in G17, with the
+# strips beside the lanes' pinless sides left without rows, 43 gcells still overflowed at the
+# association's south-east and north-east corners after 40 extra iterations). Placement estimates
+# also read these nets far below their routed slews (G16). The stages up to detailed routing
+# therefore time the partitions' pins without the limit, as the routed top S8 was built, and the
+# first ECO round puts a BUFx12f in front of each partition output over the limit on the routed
+# extraction, outside the partition's edge; its repair then buffers what the wires still leave
+# (flow/common/repeaters.tcl).
+PRE_ROUTE_PIN_LIMITS := 0
+FRONT_REPEATERS := BUFx12f_ASAP7_75t_L
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 2
 # After both rounds one INVx2 into a long net read 0.3297 ns at sign-off (run S7, on G15's database).
