@@ -35,6 +35,7 @@ ECO_ESTIMATE := 0
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 1
 ECO2_REROUTE := touched
+ECO1_KEEP_BUFFERS := 0
 ECO_VT_SWAP := 0
 ECO_VT_SLEW_MARGIN := 5
 PORT_GATE_MARGIN = $(SETUP_MARGIN)
@@ -135,7 +136,7 @@ ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clock
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=0 ECO_FRONT=$(FRONT_REPEATERS) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=$(ECO1_KEEP_BUFFERS) ECO_FRONT=$(FRONT_REPEATERS) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 
 # A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)

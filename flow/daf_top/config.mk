@@ -104,6 +104,9 @@ PRE_ROUTE_PIN_LIMITS := 0
 FRONT_REPEATERS := BUFx12f_ASAP7_75t_L
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 2
+# With the front repeaters the first round's setup repair removed a buffer too, and the incremental
+# global route stopped on the merged net with GRT-0703 (run G18), as the second round had in G15.
+ECO1_KEEP_BUFFERS := 1
 # After both rounds one INVx2 into a long net read 0.3297 ns at sign-off (run S7, on G15's database).
 ECO_VT_SWAP := 1
 
