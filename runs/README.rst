@@ -797,3 +797,15 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 3,812
      - `closure.rst`
+   * - G17
+     - `daf_top`
+     - 9d167bd
+     - placement and clock tree with the limited views and no rows beside the lanes' pinless sides; global
+       route stopped in its 40s with 43 congested gcells at the association's south-east and north-east corners
+     - -42.9 (tree)
+     - -726.6 (tree)
+     - -57.9 (tree)
+     - 43 gcells at extra iteration 40
+     - 
+     - 4,566
+     - `closure.rst`

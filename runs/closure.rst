@@ -604,3 +604,85 @@ What the next run needs, in order:
 * The congestion at the east edge of `u_lane0` found in G16, before anything else is judged.
 * Hold at FF into the top's status registers (-0.8 ps in F5): the ECO's hold margin at the association's
   status outputs.
+
+Fifth pass: repeaters at the partitions' pins (G17, G18)
+--------------------------------------------------------
+
+*Side strips (G17, flow at commit 9d167bd).* G16's last congested gcells lay on the east edge of `u_lane0`,
+beside a 6 um strip between the lane and the notch where the placement had put 33 buffers of the top's
+nets into the lanes (`lane_record`, `overflow_record`). A cell there is reached only along the strip,
+since the top has no horizontal track over a lane. G17 placed the top from the limited views with the
+rows cut out of the strips beside the lanes' pinless sides (2.2 um at the die's edges, 6 um at the
+notch). A first try with hard placement blockages there failed legalization, since the strips' end caps
+stood inside them (DPL-0033). Placement: 25,891 cells, setup -20.8 ps on estimates (`u_lane1`'s
+`ins_overflow_valid` into the overflow banks); after the tree 31,157 cells and -42.9 ps, hold repair
+left -57.9 ps. The clock tree's macro root buffer stood at (151.2, 124.7) um, against (86.4, 80.5) in
+G15, and 130 ps of the port's wire lay before it. The global route at twelve threads no longer
+congested at `u_lane0`'s east edge but at the association's south-east and north-east corners, where
+`u_lane3`'s and `u_lane2`'s buses turn into the association's east edge and the top has no horizontal
+track over the association:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iteration
+     - 10
+     - 20
+     - 30
+     - 40
+   * - congested gcells (G17)
+     - 48
+     - 66
+     - 64
+     - 43
+   * - at the south-east corner (x 140 to 170 um, y 80 to 110 um)
+     - 48
+     - 46
+     - 49
+     - 31
+   * - at the north-east corner (x 140 to 170 um, y 190 to 230 um)
+     - 0
+     - 20
+     - 15
+     - 12
+
+The run was stopped in its 40s, at 8.5 minutes per ten iterations. The nets in those gcells were
+candidate bits of `u_lane1` and buffered nets of the top's configuration registers into the lanes
+(`gate[10]`, `gate[12]`). The strip x 120 to 149 um below the association, where `u_lane3`'s bus turns
+north, held 8,073 cells against 6,224 in G15.
+
+*Diagnosis.* In G15 the timing-driven placement found 512 slew violations in its first repair round and
+kept 2,132 buffers; with the limited views it finds 707 and keeps 2,370 (G16: 709 and 2,356). The extra
+buffers sit on the nets that cross the channels between the partitions, and in both runs with the limits
+the global route failed at a channel corner. The limit changes nothing else before routing, and the
+placement's estimates read these nets far below their routed slews anyway (G16), so the pins are now
+judged from the routed extraction on, where the wires are known:
+
+* Up to detailed routing the top reads copies of the partitions' views without the pin limit
+  (`PARTITION_PIN_LIMITS = 0`, `flow/common/load.tcl`); the stages from the first ECO round on, the
+  hand-off views and sign-off read the views as written.
+* The first ECO round puts a BUFx12f in front of each partition output over the limit on the routed
+  extraction, 3 um outside the partition's edge in front of its pin (`flow/common/repeaters.tcl`). The
+  lane's own driver then sees a stub. On S8's database (new nets on placement estimates) this took the
+  507 pins over the limit to 248 with 275 buffers; all 248 are partition inputs driven by the top's cells
+  (`cfg_*`, `qry_record`, `ins_record`, `ins_valid`, `scan_in`), which the ECO's repair buffers and sizes
+  as any top net.
+* The top's registers behind a partition's outputs are repaired for hold with 4 ps more than the
+  constraints' 8 ps (`PARTITION_OUTPUT_HOLD_MARGIN`, 1,315 registers): on S8's database this margin turns
+  `status_gated[0]` from +2.05 ps to -1.95 ps, so the repair covers the 2.8 ps by which flat timing (F5)
+  read these paths below the top.
+
+*G18 (flow at commits 8370e2e and b66b3c7, twelve threads, from synthesis).* Up to detailed routing the
+top read the views without the pin limit, and the run repeated G15's line: placement 24,384 cells and
++37.5 ps on estimates, as in G15; after the tree 27,376 cells, setup -92.6 ps, and 1,549 hold buffers
+against 1,398, the 4 ps at the registers behind partition outputs; global route with no overflow, setup
+-52.7 ps and hold +4.0 ps (G15's line: -68.2 and +8.3), 28,053 cells; detailed route in 47.2 minutes with
+no violation.
+
+The first ECO round put 266 BUFx12f in front of partition outputs, and its repair found 313 slew
+violations and inserted 423 buffers in 313 nets. Its setup repair then removed a buffer, and the
+incremental global route stopped on the merged net with GRT-0703, as the second round had in G15. The
+first round now keeps its buffers too (`ECO1_KEEP_BUFFERS`, commit b66b3c7), and the round was run again
+from the routed database: the same 266 front buffers and 423 repair buffers, after which the incremental
+global route was still maze routing single-threaded (`FastRouteCore::mazeRouteMSMD` under
+`GlobalRouter::endIncremental`) more than 30 minutes later, as G14's first round had with 916 buffers.

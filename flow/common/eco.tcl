@@ -175,8 +175,15 @@ proc upsize_gate_enables {margin rounds} {
   }
 }
 
+# Where every signal wire is routed again (ECO_REROUTE = all), a level may make the global route
+# afresh once the repair is placed (ECO_FRESH_GROUTE): after the top's first round in G18 (266 front
+# repeaters, 423 repair buffers and the hold buffers) the incremental global route was still maze
+# routing single-threaded after 30 minutes, where the stage's full global route took 15.
 global_routing_layers
-global_route -start_incremental
+set fresh_global_route [expr {$::env(ECO_REROUTE) eq "all" && $::env(ECO_FRESH_GROUTE)}]
+if {!$fresh_global_route} {
+  global_route -start_incremental
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -226,7 +233,9 @@ puts "ECO: [llength $changed] cells added or resized"
 
 # Nothing changed, nothing is routed again.
 if {![llength $changed]} {
-  global_route -end_incremental
+  if {!$fresh_global_route} {
+    global_route -end_incremental
+  }
 } else {
   detailed_placement
   set touched {}
@@ -257,7 +266,12 @@ if {![llength $changed]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  if {$fresh_global_route} {
+    pin_access
+    global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion
+  } else {
+    global_route -end_incremental
+  }
   detailed_routing_layers
   # The router can stop on a pin without an access point (DRT-1231) on a net whose neighbours were
   # routed again (runs G7, R4). The nets of the pins that the log names are then taken up too, or

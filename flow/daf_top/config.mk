@@ -70,6 +70,10 @@ SCAN_BAND := 4.32
 # scan pins of nets that the repair had not touched (run G7): every signal wire is taken up and
 # routed again along the kept guides.
 ECO_REROUTE := all
+# The first round's repair of the partitions' pins adds some 1,500 changed nets, and its incremental
+# global route was still maze routing single-threaded after 30 minutes (run G18): every wire being
+# routed again anyway, the global route is made afresh (ECO_FRESH_GROUTE).
+ECO_FRESH_GROUTE := 1
 
 # The gate of the merged-output registers hung on an early leaf and clocked them 67 ps ahead of the
 # register mean, and the status gate's enable from mrg_ready missed setup at its early clock pin
