@@ -21,6 +21,7 @@ PARTITION_HOLD_UNCERTAINTY := 8
 PARTITION_HOLD_DERATE := 0.0
 PARTITION_OUTPUT_HOLD_MARGIN := 0
 PRE_ROUTE_PIN_LIMITS := 1
+ECO_PIN_LIMITS := 1
 FRONT_REPEATERS :=
 ECO_REPAIR := 1
 ECO_REROUTE := touched
@@ -137,13 +138,13 @@ ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clock
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=$(ECO1_KEEP_BUFFERS) ECO_FRONT=$(FRONT_REPEATERS) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=$(ECO1_KEEP_BUFFERS) ECO_FRONT=$(FRONT_REPEATERS) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
 
 # A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
-	ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 

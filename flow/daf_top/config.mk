@@ -70,10 +70,9 @@ SCAN_BAND := 4.32
 # scan pins of nets that the repair had not touched (run G7): every signal wire is taken up and
 # routed again along the kept guides.
 ECO_REROUTE := all
-# The first round's repair of the partitions' pins adds some 1,500 changed nets, and its incremental
-# global route was still maze routing single-threaded after 30 minutes (run G18): every wire being
-# routed again anyway, the global route is made afresh (ECO_FRESH_GROUTE).
-ECO_FRESH_GROUTE := 1
+# ECO_FRESH_GROUTE (a global route made afresh once the repair is placed) did not end either in G18
+# (over 55 minutes): the round keeps the incremental global route with which G15 routed.
+ECO_FRESH_GROUTE := 0
 
 # The gate of the merged-output registers hung on an early leaf and clocked them 67 ps ahead of the
 # register mean, and the status gate's enable from mrg_ready missed setup at its early clock pin
@@ -105,7 +104,15 @@ PORT_GATE_MARGIN := 20
 # extraction, outside the partition's edge; its repair then buffers what the wires still leave
 # (flow/common/repeaters.tcl).
 PRE_ROUTE_PIN_LIMITS := 0
-FRONT_REPEATERS := BUFx12f_ASAP7_75t_L
+# G18 took that line to detailed route with no overflow and no violation, and its first ECO round put
+# 266 front buffers in and 423 repair buffers on 313 nets; its global route then did not end, neither
+# incrementally (over 30 minutes) nor made afresh (over 55 minutes), both maze routing single-threaded
+# in the channels beside the association. That is the third attempt at these pins after G16 and G17,
+# so the ECO rounds too time the partitions' pins without the limit, as in S8, and the front repeaters
+# are off (FRONT_REPEATERS empty); sign-off judges the pins, and they stand in signoff/pending. The
+# Vt swap and the final reports read the views as written.
+ECO_PIN_LIMITS := 0
+FRONT_REPEATERS :=
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 2
 # With the front repeaters the first round's setup repair removed a buffer too, and the incremental
