@@ -809,3 +809,15 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 4,566
      - `closure.rst`
+   * - G18
+     - `daf_top`
+     - 8370e2e, b66b3c7, eb7a360
+     - placement, tree, global and detailed route on views without the pin limit (as G15); the first ECO
+       round with 266 front buffers and 423 repair buffers stopped in its global route, incremental and afresh
+     - -52.7 (global route)
+     - -135.4 (global route)
+     - +4.0 (global route)
+     - 0
+     - 0
+     - 4,217 (global route)
+     - `closure.rst`

@@ -686,3 +686,37 @@ first round now keeps its buffers too (`ECO1_KEEP_BUFFERS`, commit b66b3c7), and
 from the routed database: the same 266 front buffers and 423 repair buffers, after which the incremental
 global route was still maze routing single-threaded (`FastRouteCore::mazeRouteMSMD` under
 `GlobalRouter::endIncremental`) more than 30 minutes later, as G14's first round had with 916 buffers.
+With every wire to be routed again, the round was run once more with the global route made afresh
+once the repair was placed (`ECO_FRESH_GROUTE`, commit eb7a360): pin access took a minute, and the
+full global route was still maze routing single-threaded 55 minutes later, where the stage's own
+global route of the same placement without the 689 buffers had ended in 15 minutes with no overflow.
+The run was stopped. The buffers that the pins need sit in the channels beside the association
+(front buffers of `u_lane2`'s and `u_lane3`'s buses and the repair's buffers on the top's nets into
+the lanes), where G16 and G17 overflowed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt at the partitions' pin slews
+     - what was changed
+     - where it ended
+   * - G16
+     - views with the limit from placement on
+     - global route: 3,307 overflows at `u_lane0`'s east edge
+   * - G17
+     - the same, no rows beside the lanes' pinless sides
+     - global route: 43 gcells at the association's corners after 40 extra iterations, stopped
+   * - G18
+     - limit from the first ECO round on, front buffers at the partitions' outputs
+     - the round's global route, incremental and afresh, did not end; stopped
+
+*Decision.* These are three attempts at the row, each with its cause read from the congestion reports
+and the stacks. The row stays in `signoff/pending` with S9's figures, and the flow goes back to the
+line that S8 signed off: the ECO rounds also time the partitions' pins without the limit
+(`ECO_PIN_LIMITS = 0`), the front repeaters are off, and the round keeps its incremental global route;
+the Vt swap, the final reports, the hand-off views and sign-off read the views as written. What is kept
+from this pass: the 4 ps of hold margin behind partition outputs, and the first round keeping its
+buffers. What the pins need is less top logic in those channels: the lane's own output drivers sized
+for the top's wire (its constraints' output load on the candidate ports), which adds no cell at the top,
+and repeaters only on the longest `u_lane3` nets, placed in the south strip rather than at the
+association's corners.
