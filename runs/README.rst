@@ -821,3 +821,14 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,217 (global route)
      - `closure.rst`
+   * - E1
+     - `daf_lane`
+     - eb7a360 with `set_load 80 [get_ports cand_*]` in the lane's constraints, separate build folder
+     - placement to detailed route: candidate drivers BUFx4f and BUFx5 in place of BUFx2; stopped in the ECO
+     - +5.9 (global route)
+     - 
+     - +10.0 (global route)
+     - 0
+     - 
+     - 3,331 (global route)
+     - `closure.rst`

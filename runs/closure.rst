@@ -720,3 +720,12 @@ buffers. What the pins need is less top logic in those channels: the lane's own 
 for the top's wire (its constraints' output load on the candidate ports), which adds no cell at the top,
 and repeaters only on the longest `u_lane3` nets, placed in the south strip rather than at the
 association's corners.
+
+*The lane's output drivers (E1).* In a separate build folder at commit eb7a360, the lane's two constraint
+files were given `set_load 80 [get_ports cand_*]` after their 4 fF on every output (80 fF is about the
+wire of the longest `u_lane3` net), and the lane was built from placement at three threads up to its
+first ECO round, where the run was stopped for the project's CI. The candidate ports' drivers became
+251 BUFx4f, 53 BUFx5 and 9 larger buffers, nearly all SLVT, against 313 BUFx2 in R16; at global route the
+lane had 25,844 cells (+233), 3,330.5 um^2 (+94.2) and setup +5.9 ps against +8.2 ps. This is the next
+step for the pending row; it changes the single lane constraint set, so all four instances and the
+association's input budget are judged again with it.
