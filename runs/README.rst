@@ -832,3 +832,36 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 3,331 (global route)
      - `closure.rst`
+   * - G19
+     - `daf_top`
+     - 3a6fa1f, from G18's routed database
+     - both ECO rounds and the Vt swap with the pins unlimited, GDS; 0 DRC
+     - +13.5 (flow)
+     - 0
+     - -2.9 (flow)
+     - 0
+     - 0
+     - 4,297
+     - `closure.rst`
+   * - S10
+     - `daf_top`
+     - 3a6fa1f (G19's database)
+     - sign-off with `--record`: SIGNOFF OPEN on electrical alone (504 partition pins over 0.32 ns at SS)
+     - +4.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 4,297
+     - `closure.rst`
+   * - F6
+     - all
+     - S10's top, lane R16, association R17
+     - flat timing: setup met everywhere; hold -2.4 ps at FF on `u_input.head_first`
+     - +15.8 (top)
+     - 
+     - -2.4 (top, FF)
+     - 
+     - 
+     - 
+     - `closure.rst`

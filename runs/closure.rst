@@ -729,3 +729,16 @@ first ECO round, where the run was stopped for the project's CI. The candidate p
 lane had 25,844 cells (+233), 3,330.5 um^2 (+94.2) and setup +5.9 ps against +8.2 ps. This is the next
 step for the pending row; it changes the single lane constraint set, so all four instances and the
 association's input budget are judged again with it.
+
+*G19 and S10 (flow at commit 3a6fa1f).* From G18's routed database (same line from synthesis) through
+both ECO rounds with the pins unlimited: the first round repaired 74 slews with 32 buffers and 736 hold
+buffers and routed every wire again in 47.4 minutes; the second repaired 32 setup endpoints, its
+touched-net route stopped with DRT-1231 on `u_overflow.g_bank[1].entry[218]/SE`, and every wire was
+routed again (46.2 minutes in all); no violation. Final: 29,012 cells, SLVT 7.5%. Sign-off S10 (with
+`--record`): SIGNOFF OPEN on the electrical row alone, 28 checks passed; setup +4.2 ps, hold +3.3 ps,
+IR 2.18%, LVS and DRC clean; 504 partition pins over 0.32 ns at SS (worst `u_lane1/ins_record[62]`,
+0.9746 ns), 296 at TT, 243 at FF. Flat timing F6 (S10's top, R16, R17): setup met in both modes (top
++15.8 ps), hold met at SS (+11.3 ps); at FF the seven status registers of F5 meet, and
+`u_input.head_first/D`, a path inside the top that its sign-off reads at or above +3.3 ps, misses by
+2.4 ps (func) and 2.1 ps (shift). That difference between flat timing and the top's own sign-off on a
+top path was not read further in this pass.
