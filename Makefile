@@ -423,12 +423,18 @@ flat-timing:
 	scripts/flat_timing.sh --top $(FLAT_TIMING_TOP) --lane $(FLAT_TIMING_LANE) --assoc $(FLAT_TIMING_ASSOC) \
 	  --threads $(FLAT_TIMING_THREADS)
 
-# A lane whose SPEF lacks 20 nets must fail to annotate (exit 2), not time.
+# A lane whose SPEF lacks 20 nets must fail to annotate (exit 2), not time. A top without the
+# effective constraints of its sign-off has no reference pins for its port budgets, and must not run.
 flat-timing-bad:
 	tests/cases/flat_timing/drop_nets.sh $(FLAT_TIMING_LANE) build/flat_timing/bad
 	scripts/flat_timing.sh --top $(FLAT_TIMING_TOP) --lane build/flat_timing/bad/daf_lane --assoc $(FLAT_TIMING_ASSOC) \
 	  --out build/flat_timing/bad --modes func --corners SS >build/flat_timing/bad/verdict.txt; \
 	  test $$? -eq 2 && grep -q '^cannot judge: func SS: .* drivers in u_lane0 without parasitics' build/flat_timing/bad/verdict.txt
+	tests/cases/flat_timing/drop_references.sh $(FLAT_TIMING_TOP) build/flat_timing/bad
+	scripts/flat_timing.sh --top build/flat_timing/bad/daf_top --lane $(FLAT_TIMING_LANE) --assoc $(FLAT_TIMING_ASSOC) \
+	  --out build/flat_timing/bad_references --modes func --corners SS >build/flat_timing/bad/references_verdict.txt; \
+	  test $$? -eq 2 && grep -q '^missing build/flat_timing/bad/daf_top/timing/func/SS/effective.sdc' \
+	  build/flat_timing/bad/references_verdict.txt
 
 # Query issue to a candidate set held in the association, measured in the workload and auction runs.
 latency:

@@ -57,6 +57,10 @@ for level in "$top" "$lane" "$assoc"; do
 done
 for mode in $modes; do
   [ -f "sdc/daf_top_$mode.sdc" ] || missing+=("sdc/daf_top_$mode.sdc")
+  # The top's port budgets count from the reference pins that its sign-off chose.
+  for corner in $corners; do
+    [ -f "$top/timing/$mode/$corner/effective.sdc" ] || missing+=("$top/timing/$mode/$corner/effective.sdc")
+  done
 done
 for corner in $corners; do
   [ -n "${role[$corner]:-}" ] || fail "unknown corner $corner"
@@ -174,7 +178,8 @@ for mode in $modes; do
 
     {
       echo "== $mode $corner"
-      sed -n 's/^FLAT REFERENCE \(\S*\) \(\S*\)$/\1 port budgets against \2/p' "$log"
+      sed -n 's/^FLAT CONTRACT \(\S*\) \(\S*\)$/\1 port budgets against \2, as at the top'"'"'s sign-off/p' "$log"
+      sed -n 's/^FLAT REFERENCE \(\S*\) \(\S*\)$/\1 mean register over the hierarchy: \2 (not used)/p' "$log"
       sed -n 's/^FLAT MEAN \(\S*\) \(\S*\) \(\S*\)$/\1 mean latency \2 ps at every register, \3 ps at the top'"'"'s own/p' "$log"
       awk -F'\t' 'BEGIN { printf "%-8s %12s %12s %8s %8s %9s\n", "group", "setup ps", "hold ps", "setup <0", "hold <0", "endpoints" }
         { printf "%-8s %12.1f %12.1f %8d %8d %9d\n", $1, $2, $3, $4, $5, $6 }' "$work/groups.tsv"

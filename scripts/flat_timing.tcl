@@ -102,10 +102,58 @@ if {[catch {
   }
   set ::clock_tree_built 1
 
-  puts "FLAT SDC BEGIN"
+  # The top's port budgets count from the register clock pins that the top's own sign-off chose,
+  # which its effective constraints and the hand-off constraints name. Over the whole hierarchy
+  # at_mean_arrival chooses another register, and where that one's clock leaves the top's tree at
+  # the root, a hold check at a port loses the clock reconvergence credit that the top's sign-off
+  # gives it (run F6: a register in u_lane2, and det_first into u_input.head_first read -2.4 ps at
+  # FF). The SDC is therefore read with each at_mean_arrival replaced by the pin that the top's
+  # sign-off chose for that mode and corner, and the whole hierarchy's choice goes to the report.
+  set effective $::env(FLAT_TOP)/timing/$mode/$corner/effective.sdc
+  if {![file readable $effective]} {
+    error "the top's sign-off wrote no $effective"
+  }
+  set stream [open $effective]
+  set text [read $stream]
+  close $stream
+  set contract [dict create]
+  foreach {line clock pin} [regexp -all -inline {\n(?:set_input_delay|set_output_delay) [^\n]*-clock \[get_clocks \{([^\}]+)\}\][^\n]* -reference_pin \[get_pins \{([^\}]+)\}\][^\n]*} $text] {
+    dict lappend contract $clock $pin
+  }
   cd $::env(FLAT_ROOT)
-  if {[catch {source sdc/daf_top_$mode.sdc} message]} {
-    error "sdc/daf_top_$mode.sdc: $message"
+  set stream [open sdc/daf_top_$mode.sdc]
+  set text [read $stream]
+  close $stream
+  set calls [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $text]]
+  if {![llength $calls]} {
+    error "sdc/daf_top_$mode.sdc calls no at_mean_arrival"
+  }
+  foreach call $calls {
+    set clock [string range [lindex $call 1] 0 end-1]
+    if {![dict exists $contract $clock]} {
+      error "$effective gives $clock no reference pin"
+    }
+    set pins [lsort -unique [dict get $contract $clock]]
+    if {[llength $pins] != 1} {
+      error "$effective gives $clock [llength $pins] reference pins"
+    }
+    set pin [lindex $pins 0]
+    if {[sta::find_pin $pin] eq "NULL"} {
+      error "$clock reference pin $pin of the top's sign-off is not in the flat netlist"
+    }
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[sta::find_pin {$pin}\]\]"] $text]
+    puts "FLAT CONTRACT $clock $pin"
+  }
+  set flat_sdc $work/daf_top_$mode.sdc
+  set stream [open $flat_sdc w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "FLAT SDC BEGIN"
+  if {[catch {source $flat_sdc} message]} {
+    error "$flat_sdc (sdc/daf_top_$mode.sdc with the top's reference pins): $message"
+  }
+  foreach call $calls {
+    at_mean_arrival [string range [lindex $call 1] 0 end-1]
   }
   puts "FLAT SDC END"
   set_propagated_clock [all_clocks]
@@ -121,7 +169,8 @@ if {[catch {
   set_cmd_units -time ps -capacitance fF
 
   # Here at_mean_arrival averages every register of the hierarchy, where the top's own sign-off
-  # sees only its own registers and leaves the SRAMs out. Both means go to the report.
+  # sees only its own registers and leaves the SRAMs out. Both means, and the register that the
+  # whole hierarchy's mean would choose, go to the report.
   foreach key [array names ::clock_arrival::chosen] {
     lassign [split $key ,] clock pin
     puts "FLAT REFERENCE $clock $pin"
