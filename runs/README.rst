@@ -865,3 +865,14 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `closure.rst`
+   * - F7
+     - all
+     - c2c80e0 (S10's top, lane R16, association R17)
+     - flat timing with the top's port budgets from its sign-off's reference pins: FLAT TIMING PASS
+     - +4.2 (top)
+     - 
+     - +3.3 (top, FF)
+     - 
+     - 
+     - 
+     - `closure.rst`

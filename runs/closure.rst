@@ -742,3 +742,39 @@ IR 2.18%, LVS and DRC clean; 504 partition pins over 0.32 ns at SS (worst `u_lan
 `u_input.head_first/D`, a path inside the top that its sign-off reads at or above +3.3 ps, misses by
 2.4 ps (func) and 2.1 ps (shift). That difference between flat timing and the top's own sign-off on a
 top path was not read further in this pass.
+
+Sixth pass: flat timing against the top's reference pins, and the release
+--------------------------------------------------------------------------
+
+*The flat hold miss at `u_input.head_first` (F6).* The path, reported in a flat session at FF in the
+functional mode, starts at the input port `det_first` and ends at `u_input.head_first/D`. Its launch counts
+from the port's input delay, whose `-reference_pin` the top's constraints take from `at_mean_arrival`. In
+the top's own sign-off that helper averages the top's registers and chose `u_overflow.g_bank[1].entry[60]`
+(the reference that the hand-off constraints name too). In the flat session it averages every register of
+the hierarchy (mean latency 367.9 ps at FF, against 378.7 ps at the top's own) and chose a register in
+`u_lane2` (`g_way[3].u_way.difference_velocity_s3[7]`, 342.7 ps early). That register's clock leaves the
+top's tree at the root, so the hold check at the port had no clock reconvergence credit against
+`u_input.head_first`'s capture clock, and the early and late derates of the whole tree stood against each
+other: -2.4 ps. The budget that the SoC is given counts from the top's pin, so flat timing now reads the
+top's constraints with each `at_mean_arrival` replaced by the pin that the top's sign-off chose for that
+mode and corner, and reports the whole hierarchy's choice beside it (`scripts/flat_timing.sh`, commit
+c2c80e0). On F6's databases (run F7) the check then passes: the path reads +6.6 ps, and the top's worst
+flat slacks equal its sign-off's (setup +4.2 ps at SS, hold +3.3 ps at FF), where F6 read +15.8 and -2.4 ps.
+A top folder without the effective constraints of its sign-off stops the check, as `make flat-timing-bad`
+shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, the top's own paths
+     - F6 (hierarchy's mean register)
+     - F7 (the top's reference pins)
+   * - setup at SS, func / shift, ps
+     - +15.8 / +1,091.0
+     - +4.2 / +1,064.7
+   * - hold at FF, func / shift, ps
+     - -2.4 / -2.1
+     - +3.3 / +3.3
+   * - violating endpoints
+     - 2 (hold)
+     - 0
