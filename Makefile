@@ -348,7 +348,7 @@ integration-tables-bad:
 
 # The final budget table of the port budget notes, from the partitions' constraints and the flat timing
 # ports. The run name heads the slack columns.
-BUDGET_RUN ?= F5
+BUDGET_RUN ?= F9
 BUDGET_PORTS ?= build/flat_timing/ports.csv
 BUDGET_TABLE ?= build/budget_table.rst
 

@@ -10,10 +10,11 @@ Outline
 The engine is an L: the bounding rectangle less its north-east quarter, which is left free for the safety
 island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
 the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
-The figures below are those of run S8 (the top) and runs R16 and R17 (the lane and the association). The tables in these notes are written by `make integration-tables`
+The figures below are those of the release run: the top's sign-off S11 of its routed database G20, and the lane and
+the association of runs R18 and R19. The tables in these notes are written by `make integration-tables`
 from the build outputs, and each caption names the level, run and files it comes from.
 
-.. list-table:: Outline (daf_top run S8: build/daf_top/final.def)
+.. list-table:: Outline (daf_top run S11: build/daf_top/final.def)
    :header-rows: 1
 
    * - item
@@ -32,7 +33,7 @@ from the build outputs, and each caption names the level, run and files it comes
      - M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, placement
      -  
 
-.. list-table:: Edges of the outline, counterclockwise (daf_top run S8: build/daf_top/final.def)
+.. list-table:: Edges of the outline, counterclockwise (daf_top run S11: build/daf_top/final.def)
    :header-rows: 1
 
    * - edge
@@ -75,7 +76,7 @@ The lanes stand in two orientations, mirrors only. `u_lane0` and `u_lane1` are i
 quadrant, `u_lane2` is in MX (FS in the DEF) at the north end of the south-east quadrant, and `u_lane3` is in
 R0 south of it.
 
-.. list-table:: Partitions in the outline (daf_top run S8: build/daf_top/final.def; daf_lane run R16, daf_assoc run R17: build/LEVEL/final.def)
+.. list-table:: Partitions in the outline (daf_top run S11: build/daf_top/final.def; daf_lane run R18, daf_assoc run R19: build/LEVEL/final.def)
    :header-rows: 1
 
    * - instance
@@ -127,7 +128,7 @@ a bus, so bits are not in numeric order. The exact position of every pin is in t
 * West edge, from south to north: the test ports, `fabric_clk`, and the AHB-Lite slave with `fabric_rst_n`
   among its pins. These are on M4 and M6, with the signals of one interface interleaved.
 
-.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S8: build/daf_top/final.def)
+.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S11: build/daf_top/final.def)
    :header-rows: 1
 
    * - interface
@@ -219,7 +220,7 @@ the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.
 The SoC feeds each rail at M9 pads on a 43.2 um grid, one 16 um pad over each point, and the analysis feeds
 the M9 strap under a pad at five points 3.2 um apart along it. No feed point lies in the notch.
 
-.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S8: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
+.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S11: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - rail
@@ -253,7 +254,7 @@ the M9 strap under a pad at five points 3.2 um apart along it. No feed point lie
 Each partition's own analysis feeds its rails over its M6 pin shapes, which are the straps that the top's M7
 straps land on.
 
-.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S8, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/report.json)
+.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - level
@@ -279,11 +280,11 @@ straps land on.
      - 22 pin shapes on M6
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.75% within each
-partition and 2.25% at the top, all judged with the feed points above only. In run S8 the top's worst
+partition and 2.25% at the top, all judged with the feed points above only. In run S11 the top's worst
 drop is 2.18% on both rails, and every partition instance stays at 2.63% or below once its own drop (runs
-R16 and R17) is added to the top's drop at the instance.
+R18 and R19) is added to the top's drop at the instance.
 
-.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S8, daf_lane run R16, daf_assoc run R17: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
+.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S11, daf_lane run R18, daf_assoc run R19: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - rail
@@ -329,7 +330,7 @@ R16 and R17) is added to the top's drop at the instance.
      - 2.69
      - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.240)
 
-.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S8, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
+.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
    :header-rows: 1
 
    * - rail
@@ -419,7 +420,7 @@ partition and the two `fakeram_256x128` staging SRAMs at the top. The specificat
 SRAM's Liberty power on the workload in addition to that figure, so the drops above count 2.6 to 5.2 mW more
 for each SRAM than the specification's figure alone.
 
-.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at TT, plus the stated IR figure (daf_top run S8, daf_lane run R16, daf_assoc run R17: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
+.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at TT, plus the stated IR figure (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
    :header-rows: 1
 
    * - instance
@@ -557,7 +558,7 @@ Clocks and resets
   `fabric_rst_n` 4 `fabric_clk` and 8 `core_clk` cycles. After a core reset, software commits the
   configuration again.
 
-.. list-table:: Clock entry points (daf_top run S8: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
+.. list-table:: Clock entry points (daf_top run S11: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - clock
@@ -573,22 +574,22 @@ Clocks and resets
      - (77.436, 0.000)
      - M5
      - 1,071.8 ps in func, 10,000.0 ps in shift
-     - 630.1 / 472.9 / 386.4
+     - 621.6 / 465.0 / 378.7
    * - `fabric_clk`
      - `fabric_clk`
      - west
      - (0.000, 129.600)
      - M4
      - 2,500.0 ps in func, 10,000.0 ps in shift
-     - 161.5 / 116.7 / 92.6
+     - 161.4 / 116.6 / 92.5
 
 The partitions take `core_clk` at one pin each. The top's tree trims each partition clock pin so that the
 partition's registers, at the pin's arrival plus the partition's own mean latency, are clocked near the top's
-own register mean. The table gives the arrival at each pin in run S8 and the latency behind it from the
-partitions' latency views (runs R16 and R17). In run S8 the partitions' registers are clocked from
-31.6 ps ahead of the top's own (`u_lane0`) to 5.0 ps behind them (`u_lane1`).
+own register mean. The table gives the arrival at each pin in run S11 and the latency behind it from the
+partitions' latency views (runs R18 and R19). In run S11 the partitions' registers are clocked from
+31.8 ps ahead of the top's own (`u_lane0`) to 9.4 ps behind them (`u_lane1`).
 
-.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 630.1 ps (daf_top run S8: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R16, daf_assoc run R17: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
+.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 621.6 ps (daf_top run S11: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R18, daf_assoc run R19: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
    :header-rows: 1
 
    * - instance
@@ -605,52 +606,52 @@ partitions' latency views (runs R16 and R17). In run S8 the partitions' register
      - daf_lane
      - N
      - (83.052, 222.096)
-     - 317.5
-     - 360.2
-     - 338.8
+     - 309.5
+     - 351.0
+     - 330.3
      - 259.6
-     - 598.4
-     - -31.6
+     - 589.9
+     - -31.8
    * - `u_lane1`
      - daf_lane
      - N
      - (83.052, 311.856)
-     - 352.6
-     - 398.4
-     - 375.5
+     - 348.9
+     - 394.1
+     - 371.5
      - 259.6
-     - 635.1
-     - +5.0
+     - 631.1
+     - +9.4
    * - `u_lane2`
      - daf_lane
      - FS
      - (240.636, 187.824)
-     - 335.3
-     - 380.1
-     - 357.7
+     - 328.8
+     - 372.6
+     - 350.7
      - 259.6
-     - 617.3
-     - -12.8
+     - 610.3
+     - -11.4
    * - `u_lane3`
      - daf_lane
      - N
      - (240.636, 28.176)
-     - 339.0
-     - 386.4
-     - 362.7
+     - 328.9
+     - 375.0
+     - 351.9
      - 259.6
-     - 622.3
-     - -7.8
+     - 611.5
+     - -10.1
    * - `u_assoc`
      - daf_assoc
      - N
      - (69.804, 89.136)
-     - 288.8
-     - 328.9
-     - 308.8
+     - 281.3
+     - 320.0
+     - 300.6
      - 300.1
-     - 608.9
-     - -21.1
+     - 600.7
+     - -20.9
 
 Scan
 ----
@@ -661,7 +662,7 @@ top's `fabric_clk` registers, and no chain mixes the two clocks. At the 100 MHz 
 4,939 flops in the association partition, takes 49.39 us to load. `scan_en` and `scan_mode` are held at 1
 throughout shift. In functional use both must be 0.
 
-.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S8, daf_lane run R16, daf_assoc run R17: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
+.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - scan in
@@ -772,7 +773,7 @@ the port registers. `core_rst_n` is bounded to one core period instead of being 
 shift mode every port keeps 40% of the 10 ns tester cycle on each side, so that a path from an input to an
 output (the core reset clearing `mrg_valid` and `det_ready`) fits in one cycle.
 
-.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S8: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
+.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S11: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - interface
@@ -899,12 +900,58 @@ partition, and the candidate and overflow outputs 800 ps, changing no sooner tha
 The association's candidate inputs arrive within 470 ps and no sooner than 20 ps, and its other ports have
 750 ps outside. The port budget table gives the figures these rest on. Both partitions end their grid in M6 straps, which the top joins with M7 straps.
 
+The single lane constraint set is the two files `sdc/daf_lane_func.sdc` (functional mode) and
+`sdc/daf_lane_shift.sdc` (scan shift). Between them they hold the lane's clock (`core_clk`, 1,071.8 ps in
+func and 10,000 ps in shift), its uncertainty (32 ps setup, 8 ps hold), its derates and every port budget.
+The lane was built and signed off once with these files, and the same files and the same hardened lane
+serve all four instances in both orientations. Flat timing of the release run (F9: the whole hierarchy,
+each instance linked to the lane's netlist and parasitics) gives each instance's worst slack, in ps,
+setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - own paths, func
+     - own paths, shift
+     - ports in
+     - ports out
+   * - `u_lane0`
+     - R0
+     - +40.2 / +9.4
+     - +4,742.6 / +9.4
+     - +130.4 / +87.4
+     - +81.9 / +21.3
+   * - `u_lane1`
+     - R0
+     - +40.2 / +9.4
+     - +4,739.6 / +9.4
+     - +162.5 / +73.4
+     - +15.8 / +96.9
+   * - `u_lane2`
+     - MX
+     - +40.2 / +9.4
+     - +4,738.9 / +9.4
+     - +92.1 / +140.9
+     - +80.9 / +70.9
+   * - `u_lane3`
+     - R0
+     - +40.2 / +9.4
+     - +4,747.8 / +9.4
+     - +132.4 / +110.2
+     - +102.6 / +87.4
+
+The port columns are for the functional mode; the budget table in the port budget notes gives them by port
+group.
+
 Measured figures
 ----------------
 
-The latest build (lane R16, association R17, top S8) gave the figures below. Each level ended SIGNOFF PASS,
-but with the partitions' views now giving their pins a slew limit the top has 507 partition pins over it
-(run S9), so the top is not signed off; its open items are in the README.
+The release run (lane R18, association R19, top S11 on its routed database G20) gave the figures below. The
+lane and the association end SIGNOFF PASS, also with the release bars. The top ends SIGNOFF OPEN: 504 of
+the partitions' pins have slews over the 0.32 ns limit at SS on the top's unrepeated wires (the open item
+in the README), so the engine is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -920,15 +967,15 @@ but with the partitions' views now giving their pins a slew limit the top has 50
    * - mean clock latency behind the clock pin, SS
      - 259.6 ps
      - 300.1 ps
-     - 630.1 ps from `core_clk` to the registers
+     - 621.6 ps from `core_clk` to the registers
    * - port skew, SS (limit 53.6 ps)
      - 25.1 ps
      - 48.4 ps
-     - 19.9 ps
+     - 25.5 ps
    * - placed cells
      - 25,611
      - 42,579
-     - 28,783 of its own
+     - 29,012 of its own
 
 Hand-off views
 --------------

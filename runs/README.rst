@@ -876,3 +876,102 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 
      - `closure.rst`
+   * - R18
+     - `daf_lane`
+     - 36cb7ce
+     - release run, from an empty build folder, 6 threads: SIGNOFF PASS (the same figures as R16)
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `release.rst`
+   * - R19
+     - `daf_assoc`
+     - 36cb7ce
+     - release run, 4 threads beside the lane: SIGNOFF PASS (the same figures as R17)
+     - +8.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,198
+     - `release.rst`
+   * - G20
+     - `daf_top`
+     - 36cb7ce
+     - release run, 12 threads: synthesis to GDS on R18 and R19 (the same database as G19)
+     - +13.5 (flow)
+     - 0
+     - -2.9 (flow)
+     - 0
+     - 0
+     - 4,297
+     - `release.rst`
+   * - S11
+     - `daf_top`
+     - 36cb7ce (G20)
+     - release run, 15 threads: SIGNOFF OPEN on electrical alone (504 partition pins over 0.32 ns at SS), 29 checks passed
+     - +4.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 4,297
+     - `release.rst`
+   * - F8
+     - all
+     - 36cb7ce (S11, R18, R19)
+     - flat timing in the release run, the check of 36cb7ce: hold -2.4 ps at FF on `u_input.head_first`, as F6
+     - +15.8 (top)
+     - 
+     - -2.4 (top, FF)
+     - 
+     - 
+     - 
+     - `release.rst`
+   * - F9
+     - all
+     - c2c80e0 (S11, R18, R19)
+     - flat timing of the release run with the top's reference pins: FLAT TIMING PASS in both modes, every boundary met
+     - +4.2 (top)
+     - 
+     - +3.3 (top, FF)
+     - 
+     - 
+     - 
+     - `release.rst`
+   * - V1
+     - `daf_lane`
+     - 36cb7ce (R18)
+     - `signoff run --release`: SIGNOFF PASS
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `release.rst`
+   * - V2
+     - `daf_assoc`
+     - 36cb7ce (R19)
+     - `signoff run --release`: SIGNOFF PASS
+     - +8.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,198
+     - `release.rst`
+   * - V3
+     - `daf_top`
+     - 36cb7ce (G20)
+     - `signoff run --release`: SIGNOFF FAIL on electrical alone (the pending row is not open under the release bars), 29 checks passed
+     - +4.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 4,297
+     - `release.rst`

@@ -778,3 +778,11 @@ shows.
    * - violating endpoints
      - 2 (hold)
      - 0
+
+*The release run.* One `make signoff` from a clean checkout of 36cb7ce with an empty build folder, at
+6, 4 and 12 threads for the lane, the association and the top, took 4 h 38 min (`release.rst`). It
+repeated R16, R17, G19 and S10 figure for figure: the lane and the association end SIGNOFF PASS, also
+with the release bars, and the top SIGNOFF OPEN on the electrical row alone. Its flat timing with the
+check of the release commit (F9) passes in both modes, and the project's checks of the final netlists,
+the summed drop and the notch pass. Of this closure's classes, all but the partitions' pin slews are met
+at every level in that run.
