@@ -281,11 +281,24 @@ if {![llength $changed]} {
   # ECO_REROUTE = all takes every signal wire up and keeps the guides: at the top, a reroute of
   # the touched nets alone stopped with DRT-1231 (a pin without access point) on nets that the
   # repair had not touched (run G7).
+  # A global route made afresh keeps the clock nets' wires that the round did not touch: it routes
+  # the other nets around them, as it takes any net that has a wire as routed. Routed afresh, the
+  # root net of G35's tree took 415 um of wire where G34 had 293, and its far branch 278 ps where it
+  # had 84, so that setup missed by 396.5 ps.
   if {$::env(ECO_REROUTE) eq "all"} {
+    set kept_clocks 0
     foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
       }
+      if {$fresh_global_route && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        incr kept_clocks
+        continue
+      }
+      dict set touched [$net getName] $net
+    }
+    if {$fresh_global_route} {
+      puts "ECO: wires of $kept_clocks clock nets kept"
     }
   } elseif {$::env(ECO_REROUTE) ne "touched"} {
     error "ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
@@ -302,11 +315,14 @@ if {![llength $changed]} {
   # database are written for reading, and the round ends there. The session scripts of G27c to G29
   # routed before the wires were taken up, so that only the 1,725 nets without wires were routed,
   # around the release run's detailed wires.
+  # The detailed router and its pin access take the signal layers by name: in the same session as the
+  # global route, which may use the guard layer above them, G35's fresh round left 12 nets on M8.
+  set signal_layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
   if {$::env(ECO_PROBE_GROUTE)} {
     if {!$fresh_global_route} {
       error "ECO_PROBE_GROUTE needs ECO_REROUTE = all and ECO_FRESH_GROUTE = 1"
     }
-    pin_access
+    pin_access {*}$signal_layers
     global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/$::env(ECO_TO).congestion \
       -congestion_report_iter_step 10 -verbose
     write_guides $build/$::env(ECO_TO).guide
@@ -314,7 +330,7 @@ if {![llength $changed]} {
     exit
   }
   if {$fresh_global_route} {
-    pin_access
+    pin_access {*}$signal_layers
     global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion
   } else {
     global_route -end_incremental
@@ -324,7 +340,7 @@ if {![llength $changed]} {
   # routed again (runs G7, R4). The nets of the pins that the log names are then taken up too, or
   # every signal net where it names none, and the route runs again, twice at most.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1 {*}$signal_layers} message]} {
       break
     }
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {
