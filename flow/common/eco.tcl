@@ -315,14 +315,19 @@ if {![llength $changed]} {
   # database are written for reading, and the round ends there. The session scripts of G27c to G29
   # routed before the wires were taken up, so that only the 1,725 nets without wires were routed,
   # around the release run's detailed wires.
-  # The detailed router and its pin access take the signal layers by name: in the same session as the
-  # global route, which may use the guard layer above them, G35's fresh round left 12 nets on M8.
-  set signal_layers [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+  # Pin access readies the detailed router, which keeps the routing layers set at that time: run
+  # with the global router's guard layer set, it left 12 nets on M8 in G35's fresh round. It
+  # therefore runs with the signal layers alone, and the global router's range is set again after.
+  proc eco_pin_access {} {
+    detailed_routing_layers
+    pin_access
+    global_routing_layer_range
+  }
   if {$::env(ECO_PROBE_GROUTE)} {
     if {!$fresh_global_route} {
       error "ECO_PROBE_GROUTE needs ECO_REROUTE = all and ECO_FRESH_GROUTE = 1"
     }
-    pin_access {*}$signal_layers
+    eco_pin_access
     global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/$::env(ECO_TO).congestion \
       -congestion_report_iter_step 10 -verbose
     write_guides $build/$::env(ECO_TO).guide
@@ -330,7 +335,7 @@ if {![llength $changed]} {
     exit
   }
   if {$fresh_global_route} {
-    pin_access {*}$signal_layers
+    eco_pin_access
     global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion
   } else {
     global_route -end_incremental
@@ -340,7 +345,7 @@ if {![llength $changed]} {
   # routed again (runs G7, R4). The nets of the pins that the log names are then taken up too, or
   # every signal net where it names none, and the route runs again, twice at most.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1 {*}$signal_layers} message]} {
+    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1} message]} {
       break
     }
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {

@@ -8,13 +8,17 @@
 # above its top signal layer. The global router may use it, with all of its tracks taken away, so
 # no guide lands on it. The detailed router takes the block's own routing layers, which every stage
 # sets to the signal layers when it reads the database (flow/common/load.tcl).
+proc global_routing_layer_range {} {
+  if {[info exists ::env(GRT_GUARD_LAYER)] && $::env(GRT_GUARD_LAYER) ne ""} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GRT_GUARD_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  }
+}
 proc global_routing_layers {} {
   set bottom $::env(MIN_ROUTING_LAYER)
   set top $::env(MAX_ROUTING_LAYER)
+  global_routing_layer_range
   if {[info exists ::env(GRT_GUARD_LAYER)] && $::env(GRT_GUARD_LAYER) ne ""} {
-    set guard $::env(GRT_GUARD_LAYER)
-    set_routing_layers -signal $bottom-$guard -clock M4-$top
-    set_global_routing_layer_adjustment $guard 1.0
+    set_global_routing_layer_adjustment $::env(GRT_GUARD_LAYER) 1.0
   }
   set_global_routing_layer_adjustment $bottom 0.35
   set_global_routing_layer_adjustment M3-$top 0.25
