@@ -337,6 +337,20 @@ if {![llength $changed]} {
   if {$fresh_global_route} {
     eco_pin_access
     global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion
+    # A level may repair the slews of the global route made afresh before the detailed route, as the
+    # global route stage does (ECO_FRESH_REPAIR): G35's fresh route left 382 pins over the slew limit
+    # that the routed stage before it had not had, on nets that it took round the congestion, and 5
+    # of the 378 that the plan had taken.
+    if {$::env(ECO_FRESH_REPAIR)} {
+      estimate_parasitics -global_routing
+      set cells [llength [$block getInsts]]
+      repair_design -slew_margin 5 -cap_margin 5
+      upsize_slew_drivers slow 3
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental
+      puts "ECO: [expr {[llength [$block getInsts]] - $cells}] cells added after the fresh global route"
+    }
   } else {
     global_route -end_incremental
   }
