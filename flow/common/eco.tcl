@@ -343,13 +343,33 @@ if {![llength $changed]} {
     # of the 378 that the plan had taken.
     if {$::env(ECO_FRESH_REPAIR)} {
       estimate_parasitics -global_routing
-      set cells [llength [$block getInsts]]
+      set masters {}
+      foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+      }
       repair_design -slew_margin 5 -cap_margin 5
       upsize_slew_drivers slow 3
+      # The cells that this repair sizes up were locked in place with the others, and four of them
+      # then overlapped their neighbours (G36): they are freed to move, as the round's own are.
+      set added 0
+      set resized 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+          incr added
+          lappend changed $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+          incr resized
+          lappend changed $inst
+          if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+          }
+        }
+      }
       global_route -start_incremental
       detailed_placement
       global_route -end_incremental
-      puts "ECO: [expr {[llength [$block getInsts]] - $cells}] cells added after the fresh global route"
+      puts "ECO: $added cells added and $resized resized after the fresh global route"
     }
   } else {
     global_route -end_incremental
@@ -426,4 +446,8 @@ if {$::env(ECO_PLAN)} {
   puts "PLANNED REPEATERS $kept of [llength $planned] kept after the repair"
 }
 write_db $build/$::env(ECO_TO).odb
+# make deletes a target whose recipe fails: the routed database is kept for reading under another name.
+if {[llength $failures]} {
+  write_db $build/$::env(ECO_TO)_failed.odb
+}
 finish_stage $failures
