@@ -1239,3 +1239,25 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,419
      - `closure.rst`
+   * - G36
+     - `daf_top`
+     - d56f571 on G34's routed database: G35's settings with `ECO_FRESH_REPAIR = 1`, the clock nets' wires kept, 12 threads
+     - first ECO round: 701 cells, then 390 buffers and 10 cells sized on 241 nets after the fresh global route; detailed route with 4 violations; the round's placement check failed (4 sized cells overlapped) and its database was deleted
+     - 
+     - 
+     - 
+     - 0
+     - 4
+     - 
+     - `closure.rst`
+   * - G37
+     - `daf_top`
+     - b29d062 on G34's routed database, as G36; final from the first round with the Vt swap (`ECO_ROUNDS = 1`); sign-off without drc, bench, coverage, mutants and rtl, 12 threads
+     - first ECO round in 110 minutes, detailed route with 2 violations; sign-off: 124 pins over the slew limit (worst 0.865 ns), output `scan_out[5]` -134.1 ps, clock slew 137.4 ps, `fabric_clk` open (routing, lvs, parasitics); port skew, ir and levels pass; SIGNOFF FAIL. Second round stopped (DRT-1231, every wire taken up)
+     - -73.1
+     - -354
+     - -11.2
+     - 0
+     - 2
+     - 4,529
+     - `closure.rst`

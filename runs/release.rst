@@ -18,11 +18,19 @@ flat timing, the summed static drop, the top's hand-off views and the notch chec
 sign-off run had ended, `signoff run signoff/LEVEL.toml --release --out build/release/LEVEL` was run on it
 (lane at 6 threads, association at 3 while the top was built, top at 8, beside the top's own checks and views).
 
-Commits after 36cb7ce change the flat timing check and the records only (`git diff --stat 36cb7ce` lists
-`scripts/flat_timing.sh`, `scripts/flat_timing.tcl`, a new bad case in `tests/cases/flat_timing/`, the
-`flat-timing-bad` recipe and the `BUDGET_RUN` default in the Makefile, the reason text of the pending row
-in `signoff/pending`, `scripts/run_times.py`, and files under `runs/`, `doc/` and the README). No file that
-builds a level changed, so the release's databases are those that the release commit builds.
+Commits after 36cb7ce change the flat timing check and the records (`scripts/flat_timing.sh`,
+`scripts/flat_timing.tcl`, a new bad case in `tests/cases/flat_timing/`, the `flat-timing-bad` recipe and
+the `BUDGET_RUN` default in the Makefile, the reason text of the pending row in `signoff/pending`,
+`scripts/run_times.py`, `scripts/eco_cells_picture.py`, and files under `runs/`, `doc/` and the README), and
+add flow options that no level turns on (`git diff --stat 36cb7ce -- flow Makefile` lists
+`flow/common/cts.tcl`, `eco.tcl`, `place.tcl`, `repeater_plan.py`, `repeater_plan.tcl`, `routing_layers.tcl`,
+`flow/daf_top/partitions.tcl`, and comments and option defaults in `flow/daf_top/config.mk` and the
+Makefile): the repeater plan, the strips beside the lanes cut, the port registers balanced at the tree,
+the strip adjustment, the global route probe and the ECO round's fresh global route with its repair. With
+those options off the stages run as at the release commit; `routing_layers.tcl` sets the global router's
+layer range from a procedure of its own, and an ECO round whose checks fail also keeps its database under
+another name. The release's databases are therefore those that the release commit builds; no release run
+has been made since to show it.
 
 Runs of the release: lane R18, association R19, top flow G20, top sign-off S11, flat timing F8 (the check
 at 36cb7ce) and F9 (the check at the release commit, on the same sign-off outputs), release bars V1 (lane),

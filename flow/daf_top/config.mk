@@ -150,7 +150,10 @@ ECO_SLEW_LIMIT :=
 # and its variants stopped with 38 to 49 congested gcells over u_lane0's east edge (G30 to G32), where the
 # release round routes afresh with no overflow (G30b). R20's lanes (stronger candidate drivers) with the
 # side strips cut (SIDE_STRIPS = 1) routed with no overflow (G34); the plan's first round on that line
-# routed globally and in detail, but left 387 pins over the limit and a tree 396.5 ps short (G35).
+# routed globally and in detail, but left 387 pins over the limit and a tree 396.5 ps short (G35): its
+# global route made afresh had routed the tree's root net round the congestion and taken 382 other
+# nets round it too. With the clock nets' wires kept in that route and its slews repaired before the
+# detailed route (ECO_FRESH_REPAIR), the same round left 155 pins over and setup at -133.5 ps (G37).
 # The plans and the strips stay off here, and the top builds as in S11.
 REPEATER_MAX_SPAN :=
 SIDE_STRIPS := 0
