@@ -414,10 +414,10 @@ signoff:
 	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final
 	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final
 	$(MAKE) -k xcheck-final xcheck-final-bad
-	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=1
 	$(MAKE) -k ir-sum ir-sum-bad
 	$(MAKE) -k LEVEL=daf_top THREADS=$(TOP_THREADS) handoff
 	$(MAKE) -k check-notch check-notch-bad
+	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=0
 
 signoff-%: FORCE
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS)
@@ -427,7 +427,8 @@ check-final: $(BUILD)/final.odb
 
 # FLAT TIMING
 # The whole hierarchy from each level's sign-off outputs, every mode at the slow and fast corners.
-# FLAT_TIMING_REPORT_ONLY=1 records violations and exits 0; a run that cannot judge still fails.
+# FLAT_TIMING_REPORT_ONLY=1 records violations and exits 0, for working runs only; a run that
+# cannot judge still fails. The signoff target sets it to 0, so a flat violation fails the target.
 FLAT_TIMING_TOP ?= build/signoff/daf_top
 FLAT_TIMING_LANE ?= build/signoff/daf_lane
 FLAT_TIMING_ASSOC ?= build/signoff/daf_assoc

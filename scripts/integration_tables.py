@@ -504,6 +504,7 @@ def drop_tables(project, build, reports, caption, instances):
                                                  set(instances)))
         return outlines
 
+    ir_sum.set_supply(ir_sum.corner_supply(tuple(os.path.join(project, path) for path in ir_sum.LIMITS))[1])
     rows = []
     for rail in RAILS:
         nodes = ir_sum.read_nodes(folders["daf_top"], rail)

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import glob
 import json
 import math
 import os
 import re
 import sys
+import tomllib
 
-SUPPLY = 0.7
 RAILS = ("VDD", "VSS")
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
@@ -18,10 +19,44 @@ class CannotJudge(Exception):
     pass
 
 
+# SUPPLY
+# Every level's drop is judged at the corner that its limits name under [power], and the supply is
+# that corner's nominal voltage in the kit's Liberty files.
+LIMITS = ("signoff/daf_lane.limits.toml", "signoff/daf_assoc.limits.toml", "signoff/daf_top.limits.toml")
+supply = None
+
+
+def corner_supply(limits=LIMITS, platform=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")):
+    corners = set()
+    for path in limits:
+        try:
+            corners.add(tomllib.load(open(path, "rb"))["power"]["corner"])
+        except (OSError, tomllib.TOMLDecodeError, KeyError) as reason:
+            raise CannotJudge(f"{path}: no [power] corner ({reason})")
+    if len(corners) != 1:
+        raise CannotJudge(f"the levels' [power] corners differ: {sorted(corners)}")
+    corner = corners.pop()
+    libraries = sorted(glob.glob(os.path.join(platform, "lib", "NLDM", f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_*.lib")))
+    if not libraries:
+        raise CannotJudge(f"no RVT sequential Liberty file for corner {corner} under {platform}")
+    for line in open(libraries[0]):
+        match = re.match(r"\s*nom_voltage\s*:\s*([0-9.]+)\s*;", line)
+        if match:
+            return corner, float(match.group(1))
+    raise CannotJudge(f"{libraries[0]}: no nom_voltage")
+
+
+def set_supply(volts):
+    global supply
+    supply = volts
+
+
 # VOLTAGE FILES
 def drop_percent(rail, volts):
-    drop = SUPPLY - volts if rail == "VDD" else volts
-    return 100.0 * drop / SUPPLY
+    if supply is None:
+        raise CannotJudge("no supply set")
+    drop = supply - volts if rail == "VDD" else volts
+    return 100.0 * drop / supply
 
 
 def read_nodes(folder, rail):
@@ -179,6 +214,10 @@ def judge(arguments):
             sizes = read_sizes([arguments.lane_lef, arguments.assoc_lef])
             outlines.update(read_outlines(os.path.join(arguments.top, "layout", "final.def"), sizes, owners))
         return outlines
+
+    corner, volts = corner_supply()
+    set_supply(volts)
+    print(f"corner {corner}, supply {volts} V")
 
     # WORST PER LEVEL
     nodes = {(level, rail): read_nodes(folder, rail) for level, folder in levels.items() for rail in RAILS}

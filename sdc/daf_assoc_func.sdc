@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # FUNCTIONAL MODE
-# Scan shift is off in this mode. The enable fans out to every flop, so it is timed in the
-# shift mode only, at the tester's clock.
+# Scan shift is off in this mode. The enable is held constant in the shift mode too, so no
+# path from it is timed in either mode. The integration notes give the time that it needs
+# before the tester's next edge.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -83,8 +83,9 @@ set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan shift is off in this mode. A free scan_en let repair_design chain buffers through its
-# loads, to every scan flop and clock gate. Shift-mode hold is repaired later under the shift
-# constraints.
+# loads, to every scan flop and clock gate. The enable is held constant in the shift mode too,
+# so no path from it is timed in either mode. The integration notes give the time that it needs
+# before the tester's next edge.
 set_case_analysis 0 [get_ports scan_en]
 
 set core_tests [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
@@ -102,5 +103,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[12]}]
 # every scan flop captures D: the kit's SDFH next state, (!D * !SE) + (!D * !SI) + (SE * !SI), is
 # !D when SE is 0, so no value on them is captured in this mode. The cells keep an SI setup arc without a condition, which
 # case analysis does not remove, and u_lane2's scan_in[0] missed it by 39.4 ps in flat timing (run
-# F3). Their setup is cut in this mode. Hold stays, since the flow repairs shift hold at these edges.
+# F3). Their setup is cut in this mode. Hold stays, so the flow repairs these edges' hold, which
+# shift needs as well.
 set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -9,6 +9,7 @@ cells = 46100                  # planned size for the check, which allows 1.5 ti
 ir_drop_pct = 0.75             # the partition's share of the 3% static drop per rail; the top holds 2.25%
 
 [power]
+corner = "SS"                  # the static drop is judged at the specification's corner, SS, 0.63 V, 100 C
 macro_mw.fakeregfile_128x64 = 4.0  # per instance, for IR analysis
 
 [routing]

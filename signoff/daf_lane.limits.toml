@@ -7,6 +7,7 @@ cells = 28000                  # planned size for the check, which allows 1.5 ti
 ir_drop_pct = 0.75             # the lane's share of the 3% static drop per rail; the top holds 2.25%
 
 [power]
+corner = "SS"                  # the static drop is judged at the specification's corner, SS, 0.63 V, 100 C
 macro_mw.fakeram_256x64 = 5.0  # per instance, for IR analysis
 
 [routing]

@@ -8,6 +8,7 @@ cells = 31200                  # planned size for the check, which allows 1.5 ti
 ir_drop_pct = 2.25             # the top's share of the 3% static drop per rail; each partition holds 0.75%
 
 [power]
+corner = "SS"                  # the static drop is judged at the specification's corner, SS, 0.63 V, 100 C
 macro_mw.fakeram_256x128 = 8.0 # per instance, for IR analysis
 
 [routing]

@@ -2,8 +2,12 @@
 import argparse
 import csv
 import os
+import sys
 
-SUPPLY = 0.7
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+import ir_sum  # noqa: E402
+
+SUPPLY = ir_sum.corner_supply()[1]
 
 parser = argparse.ArgumentParser(description="Copy a partition's voltage files with its worst drop raised.")
 parser.add_argument("source", help="sign-off folder of the partition (its ir/ holds the csv files)")
