@@ -265,8 +265,8 @@ to 1 to 6 when it takes them.
 
 Status. At the end of every merged list the core records the list's figures, and sends a snapshot to the
 fabric side by the same request and acknowledge. The `STS_` registers change only when a snapshot arrives, and
-`IRQ_STATUS` bit 0 is set then. Bit 2 is set too when the snapshot's input error count differs from the one
-before. A list that ends while a snapshot is in transfer is reported by the next snapshot, so `STS_FRAMES`
+`IRQ_STATUS` bit 0 is set then. Bit 2 is set too when the snapshot's input error count differs from that of the
+core's previous snapshot, which is 0 after a core reset. A list that ends while a snapshot is in transfer is reported by the next snapshot, so `STS_FRAMES`
 counts every list, while the other figures are those of the latest list at the time of the transfer.
 
 Where requests meet on one register. An AHB write of 1 to an `IRQ_STATUS` bit in the cycle in which the

@@ -56,6 +56,7 @@ module daf_control (
   logic        status_acknowledge;
   logic [15:0] snapshot_frames;
   logic [15:0] snapshot_errors;
+  logic        snapshot_errors_changed;
   logic [15:0] snapshot_cycles;
   logic [10:0] snapshot_overflow;
   logic [10:0] snapshot_fused;
@@ -92,6 +93,7 @@ module daf_control (
     .status_acknowledge     (status_acknowledge),
     .snapshot_frames        (snapshot_frames),
     .snapshot_errors        (snapshot_errors),
+    .snapshot_errors_changed (snapshot_errors_changed),
     .snapshot_cycles        (snapshot_cycles),
     .snapshot_overflow      (snapshot_overflow),
     .snapshot_fused         (snapshot_fused),
@@ -130,6 +132,7 @@ module daf_control (
     .status_acknowledge     (status_acknowledge),
     .snapshot_frames        (snapshot_frames),
     .snapshot_errors        (snapshot_errors),
+    .snapshot_errors_changed (snapshot_errors_changed),
     .snapshot_cycles        (snapshot_cycles),
     .snapshot_overflow      (snapshot_overflow),
     .snapshot_fused         (snapshot_fused),

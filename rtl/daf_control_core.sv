@@ -39,6 +39,7 @@ module daf_control_core
   input  logic        status_acknowledge,     // fabric_clk domain
   output logic [15:0] snapshot_frames,
   output logic [15:0] snapshot_errors,
+  output logic        snapshot_errors_changed,  // against the previous snapshot, 0 after a core reset
   output logic [15:0] snapshot_cycles,
   output logic [10:0] snapshot_overflow,
   output logic [10:0] snapshot_fused,
@@ -57,6 +58,8 @@ module daf_control_core
   logic        status_pending;             // a list ended that no snapshot has reported
   logic        status_load;
   logic        snapshot_clk;
+  logic [15:0] reported_errors;
+  logic        reported_clk;
 
   // COMMIT HANDSHAKE
   // The commit register is taken once per request, and only between lists.
@@ -153,11 +156,29 @@ module daf_control_core
   always_ff @(posedge snapshot_clk) begin
     snapshot_frames <= status_valid ? lists_next : lists;
     snapshot_errors <= status_errors;
+    snapshot_errors_changed <= status_errors != reported_errors;
     snapshot_cycles <= status_cycles;
     snapshot_overflow <= status_overflow;
     snapshot_fused <= status_fused;
     snapshot_rebids <= status_rebids;
     snapshot_gated <= status_gated;
+  end
+
+  // ERRORS AT THE PREVIOUS SNAPSHOT
+  // Kept apart from the snapshot, which must not change while the fabric may be copying it.
+  daf_clock_gate u_reported_clock (
+    .clk         (core_clk),
+    .enable      (status_load | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reported_clk)
+  );
+
+  always_ff @(posedge reported_clk) begin
+    if (!core_rst_n) begin
+      reported_errors <= '0;
+    end else begin
+      reported_errors <= status_errors;
+    end
   end
 
 endmodule

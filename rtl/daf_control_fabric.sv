@@ -32,6 +32,7 @@ module daf_control_fabric
   output logic        status_acknowledge,
   input  logic [15:0] snapshot_frames,        // core_clk domain, held while requested
   input  logic [15:0] snapshot_errors,
+  input  logic        snapshot_errors_changed,
   input  logic [15:0] snapshot_cycles,
   input  logic [10:0] snapshot_overflow,
   input  logic [10:0] snapshot_fused,
@@ -267,8 +268,6 @@ module daf_control_fabric
   end
 
   // STATUS REGISTERS
-  // The error comparison is registered with the copy, so that only flops loaded by the
-  // synchronized request see the core's snapshot.
   daf_clock_gate u_status_clock (
     .clk         (fabric_clk),
     .enable      (status_copy | !fabric_rst_n),
@@ -294,7 +293,7 @@ module daf_control_fabric
       sts_fused <= snapshot_fused;
       sts_rebids <= snapshot_rebids;
       sts_gated <= snapshot_gated;
-      errors_changed <= snapshot_errors != sts_errors;
+      errors_changed <= snapshot_errors_changed;
     end
   end
 
