@@ -260,14 +260,16 @@ write of 1 to `COMMIT` copies the three into a commit register, which is held un
 raises a request to the core. The core copies the commit register into its own configuration when no list
 is open (between frames), or at once if none is, and acknowledges. `COMMIT` busy reads 1 from the write until
 the acknowledge has been seen and withdrawn, and then `IRQ_STATUS` bit 1 is set. A commit during a frame takes
-effect before the next frame starts. The core clamps the range cell shift to 1 to 9 and the azimuth cell shift
+effect before the next frame starts. A list whose header is taken before `COMMIT` busy falls may use either
+configuration, and every later list uses the new one. The core clamps the range cell shift to 1 to 9 and the azimuth cell shift
 to 1 to 6 when it takes them.
 
-Status. At the end of every merged list the core records the list's figures, and sends a snapshot to the
-fabric side by the same request and acknowledge. The `STS_` registers change only when a snapshot arrives, and
+Status. At the end of every merged list the core records the list's figures, and sends a snapshot to the fabric
+side by the same request and acknowledge. The `STS_` registers change only when a snapshot arrives, and
 `IRQ_STATUS` bit 0 is set then. Bit 2 is set too when the snapshot's input error count differs from that of the
-core's previous snapshot, which is 0 after a core reset. A list that ends while a snapshot is in transfer is reported by the next snapshot, so `STS_FRAMES`
-counts every list, while the other figures are those of the latest list at the time of the transfer.
+core's previous snapshot, which is 0 after a core reset. A list that ends while a snapshot is in transfer is
+reported by the next snapshot, so `STS_FRAMES` counts every list, while the other figures are those of the latest
+list at the time of the transfer.
 
 Where requests meet on one register. An AHB write of 1 to an `IRQ_STATUS` bit in the cycle in which the
 hardware sets it leaves the bit set. The `STS_` registers are read-only, so an AHB write never meets a status

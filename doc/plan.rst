@@ -49,8 +49,9 @@ The input is a stream of sub-frames, each a header beat and its data beats (inte
 long-range sub-frame followed by a short-range one, and it produces one merged list:
 
 1. Long-range ingest. Record i of the sub-frame gets the long id i. Each record is propagated and corrected
-   (below), and inserted into the hash. A record that finds its bucket full is emitted at once as a long-only
-   record of the list being built. We call this overflow.
+   (below), and inserted into the hash. A record that finds its bucket full is emitted during ingest as a
+   long-only record of the list being built (the output holds its latest beat, up to two records, until the
+   list's next record or its end). We call this overflow.
 2. Short-range ingest and queries. Record j gets the short id j. It is corrected, written to staging, and
    issued as a query. The auction runs while the records arrive, and ends when the last bid has settled.
 3. Scan and merge. Every hash bucket is read. Each stored long record that has an owner is fused with the
@@ -60,7 +61,9 @@ long-range sub-frame followed by a short-range one, and it produces one merged l
 
 After the `mrg_last` beat the stored long-range list is discarded (the hash is emptied). A header is not
 taken while a list is being finished (steps 2 to 4 after the short-range sub-frame has ended), so every record
-belongs to exactly one list.
+belongs to exactly one list. A header that ends the list before it (one that cuts a short-range sub-frame, or a
+long-range header while a long-range list is stored) is taken at once and waits inside until that list's
+`mrg_last` beat.
 
 Unexpected input is handled as follows. Each case adds one to the input error count.
 
@@ -87,7 +90,8 @@ Unexpected input is handled as follows. Each case adds one to the input error co
 
 Input errors are counted once per event: each beat dropped where a header is expected, a sub-frame that
 reaches its count before `det_last` (also a header of count 0 without `det_last`), a sub-frame cut by
-`det_first`, a header with `det_last` and a count above 0, a count above 1,024 (on top of the others), and each
+`det_first`, a sub-frame ended by `det_last` before `count` records (a header with `det_last` and a count
+above 0 among them), a count above 1,024 (on top of the others), and each
 of the two order errors. Beats dropped after a core reset until the next header are not counted.
 
 A list is open from its first header (a long-range one, or a short-range one with no stored list) to its
@@ -233,7 +237,9 @@ the core only between frames, after a commit (interface note). A core reset retu
      - 64
 
 The figures of each list (cycles, overflow, fused, rebids, input errors) go to the status registers.
-A frame's cycle count runs from the long-range header beat to the `mrg_last` beat, both counted.
+A list's cycle count runs from the cycle in which the header that opens it is taken to the cycle in which its
+`mrg_last` beat is taken, both counted. For a header that ends the list before it, the count starts in the
+cycle after that list's `mrg_last` beat.
 
 Clocks
 ------
@@ -251,7 +257,8 @@ Clocks
      - 2.5 ns (400 MHz)
      - AHB-Lite slave and registers, top only
 
-The two clocks are asynchronous. The modes are `func` and `shift`. In `shift` both clock ports carry the
+The two clocks are asynchronous. Either clock may run slower than its rate above, at any ratio to the other.
+The modes are `func` and `shift`. In `shift` both clock ports carry the
 100 MHz tester clock, `scan_en` and `scan_mode` are 1, and no chain mixes the two domains. Configuration
 crosses from fabric to core, and status from core to fabric, each as a held register with a request and an
 acknowledge through two-flop synchronizers (four-phase). There are no other crossings.
@@ -287,8 +294,9 @@ Each reset alone:
    * - `fabric_rst_n`
      - all registers return to their reset values, and a request in transfer is withdrawn; the held commit
        register is not reset, so the core never sees it change while a request may still be seen
-     - the core keeps running with its configuration. A status snapshot in transfer is sent again after the
-       fabric leaves reset
+     - the core keeps running with its configuration. A status snapshot that the fabric has not copied when
+       its reset begins is sent again after the reset. One that it has copied may be lost, and the `STS_`
+       registers then read their reset values until the next list ends
 
 Minimum lengths, with both clocks running:
 
