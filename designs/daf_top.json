@@ -86,7 +86,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_length +seed=1",
-      "+test=config"
+      "+test=config",
+      "+test=error_irq"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,8 +26,9 @@ Each run NAME has three files, all read by `$readmemh` with one value a line:
        configuration, 12 number of records expected from the check frame under the defaults, 13 under the
        first configuration, 14 under the second
    * - `NAME.stim.hex`
-     - 132 bits (33 hex digits) a beat: bit 131 apply a core reset before this beat, bit 130 reserved (0),
-       bit 129 `det_first`, bit 128 `det_last`, bits 127:0 `det_data`
+     - 132 bits (33 hex digits) a beat: bit 131 apply a core reset before this beat, bit 130 apply a fabric
+       reset before this beat (`error_irq` only, else 0), bit 129 `det_first`, bit 128 `det_last`, bits 127:0
+       `det_data`
    * - `NAME.expect.hex`
      - 84 bits (21 hex digits) a record: bits 83:68 list number (0 first), bits 67:66 reserved (0),
        bits 65:64 kind, bits 63:0 record. Records are grouped by list number in ascending order
@@ -95,6 +96,11 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
        default configuration, whole, and never a mix
    * - `config`
      - a commit during a frame, which takes effect for the next frame only
+   * - `error_irq`
+     - `IRQ_STATUS` bit 2 against the core's previous snapshot, in three cases from both resets: an error after
+       a core reset that leaves `STS_FRAMES` errors unchanged (0x5), a clean list after a core reset with three
+       errors held from before it (0x1), and a clean list after a fabric reset with two errors counted by the
+       core (0x1). `IRQ_STATUS` is cleared before each judged list
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

@@ -63,9 +63,11 @@ class Beat:
     last: int
     data: int
     reset: int = 0
+    fabric_reset: int = 0   # the core keeps running, so the model never sees it
 
     def line(self):
-        return f"{self.reset << 131 | self.first << 129 | self.last << 128 | self.data:033x}"
+        flags = self.reset << 3 | self.fabric_reset << 2 | self.first << 1 | self.last
+        return f"{flags << 128 | self.data:033x}"
 
     def as_tuple(self):
         return self.reset, self.first, self.last, self.data
@@ -810,6 +812,37 @@ def core_reset_case(rng):
     return case
 
 
+def error_irq_case(rng):
+    def clean():
+        longs, shorts = close_pairs(rng, 4)
+        return frame(longs, shorts)
+
+    def stray(count):
+        return [Beat(0, 0, rng.getrandbits(128)) for _ in range(count)]
+
+    def flagged(beats, reset, fabric_reset):
+        return [replace(beats[0], reset=reset, fabric_reset=fabric_reset)] + beats[1:]
+
+    # an error after a core reset, as many as the snapshot before the reset held
+    beats = clean() + stray(1) + clean()
+    beats += flagged([header_beat(HEADER_LONG, 0, last=1)], 1, 0)
+    beats += stray(1) + [header_beat(HEADER_SHORT, 0, last=1)]
+
+    # a clean list after a core reset, with three errors before it
+    beats += flagged(clean(), 1, 1) + stray(3) + clean()
+    beats += flagged(clean(), 1, 0)
+
+    # a clean list after a fabric reset, with two errors since the last core reset
+    beats += flagged(clean(), 1, 1) + stray(2) + clean()
+    beats += flagged(clean(), 0, 1)
+
+    case = Case("error_irq", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    assert [merged.input_errors for merged in lists] == [0, 1, 1, 0, 3, 0, 0, 2, 2]
+    assert [len(merged.records) for merged in lists] == [4, 4, 0, 4, 4, 4, 4, 4, 4]
+    return case
+
+
 FABRIC_CONFIG = Config.from_fields(5, 4, 1, 2, 1, 48)
 
 
@@ -899,7 +932,7 @@ def config_case(rng):
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
-                 datapath_case, saturation_case)
+                 datapath_case, saturation_case, error_irq_case)
 
 
 def case_random(builder):

@@ -553,7 +553,9 @@ module daf_tb;
     int list_errors;
     core_align();
     for (int i = from; i < upto; i++) begin
-      if (stimulus[i][131]) begin
+      if (stimulus[i][130]) begin
+        fail($sformatf("beat %0d carries a fabric reset flag, which only the error_irq run serves", i));
+      end else if (stimulus[i][131]) begin
         flagged_reset(i);
       end else begin
         send_beat(stimulus[i]);
@@ -843,6 +845,122 @@ module daf_tb;
     check_status(1'b1);
   endtask
 
+  // INPUT ERROR INTERRUPT
+  // Three cases, each from both resets and one clean frame. The case file flags the first beat after each
+  // reset: core (bit 131), fabric (bit 130) or both. IRQ_STATUS is cleared before each judged list, so its
+  // read shows that list's snapshot alone. A wrong interrupt is reported and the next case still runs, so
+  // one run shows every case that misses.
+  localparam int ERROR_IRQ_FLAGS [0:4] = '{2'b10, 2'b11, 2'b10, 2'b11, 2'b01};
+
+  int error_irq_misses = 0;
+
+  // Core reset alone at its minimum: asserted 0.4 of a period after a core edge and released 0.45 after the
+  // sixteenth edge, which is later than four fabric cycles.
+  task automatic core_reset_minimum();
+    realtime start;
+    core_reset_assert();
+    start = $realtime;
+    repeat (CORE_RESET_CORE_CYCLES) @(posedge core_clk);
+    while ($realtime - start < CORE_RESET_FABRIC_CYCLES * 2.5) @(posedge core_clk);
+    #(core_period * 0.45);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The flagged beat goes first, since send_stimulus would serve its flag again.
+  task automatic send_after_reset(input int from, input int upto);
+    core_align();
+    send_beat(stimulus[from]);
+    send_stimulus(from + 1, upto);
+  endtask
+
+  // Lists up to the beat, their snapshot, and the whole STS_FRAMES word.
+  task automatic error_irq_snapshot(input int upto, input logic [31:0] frames, input string what);
+    int lists;
+    int errors;
+    int list_errors;
+    walk_stimulus(upto, lists, errors, list_errors);
+    wait_lists(lists);
+    wait_snapshot(list_errors, what);
+    read_expect(REG_STS_FRAMES, frames, {"STS_FRAMES ", what});
+  endtask
+
+  task automatic error_irq_judge(input int number, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    u_ahb.read(REG_IRQ_STATUS, value);
+    if (value !== expected) begin
+      $display("BENCH FAIL: %0t error_irq case %0d (%s): IRQ_STATUS %08h, expected %08h", $realtime, number, what,
+               value, expected);
+      error_irq_misses++;
+    end else begin
+      $display("%0t error_irq case %0d (%s): IRQ_STATUS %08h", $realtime, number, what, value);
+    end
+  endtask
+
+  // The status handshake closes within about six fabric cycles after the copy. A fabric reset before then
+  // would cut it, and the fabric would copy the same snapshot again after the clear.
+  task automatic error_irq_quiet();
+    repeat (8) @(posedge fabric_clk);
+  endtask
+
+  task automatic both_resets();
+    u_ahb.align();
+    reset_now(2);
+    u_ahb.write(REG_IRQ_ENABLE, {29'd0, IRQ_FRAME});
+  endtask
+
+  task automatic run_error_irq();
+    int marks [$];
+    for (int i = 0; i < beats; i++) begin
+      if (stimulus[i][131:130] != 2'b00) marks.push_back(i);
+    end
+    if (marks.size() != 5) fail($sformatf("error_irq: %0d beats with reset flags, expected 5", marks.size()));
+    foreach (marks[k]) begin
+      if (int'(stimulus[marks[k]][131:130]) != ERROR_IRQ_FLAGS[k]) begin
+        fail($sformatf("error_irq: reset flags %b at beat %0d, expected %b", stimulus[marks[k]][131:130], marks[k],
+                       2'(ERROR_IRQ_FLAGS[k])));
+      end
+    end
+    marks.push_back(beats);
+
+    // Case 1: one input error after a core reset, as many as the snapshot before the reset held
+    send_stimulus(0, marks[0]);
+    error_irq_snapshot(marks[0], {16'd1, 16'd2}, "case 1 before the core reset");
+    error_irq_quiet();
+    u_ahb.write(REG_IRQ_STATUS, 32'h7);
+    core_reset_minimum();
+    send_after_reset(marks[0], marks[1]);
+    error_irq_snapshot(marks[1], {16'd1, 16'd1}, "case 1 after the core reset");
+    error_irq_judge(1, {29'd0, IRQ_ERROR | IRQ_FRAME}, "one error after a core reset, one before it");
+
+    // Case 2: a clean list after a core reset, with three errors in STS_FRAMES from before it
+    error_irq_quiet();
+    both_resets();
+    send_after_reset(marks[1], marks[2]);
+    error_irq_snapshot(marks[2], {16'd3, 16'd2}, "case 2 before the core reset");
+    error_irq_quiet();
+    u_ahb.write(REG_IRQ_STATUS, 32'h7);
+    core_reset_minimum();
+    send_after_reset(marks[2], marks[3]);
+    error_irq_snapshot(marks[3], {16'd0, 16'd1}, "case 2 after the core reset");
+    error_irq_judge(2, {29'd0, IRQ_FRAME}, "clean list after a core reset, three errors before it");
+
+    // Case 3: a clean list after a fabric reset, with two errors counted by the core
+    error_irq_quiet();
+    both_resets();
+    send_after_reset(marks[3], marks[4]);
+    error_irq_snapshot(marks[4], {16'd2, 16'd2}, "case 3 before the fabric reset");
+    error_irq_quiet();
+    fabric_reset();
+    read_expect(REG_STS_FRAMES, 32'd0, "STS_FRAMES after the fabric reset");
+    u_ahb.write(REG_IRQ_ENABLE, {29'd0, IRQ_FRAME});
+    u_ahb.write(REG_IRQ_STATUS, 32'h7);
+    send_after_reset(marks[4], marks[5]);
+    error_irq_snapshot(marks[5], {16'd2, 16'd3}, "case 3 after the fabric reset");
+    error_irq_judge(3, {29'd0, IRQ_FRAME}, "clean list after a fabric reset, two errors before it");
+
+    if (error_irq_misses > 0) fail($sformatf("error_irq: %0d of 3 cases missed", error_irq_misses));
+  endtask
+
   // CONFIGURATION CHECK FRAMES
   // The check frame's list identifies the configuration that the core used, and must equal one of the
   // three expected lists wholly.
@@ -1063,6 +1181,7 @@ module daf_tb;
       "reset_length": run_reset_length();
       "config": run_config();
       "merge": run_merge();
+      "error_irq": run_error_irq();
       "auction": begin
         // The last list's shorts share one position, so they rank the longs alike. The 180 that gate come in
         // groups of four of equal cost, each group cheaper than the one before, and their first bids meet on
