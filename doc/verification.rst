@@ -105,6 +105,10 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound
 that the `auction` case forces (its displacements) and the gated candidates less the fused records.
+Outside `error_irq` these runs never clear `IRQ_STATUS`, so they check only that bit 2 is set after a list
+with input errors. That it stays clear when the count has not changed since the core's previous snapshot is
+checked in `error_irq` alone, and a core reset during a snapshot transfer and a saturated count are not
+covered.
 
 Assertions in the RTL: every query's four lane results arrive together, at most 10 cycles after issue (top);
 two bids on one price entry in consecutive cycles see each other (association).
