@@ -94,7 +94,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci frames scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -464,6 +464,11 @@ latency-bad:
 	LATENCY_WORK=build/latency/bad LATENCY_RUNS=auction scripts/check_latency.sh build/latency/bad/daf_assoc.sv \
 	  >build/latency/bad/verdict.txt; status=$$?; cat build/latency/bad/verdict.txt; \
 	  test $$status -eq 1 && grep -q '^LATENCY FAIL: worst query latency' build/latency/bad/verdict.txt
+
+# Frames of 1,024 against 1,024 records at four gated candidates a query, each within 4,096 cycles. The run
+# stays out of the sign-off bench while four of its five frames miss the limit.
+frames:
+	scripts/check_frames.sh
 
 # CI
 # Every part runs, and the target fails at the end if any part failed.

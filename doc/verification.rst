@@ -61,8 +61,9 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
    * - `workload`
      - four back-to-back frames of 1,024 short against 1,024 long detections, four gated candidates a query on
        average, non-zero ego speed and yaw with stationary targets that must fuse, consumer always ready.
-       Prints `FIGURE frame_cycles N` (largest over the frames), the mean gated candidates a query and the
-       overflow count, read from the status registers
+       Prints each frame's cycles and its `STS_CYCLES`, rebid and fused figures (the last two from `STS_ASSOC`),
+       checking the cycles and the fused count, then `FIGURE frame_cycles N` (largest over the frames), the mean
+       gated candidates a query and the overflow count, read from the status registers
    * - `overflow`
      - buckets filled past `HASH_WAYS`, overflow records checked list by list in a sustained run, and a
        range-sorted long list that puts both records of many beats in one lane
@@ -95,6 +96,11 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
        default configuration, whole, and never a mix
    * - `config`
      - a commit during a frame, which takes effect for the next frame only
+   * - `frames`
+     - five frames of 1,024 against 1,024 records in which every short gates exactly four longs: 256 clusters
+       of four longs and four shorts (shorts farthest first, then nearest first), and four longs gated by every
+       short (shorts in random, farthest-first and nearest-first order). Printed and judged as `workload`.
+       `make frames` runs it outside the sign-off bench and fails above 4,096 cycles in any frame
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

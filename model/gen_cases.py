@@ -895,11 +895,98 @@ def config_case(rng):
     return case
 
 
+# FRAMES AT THE THROUGHPUT LIMIT
+# Frames of 1,024 against 1,024 records with exactly four gated candidates a query, on costs from range alone.
+FRAMES_CONFIG = Config.from_fields(6, 5, 5, 0, 0, 64)
+SHARED_RANGE_CELL = 40
+SHARED_AZIMUTH_CELL = 20
+
+
+def bids(merged):
+    """Bids of a list, which do not depend on the schedule: each short bids on every candidate that it
+    prefers to its final object, and on that object."""
+    options = {}
+    for pair_cost, short_id, long_id in merged.pairs:
+        options.setdefault(short_id, []).append((pair_cost, long_id))
+    held = {short_id: long_id for long_id, short_id in merged.owner.items()}
+    count = 0
+    for short_id, short_options in options.items():
+        short_options.sort()
+        if short_id in held:
+            count += 1 + next(index for index, (_, long_id) in enumerate(short_options) if long_id == held[short_id])
+        else:
+            count += len(short_options)
+    return count
+
+
+def lane_pairs(first_lane, second_lane):
+    """Alternates two lists of records in different lanes, so every beat is taken in one cycle."""
+    assert len(first_lane) == len(second_lane)
+    return [detection for pair in zip(first_lane, second_lane) for detection in pair]
+
+
+def cluster_frame(nearest_first):
+    # 256 clusters in lanes 0 and 2, each alone in its bucket: four longs, and four shorts that gate all four
+    cells = [(2 * (cluster % 16) + (cluster >> 4) % 2, 2 * (cluster >> 4)) for cluster in range(256)]
+    cluster_longs = [[record(64 * range_cell + 24 + 8 * index, a=32 * azimuth_cell + 16 - 1024) for index in range(4)]
+                     for range_cell, azimuth_cell in cells]
+    longs = []
+    for row in range(0, 16, 2):
+        for column in range(16):
+            longs += lane_pairs(cluster_longs[16 * row + column], cluster_longs[16 * (row + 1) + column])
+    steps = (0, 1, 2, 3) if nearest_first else (3, 2, 1, 0)
+    shorts = [record(64 * range_cell + 22 - 4 * step, a=32 * azimuth_cell + 16 - 1024)
+              for range_cell, azimuth_cell in cells for step in steps]
+    return longs, shorts
+
+
+def shared_frame(order, rng):
+    # four longs that every short gates, and 1,020 far longs, four to a bucket
+    shared = [record(64 * SHARED_RANGE_CELL + 24 + 8 * index, a=32 * SHARED_AZIMUTH_CELL + 16 - 1024)
+              for index in range(4)]
+    even, odd = [], []
+    for range_cell in range(100, 227, 2):
+        for azimuth_cell in range(16):
+            far = record(64 * range_cell + 32, a=32 * azimuth_cell + 16 - 1024)
+            (odd if azimuth_cell % 2 else even).append(far)
+    longs = lane_pairs(shared + even[:-4], odd)
+
+    steps = [index % 12 for index in range(RECORDS)]
+    if order == "random":
+        rng.shuffle(steps)
+    else:
+        steps.sort(reverse=order == "farthest")
+    shorts = [record(64 * SHARED_RANGE_CELL + 22 - step, a=32 * SHARED_AZIMUTH_CELL + 16 - 1024) for step in steps]
+    return longs, shorts
+
+
+def frames_case(rng):
+    config = FRAMES_CONFIG
+    scenes = [cluster_frame(False), cluster_frame(True)]
+    scenes += [shared_frame(order, rng) for order in ("random", "farthest", "nearest")]
+    beats = []
+    for longs, shorts in scenes:
+        assert len(longs) == len(shorts) == RECORDS
+        lanes = [lane_of(detection, config) for detection in longs]
+        assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        beats += frame(longs, shorts)
+
+    case = Case("frames", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 5
+    for number, merged in enumerate(lists):
+        per_short = Counter(short_id for _, short_id, _ in merged.pairs)
+        assert merged.overflow == 0 and merged.gated == 4 * RECORDS
+        assert all(per_short[short_id] == 4 for short_id in range(RECORDS))
+        assert (merged.fused, bids(merged)) == ((RECORDS, 2560) if number < 2 else (4, 4090)), number
+    return case
+
+
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
-                 datapath_case, saturation_case)
+                 datapath_case, saturation_case, frames_case)
 
 
 def case_random(builder):

@@ -695,14 +695,52 @@ module daf_tb;
     check_status(1'b1);
   endtask
 
+  // Each frame's snapshot is read while the next frame runs. A list takes thousands of cycles and a snapshot
+  // crosses in a few, so STS_FRAMES read again after the figures shows that they belong to this frame.
+  int frame_status_cycles [$];
+  logic [31:0] frame_status_assoc [$];
+
+  task automatic read_frame_status(input int lists);
+    logic [31:0] frames;
+    logic [31:0] cycles;
+    logic [31:0] assoc;
+    logic [31:0] again;
+    int polls;
+    for (int i = 0; i < lists; i++) begin
+      wait (u_monitor.lists_done > i);
+      polls = 0;
+      do begin
+        u_ahb.read(REG_STS_FRAMES, frames);
+        polls++;
+        if (polls > POLL_LIMIT) fail($sformatf("STS_FRAMES reads %0d after list %0d ended", frames[15:0], i));
+      end while (frames[15:0] < 16'(i + 1));
+      u_ahb.read(REG_STS_CYCLES, cycles);
+      u_ahb.read(REG_STS_ASSOC, assoc);
+      u_ahb.read(REG_STS_FRAMES, again);
+      if (frames[15:0] != 16'(i + 1) || again[15:0] != 16'(i + 1)) begin
+        fail($sformatf("status of frame %0d not read before the next snapshot (STS_FRAMES %0d, then %0d)", i,
+                       frames[15:0], again[15:0]));
+      end
+      frame_status_cycles.push_back(int'(cycles[15:0]));
+      frame_status_assoc.push_back(assoc);
+    end
+  endtask
+
   task automatic run_workload();
     longint cycles;
     longint largest;
     logic [31:0] value;
     int short_count;
     int lists;
-    send_stimulus(0, beats);
-    wait_lists(int'(meta[1]));
+    int fused;
+    int status_faults;
+    fork
+      begin
+        send_stimulus(0, beats);
+        wait_lists(int'(meta[1]));
+      end
+      read_frame_status(int'(meta[1]));
+    join
     check_status(1'b1);
 
     lists = u_monitor.end_cycles.size();
@@ -710,12 +748,27 @@ module daf_tb;
                                                            long_header_cycles.size(), lists));
     largest = 0;
     cycles = 0;
+    status_faults = 0;
     for (int i = 0; i < lists; i++) begin
       cycles = u_monitor.end_cycles[i] - long_header_cycles[i] + 1;
-      $display("frame %0d: %0d cycles", i, cycles);
+      fused = 0;
+      for (int j = u_monitor.list_first[i]; j < u_monitor.list_first[i + 1]; j++) begin
+        if (u_monitor.expected[j][65:64] == KIND_FUSED) fused++;
+      end
+      $display("frame %0d: %0d cycles, STS_CYCLES %0d, rebid queries %0d, fused %0d", i, cycles,
+               frame_status_cycles[i], frame_status_assoc[i][31:16], frame_status_assoc[i][10:0]);
+      if (frame_status_cycles[i] != (cycles > 65535 ? 65535 : cycles)) begin
+        $display("BENCH FAIL: frame %0d: STS_CYCLES %0d, measured %0d", i, frame_status_cycles[i], cycles);
+        status_faults++;
+      end
+      if (int'(frame_status_assoc[i][10:0]) != fused) begin
+        $display("BENCH FAIL: frame %0d: STS_ASSOC fused %0d, expected %0d", i, frame_status_assoc[i][10:0], fused);
+        status_faults++;
+      end
       if (cycles > largest) largest = cycles;
     end
     $display("FIGURE frame_cycles %0d", largest);
+    if (status_faults > 0) fail($sformatf("%0d frame status figures differ", status_faults));
     read_expect(REG_STS_CYCLES, 32'(cycles), "STS_CYCLES of the last frame");
 
     short_count = 0;
@@ -1057,7 +1110,7 @@ module daf_tb;
     irq_checks();
 
     case (test)
-      "workload": run_workload();
+      "workload", "frames": run_workload();
       "stalls": run_stalls();
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
