@@ -124,3 +124,23 @@ and the test or run that covers it. No requirement was eased.
      - minor
      - stated in the specification; the bench does not compare it with the model
      - bench run `workload`
+
+The fault below was found after RTL freeze by bench runs, not by a review. Its fix changes the architecture
+and will get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Frames of 1,024 against 1,024 records at four gated candidates a query in which later shorts displace
+       earlier owners: 256 clusters of four shorts and four longs, shorts farthest first, take 4,238 cycles
+       with 1,536 rebid queries, and four longs gated by every short up to 4,409. The budget's 350 to 600
+       rebid queries are the workload scene's, and nothing bounds them
+     - blocker
+     - open: rebid queries take the new queries' slot, so a bound on the rebid queries or a path for them that
+       does not take that slot is needed
+     - `make frames` (fails, listed in `signoff/pending`)

@@ -354,7 +354,7 @@ latency check measures every query of the workload and auction runs (6 cycles in
 that two bids on one entry in consecutive cycles see each other.
 
 The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average.
-The budget from the long-range header to the last merged beat:
+The budget from the long-range header to the last merged beat, on the workload scene:
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +381,13 @@ The budget from the long-range header to the last merged beat:
 On the workload scene the model finds about 2,500 bids, 1,700 losses, 350 displacements and 500 matched shorts
 a list. The number of bids and the matching do not depend on the schedule; the rebid count does, so the
 `STS_ASSOC` rebid figure is a measurement and is not compared with the model.
+
+The rebid count also depends on the scene and on the order of the records, and the design does not bound it.
+Every displaced owner, and every loser that finds no free retry context, is queried again through the
+dispatcher, in the one query slot a cycle that new queries use. Frames of the same size and density therefore
+miss the limit: 256 clusters of four shorts and four longs with the shorts farthest first take 4,238 cycles
+with 1,536 rebid queries, and four longs gated by every short take up to 4,409 (bench run `frames`). The
+4,096-cycle limit is met on the workload scene only.
 
 Floorplan
 ---------
