@@ -94,7 +94,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci frames scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci frames frames-dense scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -469,6 +469,11 @@ latency-bad:
 # stays out of the sign-off bench while four of its five frames miss the limit.
 frames:
 	scripts/check_frames.sh
+
+# Two frames of the same size and mean density, with the candidates in 16 clusters of 16 against 16, judged
+# by the same limit.
+frames-dense:
+	FRAMES_RUN=frames_dense FRAMES_WORK=build/frames_dense scripts/check_frames.sh
 
 # CI
 # Every part runs, and the target fails at the end if any part failed.

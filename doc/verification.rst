@@ -107,6 +107,11 @@ At most twelve runs, under 40 seconds together in Verilator. Each names the revi
        of four longs and four shorts (shorts farthest first, then nearest first), and four longs gated by every
        short (shorts in random, farthest-first and nearest-first order). Printed and judged as `workload`.
        `make frames` runs it outside the sign-off bench and fails above 4,096 cycles in any frame
+   * - `frames_dense`
+     - two frames of 1,024 against 1,024 records at four gated candidates a query, all of them in 16 clusters of
+       16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order that displaces the
+       most owners, and 768 shorts that gate nothing, sent after the clusters and then before them. Printed and
+       judged as `workload`. `make frames-dense` runs it outside the sign-off bench with the same limit
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

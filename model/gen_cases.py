@@ -9,8 +9,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from daf_model import (DEFAULT_CONFIG, HASH_WAYS, HEADER_LONG, HEADER_SHORT, KIND_FUSED, KIND_LONG, KIND_SHORT,
-                       MAX_RECORDS, Config, Detection, Header, clamp, cost, fuse, ingest_long, lane_and_bucket,
-                       merge_frame, propagate_long, query_block, run_engine)
+                       MAX_RECORDS, Config, Detection, Header, cell_of, clamp, cost, fuse, ingest_long,
+                       lane_and_bucket, merge_frame, propagate_long, query_block, run_engine)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEED = 5113
@@ -1015,11 +1015,79 @@ def frames_case(rng):
     return case
 
 
+# DENSE FRAMES AT THE THROUGHPUT LIMIT
+# The same size and mean density, with every gated candidate in 16 clusters of 16 shorts against 16 longs. A
+# range and azimuth weight of 15 leaves only the velocity term, so the 256 costs of a cluster all differ.
+DENSE_CONFIG = Config.from_fields(6, 5, 15, 0, 15, 65534)
+DENSE_CLUSTERS = 16
+DENSE_EMPTY_CELL = 30
+
+
+def dense_frame(others_first):
+    config = DENSE_CONFIG
+    by_lane = [[] for _ in range(4)]
+    used = {(lane, 255) for lane in range(4)}
+    cluster_shorts = []
+
+    # clusters, each on one 2x2 block of cells
+    for cluster in range(DENSE_CLUSTERS):
+        range_cell = 4 * (cluster % 4) + 2
+        azimuth_cell = 4 * (cluster // 4) + 2
+        for index in range(16):
+            long = record(64 * range_cell + 60 + 8 * ((index >> 1) % 2), v=index,
+                          a=32 * azimuth_cell + 28 + 8 * (index % 2) - 1024)
+            lane, bucket = lane_and_bucket(*cell_of(long, config))
+            by_lane[lane].append(long)
+            used.add((lane, bucket))
+
+        # worst first, so each short displaces the one before it
+        cluster_shorts += [record(64 * range_cell + 60, v=-16 * rank, a=32 * azimuth_cell + 28 - 1024)
+                           for rank in range(15, -1, -1)]
+
+    # far longs, four to a bucket that no query reads
+    for lane in range(4):
+        free = [bucket for bucket in range(256) if (lane, bucket) not in used][:48]
+        for bucket in free:
+            range_cell = 2 * (bucket >> 4) + (lane >> 1) + 32
+            azimuth_cell = 2 * (bucket % 16) + lane % 2
+            by_lane[lane] += [record(64 * range_cell + 8 + 8 * way, a=32 * azimuth_cell + 16 - 1024)
+                              for way in range(4)]
+    longs = lane_pairs(by_lane[0], by_lane[1]) + lane_pairs(by_lane[2], by_lane[3])
+
+    # other shorts, whose block is bucket 255 of every lane
+    other = record(64 * DENSE_EMPTY_CELL + 40, a=32 * DENSE_EMPTY_CELL + 20 - 1024)
+    others = [other] * (RECORDS - len(cluster_shorts))
+    shorts = others + cluster_shorts if others_first else cluster_shorts + others
+    return longs, shorts
+
+
+def frames_dense_case(rng):
+    config = DENSE_CONFIG
+    beats = []
+    for others_first in (False, True):
+        longs, shorts = dense_frame(others_first)
+        assert len(longs) == len(shorts) == RECORDS
+        lanes = [lane_of(detection, config) for detection in longs]
+        assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        beats += frame(longs, shorts)
+
+    case = Case("frames_dense", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 2
+    for number, merged in enumerate(lists):
+        per_short = Counter(short_id for _, short_id, _ in merged.pairs)
+        assert merged.overflow == 0 and merged.gated == 4 * RECORDS
+        assert sorted(Counter(per_short.values()).items()) == [(16, 16 * DENSE_CLUSTERS)], number
+        assert len({pair_cost for pair_cost, _, _ in merged.pairs}) == 256, number
+        assert (merged.fused, bids(merged)) == (16 * DENSE_CLUSTERS, 2176), number
+    return case
+
+
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
-                 datapath_case, saturation_case, error_irq_case, frames_case)
+                 datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case)
 
 
 def case_random(builder):

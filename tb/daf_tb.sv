@@ -1228,7 +1228,7 @@ module daf_tb;
     irq_checks();
 
     case (test)
-      "workload", "frames": run_workload();
+      "workload", "frames", "frames_dense": run_workload();
       "stalls": run_stalls();
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
