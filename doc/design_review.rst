@@ -138,9 +138,10 @@ and will get the same review.
      - covered by
    * - Frames of 1,024 against 1,024 records at four gated candidates a query in which later shorts displace
        earlier owners: 256 clusters of four shorts and four longs, shorts farthest first, take 4,238 cycles
-       with 1,536 rebid queries, and four longs gated by every short up to 4,409. The budget's 350 to 600
+       with 1,536 rebid queries, four longs gated by every short up to 4,409, and 16 clusters of 16 shorts
+       against 16 longs 5,416 with 1,920 rebid queries. The budget's 350 to 600
        rebid queries are the workload scene's, and nothing bounds them
      - blocker
      - open: rebid queries take the new queries' slot, so a bound on the rebid queries or a path for them that
        does not take that slot is needed
-     - `make frames` (fails, listed in `signoff/pending`)
+     - `make frames` and `make frames-dense` (both fail, listed in `signoff/pending`)
