@@ -386,9 +386,9 @@ The rebid count also depends on the scene and on the order of the records, and t
 Every displaced owner, and every loser that finds no free retry context, is queried again through the
 dispatcher, in the one query slot a cycle that new queries use. Frames of the same size and density therefore
 miss the limit: 256 clusters of four shorts and four longs with the shorts farthest first take 4,238 cycles
-with 1,536 rebid queries, four longs gated by every short take up to 4,409 (bench run `frames`), and 16 clusters of 16 shorts
-against 16 longs, shorts worst first, take 5,416 with 1,920 rebid queries (bench run `frames_dense`). The
-4,096-cycle limit is met on the workload scene only.
+with 1,536 rebid queries, four longs gated by every short take up to 4,409 (bench run `frames`), and 16
+clusters of 16 shorts against 16 longs, shorts worst first, take 5,416 with 1,920 rebid queries (bench run
+`frames_dense`). The 4,096-cycle limit is met on the workload scene only.
 
 Floorplan
 ---------
