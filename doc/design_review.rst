@@ -142,6 +142,8 @@ and will get the same review.
        against 16 longs 5,416 with 1,920 rebid queries. The budget's 350 to 600
        rebid queries are the workload scene's, and nothing bounds them
      - blocker
-     - open: rebid queries take the new queries' slot, so a bound on the rebid queries or a path for them that
-       does not take that slot is needed
+     - open, with the requirement's owner: no engine whose price table takes one bid a bank a cycle meets the
+       limit for every such frame (four longs of one bucket in one bank, gated by every short, give 4,090 bids
+       in that bank). Fewer rebid queries and the drain beside the scan would bring the frames above within the
+       limit
      - `make frames` and `make frames-dense` (both fail, listed in `signoff/pending`)

@@ -388,7 +388,11 @@ dispatcher, in the one query slot a cycle that new queries use. Frames of the sa
 miss the limit: 256 clusters of four shorts and four longs with the shorts farthest first take 4,238 cycles
 with 1,536 rebid queries, four longs gated by every short take up to 4,409 (bench run `frames`), and 16
 clusters of 16 shorts against 16 longs, shorts worst first, take 5,416 with 1,920 rebid queries (bench run
-`frames_dense`). The 4,096-cycle limit is met on the workload scene only.
+`frames_dense`). The 4,096-cycle limit is met on the workload scene only. No engine whose price table takes
+one bid a bank a cycle can meet it for every frame of this size and density: four longs of ids 0, 4, 8 and 12
+in one bucket, gated by all 1,024 shorts, give 4,090 bids (a count that does not depend on the schedule), all
+in bank 0, so the auction cannot settle before about cycle 4,620, and the 1,024 stored longs still leave at
+two a beat after it.
 
 Floorplan
 ---------
