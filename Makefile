@@ -453,6 +453,40 @@ flat-timing-bad:
 	  test $$? -eq 2 && grep -q '^missing build/flat_timing/bad/daf_top/timing/func/SS/effective.sdc' \
 	  build/flat_timing/bad/references_verdict.txt
 
+# SCAN ENABLE
+# Both modes hold scan_en by case analysis, so sign-off times no path from it. The time it needs ahead of
+# the tester's edge, at SS from each level's sign-off outputs: the top through its partitions, and each
+# partition from its own pins.
+SCAN_ENABLE_LANE ?= build/signoff/daf_lane
+SCAN_ENABLE_ASSOC ?= build/signoff/daf_assoc
+SCAN_ENABLE_TOP ?= build/signoff/daf_top
+SCAN_ENABLE_BAD := build/checks/scan_enable_bad
+
+scan_enable = SCAN_ENABLE_LEVEL=$(1) SCAN_ENABLE_SDC=$(2) SCAN_ENABLE_OUT=$(3) SCAN_ENABLE_LANE=$(or $(4),$(SCAN_ENABLE_LANE)) \
+  SCAN_ENABLE_ASSOC=$(SCAN_ENABLE_ASSOC) SCAN_ENABLE_TOP=$(SCAN_ENABLE_TOP) \
+  timeout 3600 sta -no_init -no_splash -exit scripts/scan_enable.tcl
+
+.PHONY: scan-enable scan-enable-bad
+scan-enable: scan-enable-daf_lane scan-enable-daf_assoc scan-enable-daf_top
+
+scan-enable-daf_%: FORCE
+	$(call scan_enable,daf_$*,sdc/daf_$*_shift.sdc,build/scan_enable)
+
+# A lane whose tester period is shorter than the time scan_en needs must fail (exit 1), and a lane
+# without its SPEF must not be timed (exit 2).
+SCAN_ENABLE_BAD_PERIOD ?= 100
+
+scan-enable-bad:
+	tests/cases/scan_enable/bad_inputs.sh $(SCAN_ENABLE_LANE) $(SCAN_ENABLE_BAD) $(SCAN_ENABLE_BAD_PERIOD)
+	$(call scan_enable,daf_lane,$(SCAN_ENABLE_BAD)/daf_lane_shift.sdc,$(SCAN_ENABLE_BAD)/period) \
+	  >$(SCAN_ENABLE_BAD)/period.txt; status=$$?; cat $(SCAN_ENABLE_BAD)/period.txt; \
+	  test $$status -eq 1 && grep -q '^SCAN ENABLE FAIL daf_lane: .* over their clock.s $(SCAN_ENABLE_BAD_PERIOD).0 ps period' \
+	  $(SCAN_ENABLE_BAD)/period.txt
+	$(call scan_enable,daf_lane,sdc/daf_lane_shift.sdc,$(SCAN_ENABLE_BAD)/spef,$(SCAN_ENABLE_BAD)/daf_lane) \
+	  >$(SCAN_ENABLE_BAD)/spef.txt; status=$$?; cat $(SCAN_ENABLE_BAD)/spef.txt; \
+	  test $$status -eq 2 && grep -q '^SCAN ENABLE CANNOT RUN daf_lane: missing $(SCAN_ENABLE_BAD)/daf_lane/parasitics/SS.spef' \
+	  $(SCAN_ENABLE_BAD)/spef.txt
+
 # Query issue to a candidate set held in the association, measured in the workload and auction runs.
 latency:
 	scripts/check_latency.sh

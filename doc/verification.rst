@@ -107,5 +107,6 @@ Project checks outside `signoff`
 --------------------------------
 
 A scan shift simulation through every chain of the final netlists, a four-state Icarus simulation in which no
-control output is unknown after reset, flat timing across the levels, and the floorplan and scan targets
-(utilization, channels, SLVT share, pin sides, macro orientation, routing layers and chains).
+control output is unknown after reset, flat timing across the levels, the time that `scan_en` needs ahead of
+the tester's clock edge at each level, and the floorplan and scan targets (utilization, channels, SLVT share,
+pin sides, macro orientation, routing layers and chains).

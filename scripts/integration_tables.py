@@ -917,6 +917,63 @@ def scan_table(build, modes, unit, by_edge, partitions, caption):
                  ["scan in", "scan out", "clock", "instance", "level", "flops", "one load (us)"], rows)
 
 
+# The time scan_en needs ahead of the tester's edge, as scripts/scan_enable.tcl measured it on each level's
+# sign-off outputs. A figure whose files have changed since is refused.
+SCAN_ENABLE_KEYS = ("needed_ps", "pin", "clock", "period_ps", "transition", "scan_flops", "clock_gates")
+
+
+def scan_enable_figures(results, build, project, level):
+    path = need(os.path.join(results, f"{level}.tsv"))
+    found, files = {}, set()
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "file" and len(fields) == 4 and fields[2].isdigit() and fields[3].isdigit():
+            name = os.path.join(project, fields[1])
+            if not os.path.isfile(name) or os.path.getsize(name) != int(fields[2]) or \
+                    int(os.path.getmtime(name)) != int(fields[3]):
+                raise CannotRun(f"{path}: {fields[1]} has changed since it was measured (make scan-enable)")
+            files.add(os.path.realpath(name))
+        elif len(fields) == 2 and fields[0] in SCAN_ENABLE_KEYS and fields[0] not in found:
+            found[fields[0]] = fields[1]
+        else:
+            raise CannotRun(f"{path} line {number}: cannot read '{line.strip()}'")
+    missing = [key for key in SCAN_ENABLE_KEYS if key not in found]
+    if missing:
+        raise CannotRun(f"{path}: no {', '.join(missing)}")
+    covered = LEVELS if level == "daf_top" else (level,)
+    wanted = {os.path.realpath(os.path.join(project, "sdc", f"{level}_shift.sdc"))}
+    for name in covered:
+        folder = os.path.join(build, "signoff", name)
+        wanted |= {os.path.realpath(os.path.join(folder, "layout", "final.v")),
+                   os.path.realpath(os.path.join(folder, "parasitics", "SS.spef"))}
+    if files != wanted:
+        raise CannotRun(f"{path}: measured on {', '.join(sorted(files))}, not on {', '.join(sorted(wanted))}")
+    try:
+        needed, period = float(found["needed_ps"]), float(found["period_ps"])
+        flops, gates = int(found["scan_flops"]), int(found["clock_gates"])
+    except ValueError:
+        raise CannotRun(f"{path}: cannot read its figures")
+    if found["transition"] not in ("rise", "fall"):
+        raise CannotRun(f"{path}: cannot read transition {found['transition']}")
+    return found, needed, period, flops, gates
+
+
+def scan_enable_table(results, build, project, caption):
+    places = {"daf_top": "top, through every partition instance", "daf_lane": "lane alone",
+              "daf_assoc": "association alone"}
+    rows = []
+    for level in LEVELS:
+        found, needed, period, flops, gates = scan_enable_figures(results, build, project, level)
+        rows.append([level, places[level], ps(needed), f"`{found['clock']}` {ps(period)}",
+                     f"`{found['pin']}`", found["transition"], f"{flops:,} / {gates:,}"])
+    return table(f"Time that `scan_en` needs ahead of the tester's next clock edge at the level's pins: its arrival "
+                 f"and the setup time, less the clock's arrival at the register, plus the setup uncertainty, at SS "
+                 f"with 5% OCV and extracted parasitics ({caption}: build/signoff/LEVEL/layout/final.v and "
+                 f"parasitics/SS.spef, sdc/LEVEL_shift.sdc, through scripts/scan_enable.tcl)",
+                 ["level", "timed", "time needed (ps)", "tester period (ps)", "worst test enable pin", "`scan_en`",
+                  "scan flops / clock gates"], rows)
+
+
 # SRAMS
 def ir_watts(folder, rail):
     path = need(os.path.join(folder, "ir", f"{rail}.tcl"))
@@ -1045,6 +1102,8 @@ def tables(arguments):
     parts += drop_tables(project, build, reports, caption, instances)
     parts.append(sram_table(project, build, partitions, caption["all"]))
     parts.append(scan_table(build, modes, unit, by_edge, partitions, caption["all"]))
+    parts.append(scan_enable_table(arguments.scan_enable or os.path.join(build, "scan_enable"), build, project,
+                                   caption["all"]))
     parts.append(budget_table(modes, top_ports, clock_ports,
                               f"{caption['daf_top']}: {arguments.top_sdc}, {arguments.top_shift_sdc}", unit))
     parts += clock_tables(build, project, top_def, by_edge, reports, modes, unit, partitions, sizes, clock_pins,
@@ -1062,6 +1121,7 @@ def main():
     parser.add_argument("--run-top", default="RUN_TOP")
     parser.add_argument("--run-lane", default="RUN_LANE")
     parser.add_argument("--run-assoc", default="RUN_ASSOC")
+    parser.add_argument("--scan-enable", help="scan enable results, default BUILD/scan_enable")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", help="file to write, instead of standard output")
     arguments = parser.parse_args()
