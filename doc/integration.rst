@@ -764,6 +764,44 @@ throughout shift. In functional use both must be 0.
      - 199
      - 1.99
 
+Both modes hold `scan_en` by case analysis, so sign-off times no path from it. The tester changes it at a
+clock edge, and every scan flop and clock gate must see the change a setup time before its own clock edge,
+with the setup uncertainty as margin. The table gives the time that `scan_en` needs ahead of the tester's
+next edge, the largest over the level's test enable pins. The engine's figure counts from the top's pins
+through every partition instance. A partition's figure counts from its own `scan_en` and `core_clk` pins,
+for an integrator who places the partition alone. `make scan-enable` measures them with
+`scripts/scan_enable.tcl`.
+
+The figures below were measured on the lane and association sign-off outputs of a later build of this
+revision, not on the release runs. The engine's figure has not been measured yet, because that build's top
+had no sign-off outputs. In both partitions `scan_en` reaches its pins through one chain of buffers (16 in
+the lane and 32 in the association), which sets most of the time.
+
+.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane and daf_assoc of the later build: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
+   :header-rows: 1
+
+   * - level
+     - timed from
+     - time needed (ps)
+     - tester clock, period (ps)
+     - worst test enable pin
+     - `scan_en` edge
+     - scan flops / clock gates
+   * - daf_lane
+     - the lane's own pins
+     - 811.2
+     - `core_clk`, 10,000.0
+     - `u_fill.fill[91][1]/SE`
+     - falling
+     - 2,271 / 21
+   * - daf_assoc
+     - the association's own pins
+     - 1,681.6
+     - `core_clk`, 10,000.0
+     - `u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`
+     - falling
+     - 9,878 / 102
+
 Port budgets
 ------------
 
@@ -1024,8 +1062,9 @@ so the file stands without the sign-off tool's helper. The project's files in `s
 each exception.
 
 `make integration-tables` writes the tables of outline, pins by edge, feed points and drops, SRAM powers,
-scan chains, clock entry points and partition clock pin latencies from the latest build
-(`scripts/integration_tables.py`).
+scan chains, the time `scan_en` needs, clock entry points and partition clock pin latencies from the latest
+build (`scripts/integration_tables.py`). The `scan_en` table needs `make scan-enable` on the same sign-off
+outputs first.
 
 The abstract states the L. Its obstructions cover the L only, and an OVERLAP polygon in its OBS gives the
 outline. A tool that reads it needs a layer named `OVERLAP` of type OVERLAP in its technology LEF. The

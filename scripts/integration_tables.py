@@ -959,19 +959,20 @@ def scan_enable_figures(results, build, project, level):
 
 
 def scan_enable_table(results, build, project, caption):
-    places = {"daf_top": "top, through every partition instance", "daf_lane": "lane alone",
-              "daf_assoc": "association alone"}
+    places = {"daf_top": "the top's pins, through every partition instance", "daf_lane": "the lane's own pins",
+              "daf_assoc": "the association's own pins"}
     rows = []
     for level in LEVELS:
         found, needed, period, flops, gates = scan_enable_figures(results, build, project, level)
-        rows.append([level, places[level], ps(needed), f"`{found['clock']}` {ps(period)}",
-                     f"`{found['pin']}`", found["transition"], f"{flops:,} / {gates:,}"])
-    return table(f"Time that `scan_en` needs ahead of the tester's next clock edge at the level's pins: its arrival "
-                 f"and the setup time, less the clock's arrival at the register, plus the setup uncertainty, at SS "
-                 f"with 5% OCV and extracted parasitics ({caption}: build/signoff/LEVEL/layout/final.v and "
-                 f"parasitics/SS.spef, sdc/LEVEL_shift.sdc, through scripts/scan_enable.tcl)",
-                 ["level", "timed", "time needed (ps)", "tester period (ps)", "worst test enable pin", "`scan_en`",
-                  "scan flops / clock gates"], rows)
+        rows.append([level, places[level], ps(needed), f"`{found['clock']}`, {ps(period)}", f"`{found['pin']}`",
+                     f"{found['transition']}ing", f"{flops:,} / {gates:,}"])
+    return table(f"Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin "
+                 f"and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, "
+                 f"the largest over the level's pins at SS with 5% OCV and extracted parasitics ({caption}: "
+                 f"build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, "
+                 f"{results}/LEVEL.tsv)",
+                 ["level", "timed from", "time needed (ps)", "tester clock, period (ps)", "worst test enable pin",
+                  "`scan_en` edge", "scan flops / clock gates"], rows)
 
 
 # SRAMS
