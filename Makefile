@@ -417,6 +417,7 @@ signoff:
 	$(MAKE) -k ir-sum ir-sum-bad
 	$(MAKE) -k LEVEL=daf_top THREADS=$(TOP_THREADS) handoff
 	$(MAKE) -k check-notch check-notch-bad
+	$(MAKE) -k scan-enable scan-enable-bad
 	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=0
 
 signoff-%: FORCE
