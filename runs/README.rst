@@ -1261,3 +1261,47 @@ other routed figures are the flow's own timing of the final database.
      - 2
      - 4,529
      - `closure.rst`
+   * - B3
+     - `daf_top`
+     - 3692f69, `make frames` (RTL, Verilator)
+     - five frames of 1,024 against 1,024 records at 4.00 gated candidates a query: cluster frame 4,238 cycles with its shorts farthest first (1,536 rebid queries) and 3,199 nearest first (512); four longs gated by every short 4,334 to 4,409 (1,022 to 1,059 rebid queries); every list agrees with the model; FRAMES FAIL (limit 4,096)
+     - frame 4,409 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `workload_frame.rst`
+   * - B4
+     - `daf_top`
+     - ad177ce, `make frames-dense` (RTL, Verilator)
+     - two frames of 16 clusters of 16 shorts against 16 longs, shorts worst first, at 4.00 gated candidates a query: 5,288 and 5,416 cycles, 1,920 rebid queries each; every list agrees with the model; FRAMES FAIL
+     - frame 5,416 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `workload_frame.rst`
+   * - R21
+     - `daf_lane`
+     - d34ec6c (the level's inputs as at 4ef2d0e), empty build folder, 6 threads
+     - `make signoff`'s lane: SIGNOFF PASS; every figure equals R18's but power and drop, now at SS (35.2 mW, 0.56% VDD)
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `repair_run.rst`
+   * - R22
+     - `daf_assoc`
+     - d34ec6c (the level's inputs as at 4ef2d0e), empty build folder, 4 threads
+     - `make signoff`'s association: SIGNOFF PASS; every figure equals R19's but power and drop, now at SS (43.1 mW, 0.52% VDD)
+     - +8.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,198
+     - `repair_run.rst`

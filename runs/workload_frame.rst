@@ -66,3 +66,38 @@ cycle in which the association holds the full candidate set. The workload run is
 With the candidate set delayed in a copy of the RTL, the workload frame grew to 4,094 cycles at 9 cycles of
 latency and 4,146 at 10, so only three cycles can be added before the frame budget is missed. The copy
 delayed by 5 cycles fails the check at 11 cycles (`make latency-bad`).
+
+Frames of other scenes (B3, B4)
+-------------------------------
+
+The limit was read as holding for every frame of 1,024 against 1,024 records at four gated candidates a
+query, whatever its scene and the order of its records. Two bench runs outside the sign-off bench send such
+frames (`make frames`, `make frames-dense`), on the RTL of this revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - cycles
+     - rebid queries
+   * - 256 clusters of four longs and four shorts, shorts farthest first (B3)
+     - 4,238
+     - 1,536
+   * - the same, shorts nearest first (B3)
+     - 3,199
+     - 512
+   * - four longs gated by every short, random, farthest-first and nearest-first order (B3)
+     - 4,351, 4,409, 4,334
+     - 1,032, 1,059, 1,022
+   * - 16 clusters of 16 shorts on 16 longs, shorts worst first, the other 768 shorts after or before (B4)
+     - 5,288, 5,416
+     - 1,920
+
+Every list agrees with the model, and `STS_CYCLES` agrees with the bench's count in every frame. Both runs
+end FRAMES FAIL. Each displaced owner is queried again in the slot that new queries use, so the cluster frame
+with its shorts farthest first spends 1,536 cycles on rebid queries, against 512 nearest first.
+
+The price table adds a bound that no schedule removes. A bank takes one bid a cycle, and the bids of a list do
+not depend on the schedule. Four longs of ids 0, 4, 8 and 12 in one bucket, gated by all 1,024 shorts, give
+4,090 bids, every one in bank 0, so the auction cannot settle before about cycle 4,620. The fault stays open
+in the design review, and both runs stand in `signoff/pending`.
