@@ -772,10 +772,12 @@ through every partition instance. A partition's figure counts from its own `scan
 for an integrator who places the partition alone. `make scan-enable` measures them with
 `scripts/scan_enable.tcl`.
 
-The figures below were measured on the lane and association sign-off outputs of a later build of this
-revision, not on the release runs. The engine's figure has not been measured yet, because that build's top
-had no sign-off outputs. In both partitions `scan_en` reaches its pins through one chain of buffers (16 in
-the lane and 32 in the association), which sets most of the time.
+The figures below were measured on the sign-off outputs of a later build from the same RTL, flow and
+constraints, not on the release runs. The engine's figure could not be measured on that build. Its top's
+routed `fabric_clk` wire does not reach the `fabric_clk` pin, so the extracted net has no port, and the clock
+paths to the test enable pins of the `fabric_clk` registers have no parasitics, which
+`scripts/scan_enable.tcl` refuses. In both partitions `scan_en` reaches its pins through one chain of buffers
+(16 in the lane and 32 in the association), which sets most of the time.
 
 .. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane and daf_assoc of the later build: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
    :header-rows: 1

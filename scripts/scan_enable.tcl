@@ -110,17 +110,27 @@ if {[catch {
     error "no scan flop or clock gate in $level"
   }
 
-  # Drivers whose nets the parasitics leave out
+  # Drivers whose nets the parasitics leave out, and the loads that a partly annotated net cannot reach
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set unannotated [dict create]
+  set drivers 0
+  set listed 0
   foreach line [split $text \n] {
-    if {[regexp {^ (\S.*)$} $line -> name]} {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      incr drivers $count
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
       dict set unannotated $name 1
-    } elseif {$line ne "" && ![regexp {^Found \d+ .*drivers\.$} $line]} {
+      incr listed
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $listed} {
+      dict set unannotated $name 1
+    } elseif {$line ne ""} {
       error "cannot read report_parasitic_annotation line '$line'"
     }
+  }
+  if {$listed != $drivers} {
+    error "report_parasitic_annotation counts $drivers drivers and lists $listed"
   }
 
   # PATHS
@@ -149,10 +159,10 @@ if {[catch {
       if {[[$end target_clk_edge] transition] ne "^"} {
         error "$pin is checked on a falling edge of $name"
       }
-      foreach path [list [$end path] [$end target_clk_path]] {
+      foreach path [list [$end path] [$end target_clk_path]] side {data clock} {
         foreach point [$path pins] {
           if {[dict exists $unannotated [get_full_name $point]]} {
-            error "[get_full_name $point] on the path to $pin has no parasitics"
+            error "[get_full_name $point] on the $side path to $pin has no parasitics"
           }
         }
       }
