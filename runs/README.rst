@@ -1305,3 +1305,25 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 7,198
      - `repair_run.rst`
+   * - G38
+     - `daf_top`
+     - 4ef2d0e, `make signoff`'s top, 12 threads, from an empty build folder
+     - flow to GDS: global route setup -87.7 ps, detailed route 52.8 min to 0 violations, two ECO rounds (427 and 23 cells added or resized, each rerouting every wire, 56 and 53 min); final database setup -8.3 ps at `u_input.u_spare_gate.u_icg/ENA` from `det_valid` through ECO hold buffers, 29,220 cells, SLVT 9.3%; `fabric_clk` port net left open
+     - -8.3
+     - -8.3
+     - +0.9
+     - 0
+     - 0
+     - 4,411
+     - `repair_run.rst`
+   * - S12
+     - `daf_top`
+     - 4ef2d0e (G38)
+     - sign-off, 15 threads: SIGNOFF FAIL on parasitics, routing and lvs (`fabric_clk` open), slack (hold -0.1 ps at FF), clocks (65.1 ps at TT), ir (2.65% at SS); electrical open (492 pins); setup passes
+     - 
+     - 
+     - -0.1
+     - 0
+     - 
+     - 4,411
+     - `repair_run.rst`
