@@ -390,7 +390,8 @@ budget-table-bad:
 
 # SIGN-OFF
 # Every level to GDS, the partitions' views from their routed databases, then each level's
-# sign-off run, partitions first, and the project's own checks of the final netlists.
+# sign-off run, partitions first, and the project's own checks of the final netlists. Once the
+# levels are built, every check runs even after one fails, and the target fails at the end.
 # The two partitions run side by side, each at a pinned thread count, since the detailed
 # router's result depends on it. Each partition's sign-off run starts when its views are written
 # and goes on while the top is built.
@@ -409,16 +410,18 @@ signoff:
 	  wait $$lane; lane=$$?; wait $$assoc; assoc=$$?; \
 	  tail -n 3 build/logs/daf_lane_signoff.log build/logs/daf_assoc_signoff.log; \
 	  test $$lane -eq 0 && test $$assoc -eq 0 && test $$top -eq 0
-	$(MAKE) -k signoff-daf_top
-	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final
-	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final
-	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final
-	$(MAKE) -k xcheck-final xcheck-final-bad
-	$(MAKE) -k ir-sum ir-sum-bad
-	$(MAKE) -k LEVEL=daf_top THREADS=$(TOP_THREADS) handoff
-	$(MAKE) -k check-notch check-notch-bad
-	$(MAKE) -k scan-enable scan-enable-bad
-	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=0
+	rm -f build/logs/signoff_failed
+	$(MAKE) -k signoff-daf_top || echo signoff-daf_top >>build/logs/signoff_failed
+	$(MAKE) -k LEVEL=daf_lane scan-shift-final check-final || echo daf_lane checks >>build/logs/signoff_failed
+	$(MAKE) -k LEVEL=daf_assoc scan-shift-final check-final || echo daf_assoc checks >>build/logs/signoff_failed
+	$(MAKE) -k LEVEL=daf_top scan-shift-final check-final || echo daf_top checks >>build/logs/signoff_failed
+	$(MAKE) -k xcheck-final xcheck-final-bad || echo xcheck-final >>build/logs/signoff_failed
+	$(MAKE) -k ir-sum ir-sum-bad || echo ir-sum >>build/logs/signoff_failed
+	$(MAKE) -k LEVEL=daf_top THREADS=$(TOP_THREADS) handoff || echo handoff >>build/logs/signoff_failed
+	$(MAKE) -k check-notch check-notch-bad || echo check-notch >>build/logs/signoff_failed
+	$(MAKE) -k scan-enable scan-enable-bad || echo scan-enable >>build/logs/signoff_failed
+	$(MAKE) -k flat-timing flat-timing-bad FLAT_TIMING_REPORT_ONLY=0 || echo flat-timing >>build/logs/signoff_failed
+	@if [ -s build/logs/signoff_failed ]; then echo "make signoff: failed:" $$(cat build/logs/signoff_failed); exit 1; fi
 
 signoff-%: FORCE
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS)

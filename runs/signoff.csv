@@ -26,7 +26,7 @@ daf_lane,synth_cells,23282
 daf_lane,timed_endpoints,10520
 daf_lane,wire_length_um,142240
 daf_top,bench_frame_cycles,3925
-daf_top,cell_area_um2,4296.76
+daf_top,cell_area_um2,4410.71
 daf_top,core_area_um2,132212
 daf_top,die_area_um2,133809
 daf_top,excepted_endpoints,597
@@ -36,6 +36,6 @@ daf_top,max_delays_ns,13.5718
 daf_top,period_ns,1.0718
 daf_top,power_mw,214.056
 daf_top,setup_slack_ns,0.004197
-daf_top,synth_cells,23274
+daf_top,synth_cells,23286
 daf_top,timed_endpoints,24896
 daf_top,wire_length_um,517251
