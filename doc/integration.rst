@@ -11,7 +11,9 @@ The engine is an L: the bounding rectangle less its north-east quarter, which is
 island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
 the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
 The figures below are those of the release run: the top's sign-off S11 of its routed database G20, and the lane and
-the association of runs R18 and R19. The tables in these notes are written by `make integration-tables`
+the association of runs R18 and R19. Its drops were judged at TT. The later run S12, which judges them at SS,
+could not rewrite these tables, since its top's `scan_en` time could not be measured (its `fabric_clk` port
+net is open); its drops are in the README. The tables in these notes are written by `make integration-tables`
 from the build outputs, and each caption names the level, run and files it comes from.
 
 .. list-table:: Outline (daf_top run S11: build/daf_top/final.def)
@@ -772,14 +774,15 @@ through every partition instance. A partition's figure counts from its own `scan
 for an integrator who places the partition alone. `make scan-enable` measures them with
 `scripts/scan_enable.tcl`.
 
-The figures below were measured on the sign-off outputs of a later build from the same RTL, flow and
-constraints, not on the release runs. The engine's figure could not be measured on that build. Its top's
+The figures below were measured on the sign-off outputs of the lane's run R21 and the association's run R22,
+whose databases equal those of the release runs R18 and R19. The engine's figure could not be measured on
+the top of run S12. Its
 routed `fabric_clk` wire does not reach the `fabric_clk` pin, so the extracted net has no port, and the clock
 paths to the test enable pins of the `fabric_clk` registers have no parasitics, which
 `scripts/scan_enable.tcl` refuses. In both partitions `scan_en` reaches its pins through one chain of buffers
 (16 in the lane and 32 in the association), which sets most of the time.
 
-.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane and daf_assoc of the later build: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
+.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
    :header-rows: 1
 
    * - level
