@@ -775,12 +775,11 @@ for an integrator who places the partition alone. `make scan-enable` measures th
 `scripts/scan_enable.tcl`.
 
 The figures below were measured on the sign-off outputs of the lane's run R21 and the association's run R22,
-whose databases equal those of the release runs R18 and R19. The engine's figure could not be measured on
-the top of run S12. Its
-routed `fabric_clk` wire does not reach the `fabric_clk` pin, so the extracted net has no port, and the clock
-paths to the test enable pins of the `fabric_clk` registers have no parasitics, which
-`scripts/scan_enable.tcl` refuses. In both partitions `scan_en` reaches its pins through one chain of buffers
-(16 in the lane and 32 in the association), which sets most of the time.
+whose sign-off figures equal those of the release runs R18 and R19 but for power and drop. The engine's figure
+could not be measured on the top of run S12. Its routed `fabric_clk` wire does not reach the `fabric_clk` pin,
+so the extracted net has no port, and the clock paths to the test enable pins of the `fabric_clk` registers
+have no parasitics, which `scripts/scan_enable.tcl` refuses. In both partitions `scan_en` reaches its pins
+through one chain of buffers (16 in the lane and 32 in the association), which sets most of the time.
 
 .. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
    :header-rows: 1
