@@ -74,3 +74,35 @@ it (`top_second_pass.rst`, the static drop analysis I1). Each miss stands in `si
 
 The electrical row of the release run stays open: 492 partition pins over the slew limit at SS (504 in S11),
 the worst at the association's candidate inputs from `u_lane3`.
+
+The project's checks of the same run, each with its failing bad-input target run beside it. `make signoff`
+stopped after the top's failed sign-off, before these, so they were run by hand with the same targets; the
+signoff target now runs every check of the built levels and fails at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift of the final netlists (`scan-shift-final`)
+     - lane 2 of 2 chains, association 2 of 2; the engine: TOP_SCAN_SHIFT
+   * - floorplan and scan on the final databases (`check-final`)
+     - lane and association: every item passes; the top: TOP_CHECK_FINAL
+   * - four-state reset check on the final netlists (`xcheck-final`)
+     - XCHECK NETLIST PASS: 107 `core_clk` and 46 `fabric_clk` cycles
+   * - summed static drop at SS (`ir-sum`, supply 0.63 V from the corner's Liberty)
+     - IR SUM FAIL: 3.2084% on VDD at `u_lane0` (the top's 2.6529% and the lane's 0.5556%), five sums above 3%
+   * - notch (`check-notch`)
+     - NOTCH PASS: nothing in the notch
+   * - time `scan_en` needs ahead of the tester's edge (`scan-enable`)
+     - lane 811.2 ps, association 1,681.6 ps; the engine cannot be timed: the open `fabric_clk` net has no
+       parasitics on the clock paths of the `fabric_clk` registers (exit 2)
+   * - flat timing, func and shift, SS and FF (`flat-timing`, F10)
+     - FLAT TIMING FAIL, cannot judge: one driver in the top without parasitics (`fabric_clk`). Its sessions
+       read setup at SS lanes +40.2 ps, association +23.3 ps, top +1.7 ps, and hold at FF -0.1 ps at the top's
+       `beat_records[35]/D`
+   * - the top's hand-off views (`handoff`)
+     - not run
+
+The integration notes' tables could not be written from this run (`make integration-tables` stops on the
+missing `scan_en` figure of the engine), so they stay the release run's, with drops at TT.
