@@ -85,9 +85,10 @@ signoff target now runs every check of the built levels and fails at the end.
    * - check
      - result
    * - scan shift of the final netlists (`scan-shift-final`)
-     - lane 2 of 2 chains, association 2 of 2; the engine: TOP_SCAN_SHIFT
+     - lane 2 of 2 chains, association 2 of 2, the engine 13 of 13 through the three netlists
    * - floorplan and scan on the final databases (`check-final`)
-     - lane and association: every item passes; the top: TOP_CHECK_FINAL
+     - every item passes at each level: pin sides, keep-outs, orientations, chains, routing and supply
+       layers, channels (5, widest 12.0 um), SLVT share (top 9.3%); the top's rows are 67.8% used
    * - four-state reset check on the final netlists (`xcheck-final`)
      - XCHECK NETLIST PASS: 107 `core_clk` and 46 `fabric_clk` cycles
    * - summed static drop at SS (`ir-sum`, supply 0.63 V from the corner's Liberty)
