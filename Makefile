@@ -43,6 +43,13 @@ ECO_FRESH_GROUTE := 0
 ECO_FRESH_REPAIR := 0
 ECO_VT_SWAP := 0
 ECO_VT_SLEW_MARGIN := 5
+ECO_HOLD_MARGIN := 2
+ECO_CLOSE := 0
+CLOSE_M7_PITCH :=
+CLOSE_STRAP_CLEARANCE := 60
+CLOSE_CLOCK_SLEW := 55
+CLOSE_CLOCK_CORNER := typical
+CLOSE_HOLD_MARGIN := 4
 PORT_GATE_MARGIN = $(SETUP_MARGIN)
 CLOCK_LEAF_SPAN :=
 CLOCK_MACRO_REACH :=
@@ -116,7 +123,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/$(LEVEL)/floorplan.tcl $(FLOOR
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/common/scan.tcl
 	$(TIME) $(OPENROAD) -log $(BUILD)/3_scan.log flow/common/scan.tcl
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/$(LEVEL)/pdn.tcl
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/$(LEVEL)/pdn.tcl $(wildcard flow/$(LEVEL)/grid.tcl)
 	$(TIME) $(OPENROAD) -log $(BUILD)/4_pdn.log flow/$(LEVEL)/pdn.tcl
 
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/common/place.tcl flow/common/constraints.tcl $(SDC_FUNC) $(PLACE_SCRIPTS)
@@ -131,7 +138,8 @@ final: $(BUILD)/final.gds
 
 FLOW_CORNERS := slow fast
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
-export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE PARTITION_OUTPUT_HOLD_MARGIN ECO_REPAIR ECO_REROUTE ECO_FRESH_GROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_BALANCE_CTS PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT GRT_STRIP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN ECO_VT_SLEW_MARGIN
+export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE PARTITION_OUTPUT_HOLD_MARGIN ECO_REPAIR ECO_REROUTE ECO_FRESH_GROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_BALANCE_CTS PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT GRT_STRIP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN ECO_VT_SLEW_MARGIN ECO_HOLD_MARGIN
+export CLOSE_M7_PITCH CLOSE_STRAP_CLEARANCE CLOSE_CLOCK_SLEW CLOSE_CLOCK_CORNER
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
@@ -147,7 +155,7 @@ $(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/routing_layers.tcl
 	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
-ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/port_clocks.tcl flow/common/repeaters.tcl \
+ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/port_clocks.tcl flow/common/repeaters.tcl \
   flow/common/repeater_plan.tcl flow/common/repeater_plan.py \
   flow/common/partition_clocks.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
 
@@ -170,7 +178,23 @@ $(BUILD)/9_vt.odb: $(BUILD)/$(ECO_LAST).odb flow/common/eco_vt.tcl flow/common/e
 	EXTRACT_STAGE=$(ECO_LAST) $(OPENROAD) -log $(BUILD)/$(ECO_LAST)_extract.log flow/common/extract.tcl
 	VT_FROM=$(ECO_LAST) $(TIME) $(OPENROAD) -log $(BUILD)/9_vt.log flow/common/eco_vt.tcl
 
-FINAL_SOURCE := $(if $(filter 1,$(ECO_VT_SWAP)),9_vt,$(ECO_LAST))
+REPAIRED := $(if $(filter 1,$(ECO_VT_SWAP)),9_vt,$(ECO_LAST))
+
+# CLOSING ECO (ECO_CLOSE = 1): pins onto tracks, the grid built again with CLOSE_M7_PITCH, and a copy
+# of the tree buffer for clock sinks over CLOSE_CLOCK_SLEW (flow/common/eco_close.tcl), then a
+# repair round on its extraction with a hold margin of CLOSE_HOLD_MARGIN ps (flow/common/eco.tcl).
+$(BUILD)/9_close.odb: export FLOW_CORNERS := slow typical fast
+$(BUILD)/9_close.odb: $(BUILD)/$(REPAIRED).odb flow/common/eco_close.tcl flow/common/eco_route.tcl flow/common/extract.tcl \
+  flow/common/routing_layers.tcl $(wildcard flow/$(LEVEL)/grid.tcl) $(STAGE_INPUTS)
+	EXTRACT_STAGE=$(REPAIRED) $(OPENROAD) -log $(BUILD)/$(REPAIRED)_extract.log flow/common/extract.tcl
+	CLOSE_FROM=$(REPAIRED) CLOSE_TO=9_close $(TIME) $(OPENROAD) -log $(BUILD)/9_close.log flow/common/eco_close.tcl
+
+$(BUILD)/9_close2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
+$(BUILD)/9_close2.odb: $(BUILD)/9_close.odb $(ECO_INPUTS)
+	EXTRACT_STAGE=9_close $(OPENROAD) -log $(BUILD)/9_close_extract.log flow/common/extract.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_close ECO_TO=9_close2 ECO_REROUTE=touched ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) $(TIME) $(OPENROAD) -log $(BUILD)/9_close2.log flow/common/eco.tcl
+
+FINAL_SOURCE := $(if $(filter 1,$(ECO_CLOSE)),9_close2,$(REPAIRED))
 
 $(BUILD)/final.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_SOURCE).odb flow/common/final.tcl $(STAGE_INPUTS)

@@ -4,6 +4,7 @@ source flow/common/load.tcl
 source flow/common/constraints.tcl
 source flow/common/reports.tcl
 source flow/common/routing_layers.tcl
+source flow/common/eco_route.tcl
 
 set build $::env(BUILD)
 set block [ord::get_db_block]
@@ -246,9 +247,12 @@ if {[info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne ""} {
   source flow/common/partition_clocks.tcl
   partition_hold_uncertainty
 }
-repair_timing -hold -hold_margin 2
+# Hold keeps a margin of ECO_HOLD_MARGIN ps: 2 in the repair rounds. The closing round takes more,
+# since the top's last round read +0.9 ps where sign-off read -0.1 ps (det_data[35] into
+# beat_records[35] at FF, run S12).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set held [release_held_inputs]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 restore_held_inputs $held
 
 set changed {}
@@ -374,49 +378,7 @@ if {![llength $changed]} {
   } else {
     global_route -end_incremental
   }
-  detailed_routing_layers
-  # The router can stop on a pin without an access point (DRT-1231) on a net whose neighbours were
-  # routed again (runs G7, R4). The nets of the pins that the log names are then taken up too, or
-  # every signal net where it names none, and the route runs again, twice at most.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/$::env(ECO_TO).drc -verbose 1} message]} {
-      break
-    }
-    if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-      error "detailed_route: $message"
-    }
-    set log_text ""
-    if {![catch {open $build/$::env(ECO_TO).log} stream]} {
-      set log_text [read $stream]
-      close $stream
-    }
-    set nets {}
-    foreach line [split $log_text "\n"] {
-      if {[string match *DRT-1231* $line]} {
-        foreach name [regexp -all -inline {[^\s'"]+/[^\s'".]+} $line] {
-          set iterm [$block findITerm $name]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-          }
-        }
-      }
-    }
-    if {![dict size $nets]} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    puts "ECO: detailed_route stopped with DRT-1231, attempt $attempt: wires of [dict size $nets] nets taken up"
-    global_route -start_incremental
-    dict for {name net} $nets {
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-  }
+  route_eco $::env(ECO_TO)
 }
 
 foreach inst [$block getInsts] {

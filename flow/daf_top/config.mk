@@ -163,6 +163,13 @@ ECO_ROUNDS := 2
 ECO1_KEEP_BUFFERS := 1
 # After both rounds one INVx2 into a long net read 0.3297 ns at sign-off (run S7, on G15's database).
 ECO_VT_SWAP := 1
+# The closing rounds (flow/common/eco_close.tcl) mend S12's sign-off misses on the routed database:
+# the fabric_clk pin off its track, the drop at SS (the grid built again with M7 straps at 2.7 um,
+# which read 2.02% on VDD at SS on S12's database where 5.4 um read 2.65%, run I3), a clock leaf
+# over the slew limit at TT, and hold at FF (-0.1 ps, where the last round kept 2 ps by its own
+# extraction). The placement and route stages keep M7 at 5.4 um, as S12 was built.
+ECO_CLOSE := 1
+CLOSE_M7_PITCH := 2.7
 
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
