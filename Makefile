@@ -47,6 +47,7 @@ ECO_HOLD_MARGIN := 2
 ECO_CLOSE := 0
 CLOSE_M7_PITCH :=
 CLOSE_STRAP_CLEARANCE := 60
+CLOSE_STUB_REACH :=
 CLOSE_CLOCK_SLEW := 55
 CLOSE_CLOCK_CORNER := typical
 CLOSE_HOLD_MARGIN := 4
@@ -139,7 +140,7 @@ final: $(BUILD)/final.gds
 FLOW_CORNERS := slow fast
 STAGE_INPUTS := flow/common/load.tcl flow/common/constraints.tcl flow/common/reports.tcl $(SDC_FUNC)
 export SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN PARTITION_HOLD_UNCERTAINTY PARTITION_HOLD_DERATE PARTITION_OUTPUT_HOLD_MARGIN ECO_REPAIR ECO_REROUTE ECO_FRESH_GROUTE ECO_SETUP PORT_CLOCK_BALANCE PORT_CLOCK_BALANCE_CTS PORT_CLOCK_WINDOW PARTITION_GDS PARTITION_LATENCY VT_LIST GRT_GUARD_LAYER GRT_TOP_ADJUSTMENT GRT_STRIP_ADJUSTMENT CTS_NDR CTS_OBSTRUCTION_AWARE CLOCK_LEAF_SPAN CLOCK_MACRO_REACH ECO_ESTIMATE ECO_SLEW_LIMIT PORT_GATE_MARGIN ECO_VT_SLEW_MARGIN ECO_HOLD_MARGIN
-export CLOSE_M7_PITCH CLOSE_STRAP_CLEARANCE CLOSE_CLOCK_SLEW CLOSE_CLOCK_CORNER
+export CLOSE_M7_PITCH CLOSE_STUB_REACH CLOSE_STRAP_CLEARANCE CLOSE_CLOCK_SLEW CLOSE_CLOCK_CORNER
 
 $(BUILD)/6_cts.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/common/cts.tcl flow/common/restitch.tcl flow/common/partition_clocks.tcl \
@@ -180,11 +181,12 @@ $(BUILD)/9_vt.odb: $(BUILD)/$(ECO_LAST).odb flow/common/eco_vt.tcl flow/common/e
 
 REPAIRED := $(if $(filter 1,$(ECO_VT_SWAP)),9_vt,$(ECO_LAST))
 
-# CLOSING ECO (ECO_CLOSE = 1): pins onto tracks, the grid built again with CLOSE_M7_PITCH, and a copy
+# CLOSING ECO (ECO_CLOSE = 1): pins onto tracks, the grid built again with CLOSE_M7_PITCH, straps at
+# rail ends further than CLOSE_STUB_REACH um from a strap, and a copy
 # of the tree buffer for clock sinks over CLOSE_CLOCK_SLEW (flow/common/eco_close.tcl), then a
 # repair round on its extraction with a hold margin of CLOSE_HOLD_MARGIN ps (flow/common/eco.tcl).
 $(BUILD)/9_close.odb: export FLOW_CORNERS := slow typical fast
-$(BUILD)/9_close.odb: $(BUILD)/$(REPAIRED).odb flow/common/eco_close.tcl flow/common/eco_route.tcl flow/common/extract.tcl \
+$(BUILD)/9_close.odb: $(BUILD)/$(REPAIRED).odb flow/common/eco_close.tcl flow/common/eco_route.tcl flow/common/stub_straps.tcl flow/common/extract.tcl \
   flow/common/routing_layers.tcl $(wildcard flow/$(LEVEL)/grid.tcl) $(STAGE_INPUTS)
 	EXTRACT_STAGE=$(REPAIRED) $(OPENROAD) -log $(BUILD)/$(REPAIRED)_extract.log flow/common/extract.tcl
 	CLOSE_FROM=$(REPAIRED) CLOSE_TO=9_close $(TIME) $(OPENROAD) -log $(BUILD)/9_close.log flow/common/eco_close.tcl

@@ -11,6 +11,10 @@
 #   M7 at 2.7 um read 2.02% on VDD at SS, the same sign-off script and sources (run I3). The grid
 #   is checked to be unchanged on every other layer; the signal nets with M7 wires or vias on or
 #   beside the new straps are taken up and routed again.
+# - with CLOSE_STUB_REACH, rails whose ends lie further than that from an M5 strap get a strap there
+#   (flow/common/stub_straps.tcl): with M7 at 2.7 um, VSS then read 2.29% at SS at the rows beside
+#   the second staging SRAM, and 1.85% with these straps (run I3). The signal nets on or beside the
+#   new shapes are taken up too.
 # - a clock sink over CLOSE_CLOCK_SLEW (ps) at CLOSE_CLOCK_CORNER gets its share of a copy of its
 #   tree buffer, driven from the buffer's own input and placed among the sinks over the limit, so
 #   that their depth in the tree is kept. S12 left ten lane record registers at 65.1 ps at TT
@@ -22,6 +26,7 @@ source flow/common/constraints.tcl
 source flow/common/reports.tcl
 source flow/common/routing_layers.tcl
 source flow/common/eco_route.tcl
+source flow/common/stub_straps.tcl
 
 set build $::env(BUILD)
 set block [ord::get_db_block]
@@ -66,83 +71,6 @@ proc supply_shape_counts {} {
   return $counts
 }
 
-# The signal nets with a wire or a via landing on M7 within CLOSE_STRAP_CLEARANCE (nm) of a supply
-# strap on M7.
-proc nets_on_m7_straps {clearance} {
-  set block [ord::get_db_block]
-  set straps {}
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-        }
-      }
-    }
-  }
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
-      continue
-    }
-    set boxes {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set previous {}
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-          $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-        set layer [[$decoder getLayer] getName]
-        set previous {}
-      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-        if {$layer eq "M7"} {
-          if {[llength $previous]} {
-            lassign $previous px py
-            lappend boxes [list [expr {min($px, $x) - 16}] [expr {max($px, $x) + 16}] \
-              [expr {min($py, $y) - 16}] [expr {max($py, $y) + 16}]]
-          } else {
-            lappend boxes [list [expr {$x - 40}] [expr {$x + 40}] [expr {$y - 40}] [expr {$y + 40}]]
-          }
-        }
-        set previous [list $x $y]
-      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        set top [[$via getTopLayer] getName]
-        if {($bottom eq "M7" || $top eq "M7") && [llength $previous]} {
-          lassign $previous x y
-          lappend boxes [list [expr {$x - 40}] [expr {$x + 40}] [expr {$y - 40}] [expr {$y + 40}]]
-        }
-        set layer [expr {$layer eq $bottom ? $top : $bottom}]
-      }
-    }
-    set hit 0
-    foreach box $boxes {
-      lassign $box x0 x1 y0 y1
-      foreach strap $straps {
-        lassign $strap sx0 sx1 sy0 sy1
-        if {$x1 + $clearance > $sx0 && $x0 - $clearance < $sx1 && $y1 + $clearance > $sy0 && $y0 - $clearance < $sy1} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        break
-      }
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
 if {$::env(CLOSE_M7_PITCH) ne ""} {
   set before [supply_shape_counts]
   foreach name {VDD VSS} {
@@ -174,8 +102,28 @@ if {$::env(CLOSE_M7_PITCH) ne ""} {
   if {[llength $grid_failures]} {
     error "the grid built again differs below or above M7: $grid_failures"
   }
-  set crossing [nets_on_m7_straps $::env(CLOSE_STRAP_CLEARANCE)]
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach box [grid_boxes [$block findNet $name] M7] {
+      lappend shapes [concat M7 $box]
+    }
+  }
+  set crossing [nets_near_shapes $shapes $::env(CLOSE_STRAP_CLEARANCE)]
   puts "CLOSE GRID: [llength $crossing] signal nets on or beside the M7 straps taken up"
+  foreach net $crossing {
+    take_up $net
+  }
+}
+
+# STRAPS AT THE RAILS' ENDS (CLOSE_STUB_REACH, um; flow/common/stub_straps.tcl). The VDD strap stands
+# 0.3 um in from the rails' end, the VSS strap one strap pair's spacing further in, as in the grid.
+if {$::env(CLOSE_STUB_REACH) ne ""} {
+  set shapes {}
+  foreach {name inset} {VDD 0.3 VSS 0.492} {
+    set shapes [concat $shapes [stub_straps $name $::env(CLOSE_STUB_REACH) $inset]]
+  }
+  set crossing [nets_near_shapes $shapes $::env(CLOSE_STRAP_CLEARANCE)]
+  puts "CLOSE STUB STRAPS: [llength $crossing] signal nets on or beside them taken up"
   foreach net $crossing {
     take_up $net
   }
@@ -274,10 +222,10 @@ set added {}
 dict for {name sinks} $over {
   set driver [$block findInst $name]
   set master [$driver getMaster]
-  set input [[$driver findITerm A] getNet]
-  if {$input eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+  if {[$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
     error "clock driver $name is not a buffer with A and Y"
   }
+  set input [[$driver findITerm A] getNet]
   set xs {}
   set ys {}
   foreach iterm $sinks {

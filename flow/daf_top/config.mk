@@ -165,11 +165,13 @@ ECO1_KEEP_BUFFERS := 1
 ECO_VT_SWAP := 1
 # The closing rounds (flow/common/eco_close.tcl) mend S12's sign-off misses on the routed database:
 # the fabric_clk pin off its track, the drop at SS (the grid built again with M7 straps at 2.7 um,
-# which read 2.02% on VDD at SS on S12's database where 5.4 um read 2.65%, run I3), a clock leaf
+# which read 2.02% on VDD at SS on S12's database where 5.4 um read 2.65%, and M5 straps at rail ends
+# more than 4 um from one, which took VSS from 2.29% to 1.85%, run I3), a clock leaf
 # over the slew limit at TT, and hold at FF (-0.1 ps, where the last round kept 2 ps by its own
 # extraction). The placement and route stages keep M7 at 5.4 um, as S12 was built.
 ECO_CLOSE := 1
 CLOSE_M7_PITCH := 2.7
+CLOSE_STUB_REACH := 4
 
 # POWER GRID
 # M5 and M6 straps feed the top's own rows. The partitions draw most of the current through
