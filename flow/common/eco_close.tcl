@@ -39,6 +39,47 @@ foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $build/$::env(CLOSE_FROM).spef
 }
 
+# CLOCK SINKS OVER THE SLEW LIMIT
+# Read before the grid is touched: pdngen's edits drop the parasitics read from the extraction, and
+# every slew then reads a few ps (7.7 ps where the extraction gives 65.1 ps).
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+  if {![llength $values]} {
+    error "no slew read for [get_full_name $pin]: $text"
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+set limit $::env(CLOSE_CLOCK_SLEW)
+set corner $::env(CLOSE_CLOCK_CORNER)
+set over {}
+set worst 0
+foreach pin [all_registers -clock_pins] {
+  set slew [pin_slew $pin $corner]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock pin [get_full_name $pin] has no driving cell"
+    }
+    dict lappend over [$driver getName] $iterm
+    puts [format "CLOSE CLOCK %s %.1f ps at %s, driven by %s" [get_full_name $pin] $slew $corner [$driver getName]]
+  }
+}
+# Without the extraction's wires the worst clock slew reads under 10 ps.
+if {$worst < 20} {
+  error "worst clock slew [format %.1f $worst] ps at $corner: the extraction's parasitics are not in effect"
+}
+puts [format "CLOSE CLOCK worst sink slew %.1f ps at %s, %d drivers with sinks over %s ps" $worst $corner [dict size $over] $limit]
 # Nets whose wires this round takes up, by name.
 set touched {}
 proc take_up {net} {
@@ -186,38 +227,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# CLOCK SINKS OVER THE SLEW LIMIT
-proc pin_slew {pin corner} {
-  sta::redirect_string_begin
-  report_slews -corner $corner $pin
-  set text [sta::redirect_string_end]
-  set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
-  if {![llength $values]} {
-    error "no slew read for [get_full_name $pin]: $text"
-  }
-  return [tcl::mathfunc::max {*}$values]
-}
-
-set limit $::env(CLOSE_CLOCK_SLEW)
-set corner $::env(CLOSE_CLOCK_CORNER)
-set over {}
-foreach pin [all_registers -clock_pins] {
-  set slew [pin_slew $pin $corner]
-  if {$slew > $limit} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "clock pin [get_full_name $pin] has no driving cell"
-    }
-    dict lappend over [$driver getName] $iterm
-    puts [format "CLOSE CLOCK %s %.1f ps at %s, driven by %s" [get_full_name $pin] $slew $corner [$driver getName]]
-  }
-}
+# COPIES OF CLOCK BUFFERS
 set added {}
 dict for {name sinks} $over {
   set driver [$block findInst $name]
