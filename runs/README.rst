@@ -1327,3 +1327,40 @@ other routed figures are the flow's own timing of the final database.
      - 
      - 4,411
      - `repair_run.rst`
+   * - I3
+     - `daf_top`
+     - on S12's database
+     - static drop at SS of rebuilt grids in sign-off's IR script: M7 straps at 2.7 um 2.02% VDD, 2.29% VSS; with
+       M5 straps at rail ends 1.85% VSS (S12's grid: 2.65% both)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing_eco.rst`
+   * - G39
+     - `daf_top`
+     - dc03914, on G38's build folder, 12 threads
+     - two closing ECO rounds on the routed top (`9_close`, `9_close2`): `fabric_clk`'s pin onto its track, the grid
+       built again with M7 at 2.7 um and 14 straps at rail ends, two clock buffer copies, 290 hold buffers; 1,674
+       and 587 nets routed again to 0 violations (56 and 51 min); final setup +14.4 ps, hold +3.6 ps
+     - +14.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,433
+     - `closing_eco.rst`
+   * - S13
+     - `daf_top`
+     - dc03914 (G39)
+     - sign-off, 15 threads: SIGNOFF FAIL, only on six `signoff/pending` rows under which nothing failed any more
+       (ir, routing, lvs, parasitics, slack, clocks); electrical open (502 pins); drop 2.02% VDD, 1.85% VSS
+     - +14.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,433
+     - `closing_eco.rst`
