@@ -10,13 +10,12 @@ Outline
 The engine is an L: the bounding rectangle less its north-east quarter, which is left free for the safety
 island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
 the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
-The figures below are those of the release run: the top's sign-off S11 of its routed database G20, and the lane and
-the association of runs R18 and R19. Its drops were judged at TT. The later run S12, which judges them at SS,
-could not rewrite these tables, since its top's `scan_en` time could not be measured (its `fabric_clk` port
-net is open); its drops are in the README. The tables in these notes are written by `make integration-tables`
-from the build outputs, and each caption names the level, run and files it comes from.
+The tables below are those of the latest runs: the top's sign-off S13 of its routed database after the
+closing ECO rounds (G39), and the lane and the association of runs R21 and R22, with drops and powers at SS.
+The tables in these notes are written by `make integration-tables` from the build outputs, and each caption
+names the level, run and files it comes from.
 
-.. list-table:: Outline (daf_top run S11: build/daf_top/final.def)
+.. list-table:: Outline (daf_top run S13: build/daf_top/final.def)
    :header-rows: 1
 
    * - item
@@ -35,7 +34,7 @@ from the build outputs, and each caption names the level, run and files it comes
      - M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, placement
      -  
 
-.. list-table:: Edges of the outline, counterclockwise (daf_top run S11: build/daf_top/final.def)
+.. list-table:: Edges of the outline, counterclockwise (daf_top run S13: build/daf_top/final.def)
    :header-rows: 1
 
    * - edge
@@ -78,7 +77,7 @@ The lanes stand in two orientations, mirrors only. `u_lane0` and `u_lane1` are i
 quadrant, `u_lane2` is in MX (FS in the DEF) at the north end of the south-east quadrant, and `u_lane3` is in
 R0 south of it.
 
-.. list-table:: Partitions in the outline (daf_top run S11: build/daf_top/final.def; daf_lane run R18, daf_assoc run R19: build/LEVEL/final.def)
+.. list-table:: Partitions in the outline (daf_top run S13: build/daf_top/final.def; daf_lane run R21, daf_assoc run R22: build/LEVEL/final.def)
    :header-rows: 1
 
    * - instance
@@ -130,7 +129,7 @@ a bus, so bits are not in numeric order. The exact position of every pin is in t
 * West edge, from south to north: the test ports, `fabric_clk`, and the AHB-Lite slave with `fabric_rst_n`
   among its pins. These are on M4 and M6, with the signals of one interface interleaved.
 
-.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S11: build/daf_top/final.def)
+.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S13: build/daf_top/final.def)
    :header-rows: 1
 
    * - interface
@@ -185,8 +184,8 @@ a bus, so bits are not in numeric order. The exact position of every pin is in t
      - west
      - 1
      - M4
-     - 129.600
-     - 129.600
+     - 129.612
+     - 129.612
      -  
      - `fabric_clk`
    * - AHB-Lite
@@ -222,7 +221,7 @@ the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.
 The SoC feeds each rail at M9 pads on a 43.2 um grid, one 16 um pad over each point, and the analysis feeds
 the M9 strap under a pad at five points 3.2 um apart along it. No feed point lies in the notch.
 
-.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S11: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
+.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S13: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - rail
@@ -256,7 +255,7 @@ the M9 strap under a pad at five points 3.2 um apart along it. No feed point lie
 Each partition's own analysis feeds its rails over its M6 pin shapes, which are the straps that the top's M7
 straps land on.
 
-.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/report.json)
+.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - level
@@ -282,11 +281,11 @@ straps land on.
      - 22 pin shapes on M6
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.75% within each
-partition and 2.25% at the top, all judged with the feed points above only. In run S11 the top's worst
-drop is 2.18% on both rails, and every partition instance stays at 2.63% or below once its own drop (runs
-R18 and R19) is added to the top's drop at the instance.
+partition and 2.25% at the top, all judged with the feed points above only. In run S13 the top's worst
+drop at SS is 2.02% on VDD and 1.85% on VSS, and every partition instance stays at 2.58% or below once its own
+drop (runs R21 and R22) is added to the top's drop at the instance.
 
-.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S11, daf_lane run R18, daf_assoc run R19: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
+.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S13, daf_lane run R21, daf_assoc run R22: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - rail
@@ -298,41 +297,41 @@ R18 and R19) is added to the top's drop at the instance.
    * - VDD
      - daf_top
      - 2.25%
-     - 2.18%
-     - 15.30
-     - `u_lane0` at (76.104, 259.077)
+     - 2.02%
+     - 12.70
+     - `u_lane3` at (233.688, 65.157)
    * - VDD
      - daf_lane
      - 0.75%
-     - 0.45%
-     - 3.15
+     - 0.56%
+     - 3.50
      - `g_way_ram[1].u_sram.u_ram` at (64.412, 55.824)
    * - VDD
      - daf_assoc
      - 0.75%
-     - 0.42%
-     - 2.96
+     - 0.52%
+     - 3.29
      - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.624)
    * - VSS
      - daf_top
      - 2.25%
-     - 2.18%
-     - 15.30
-     - `u_lane3` at (233.688, 64.773)
+     - 1.85%
+     - 11.70
+     - `u_lane2` at (233.688, 151.227)
    * - VSS
      - daf_lane
      - 0.75%
-     - 0.44%
-     - 3.10
+     - 0.55%
+     - 3.45
      - `g_way_ram[1].u_sram.u_ram` at (64.412, 55.440)
    * - VSS
      - daf_assoc
      - 0.75%
-     - 0.38%
-     - 2.69
+     - 0.47%
+     - 2.99
      - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.240)
 
-.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
+.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
    :header-rows: 1
 
    * - rail
@@ -345,72 +344,72 @@ R18 and R19) is added to the top's drop at the instance.
    * - VDD
      - `u_lane0`
      - daf_lane
-     - 0.45%
-     - 2.18%
-     - 2.63%
+     - 0.56%
+     - 1.63%
+     - 2.19%
      - 3.00%
    * - VDD
      - `u_lane1`
      - daf_lane
-     - 0.45%
+     - 0.56%
+     - 1.61%
      - 2.17%
-     - 2.62%
      - 3.00%
    * - VDD
      - `u_lane2`
      - daf_lane
-     - 0.45%
-     - 1.98%
-     - 2.43%
+     - 0.56%
+     - 1.92%
+     - 2.48%
      - 3.00%
    * - VDD
      - `u_lane3`
      - daf_lane
-     - 0.45%
-     - 2.08%
-     - 2.53%
+     - 0.56%
+     - 2.02%
+     - 2.58%
      - 3.00%
    * - VDD
      - `u_assoc`
      - daf_assoc
-     - 0.42%
-     - 1.05%
-     - 1.48%
+     - 0.52%
+     - 1.09%
+     - 1.61%
      - 3.00%
    * - VSS
      - `u_lane0`
      - daf_lane
-     - 0.44%
-     - 1.75%
-     - 2.19%
+     - 0.55%
+     - 1.42%
+     - 1.96%
      - 3.00%
    * - VSS
      - `u_lane1`
      - daf_lane
-     - 0.44%
-     - 1.71%
-     - 2.15%
+     - 0.55%
+     - 1.39%
+     - 1.93%
      - 3.00%
    * - VSS
      - `u_lane2`
      - daf_lane
-     - 0.44%
-     - 2.18%
-     - 2.63%
+     - 0.55%
+     - 1.85%
+     - 2.40%
      - 3.00%
    * - VSS
      - `u_lane3`
      - daf_lane
-     - 0.44%
-     - 2.18%
-     - 2.63%
+     - 0.55%
+     - 1.85%
+     - 2.40%
      - 3.00%
    * - VSS
      - `u_assoc`
      - daf_assoc
-     - 0.38%
-     - 1.73%
-     - 2.12%
+     - 0.47%
+     - 1.77%
+     - 2.25%
      - 3.00%
 
 SRAMs
@@ -422,7 +421,7 @@ partition and the two `fakeram_256x128` staging SRAMs at the top. The specificat
 SRAM's Liberty power on the workload in addition to that figure, so the drops above count 2.6 to 5.2 mW more
 for each SRAM than the specification's figure alone.
 
-.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at TT, plus the stated IR figure (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
+.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at SS, plus the stated IR figure (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
    :header-rows: 1
 
    * - instance
@@ -560,7 +559,7 @@ Clocks and resets
   `fabric_rst_n` 4 `fabric_clk` and 8 `core_clk` cycles. After a core reset, software commits the
   configuration again.
 
-.. list-table:: Clock entry points (daf_top run S11: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
+.. list-table:: Clock entry points (daf_top run S13: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - clock
@@ -576,22 +575,22 @@ Clocks and resets
      - (77.436, 0.000)
      - M5
      - 1,071.8 ps in func, 10,000.0 ps in shift
-     - 621.6 / 465.0 / 378.7
+     - 605.9 / 451.6 / 366.3
    * - `fabric_clk`
      - `fabric_clk`
      - west
-     - (0.000, 129.600)
+     - (0.000, 129.612)
      - M4
      - 2,500.0 ps in func, 10,000.0 ps in shift
-     - 161.4 / 116.6 / 92.5
+     - 164.5 / 118.6 / 94.2
 
 The partitions take `core_clk` at one pin each. The top's tree trims each partition clock pin so that the
 partition's registers, at the pin's arrival plus the partition's own mean latency, are clocked near the top's
-own register mean. The table gives the arrival at each pin in run S11 and the latency behind it from the
-partitions' latency views (runs R18 and R19). In run S11 the partitions' registers are clocked from
-31.8 ps ahead of the top's own (`u_lane0`) to 9.4 ps behind them (`u_lane1`).
+own register mean. The table gives the arrival at each pin in run S13 and the latency behind it from the
+partitions' latency views (runs R21 and R22). In run S13 the partitions' registers are clocked from
+47.4 ps ahead of the top's own (`u_lane2`) to 25.2 ps behind them (`u_lane1`).
 
-.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 621.6 ps (daf_top run S11: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R18, daf_assoc run R19: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
+.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 605.9 ps (daf_top run S13: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R21, daf_assoc run R22: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
    :header-rows: 1
 
    * - instance
@@ -608,52 +607,52 @@ partitions' latency views (runs R18 and R19). In run S11 the partitions' registe
      - daf_lane
      - N
      - (83.052, 222.096)
-     - 309.5
-     - 351.0
-     - 330.3
+     - 299.7
+     - 342.5
+     - 321.1
      - 259.6
-     - 589.9
-     - -31.8
+     - 580.7
+     - -25.2
    * - `u_lane1`
      - daf_lane
      - N
      - (83.052, 311.856)
-     - 348.9
-     - 394.1
+     - 347.9
+     - 395.1
      - 371.5
      - 259.6
      - 631.1
-     - +9.4
+     - +25.2
    * - `u_lane2`
      - daf_lane
      - FS
      - (240.636, 187.824)
-     - 328.8
-     - 372.6
-     - 350.7
+     - 280.0
+     - 317.8
+     - 298.9
      - 259.6
-     - 610.3
-     - -11.4
+     - 558.5
+     - -47.4
    * - `u_lane3`
      - daf_lane
      - N
      - (240.636, 28.176)
-     - 328.9
-     - 375.0
-     - 351.9
+     - 303.3
+     - 344.9
+     - 324.1
      - 259.6
-     - 611.5
-     - -10.1
+     - 583.7
+     - -22.2
    * - `u_assoc`
      - daf_assoc
      - N
      - (69.804, 89.136)
-     - 281.3
-     - 320.0
-     - 300.6
+     - 244.0
+     - 278.0
+     - 261.0
      - 300.1
-     - 600.7
-     - -20.9
+     - 561.1
+     - -44.9
 
 Scan
 ----
@@ -664,7 +663,7 @@ top's `fabric_clk` registers, and no chain mixes the two clocks. At the 100 MHz 
 4,939 flops in the association partition, takes 49.39 us to load. `scan_en` and `scan_mode` are held at 1
 throughout shift. In functional use both must be 0.
 
-.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S11, daf_lane run R18, daf_assoc run R19: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
+.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - scan in
@@ -749,15 +748,15 @@ throughout shift. In functional use both must be 0.
      - `core_clk`
      - top
      - daf_top
-     - 2,349
-     - 23.49
+     - 2,358
+     - 23.58
    * - `scan_in[11]`
      - `scan_out[11]`
      - `core_clk`
      - top
      - daf_top
-     - 2,350
-     - 23.50
+     - 2,358
+     - 23.58
    * - `scan_in[12]`
      - `scan_out[12]`
      - `fabric_clk`
@@ -774,14 +773,12 @@ through every partition instance. A partition's figure counts from its own `scan
 for an integrator who places the partition alone. `make scan-enable` measures them with
 `scripts/scan_enable.tcl`.
 
-The figures below were measured on the sign-off outputs of the lane's run R21 and the association's run R22,
-whose sign-off figures equal those of the release runs R18 and R19 but for power and drop. The engine's figure
-could not be measured on the top of run S12. Its routed `fabric_clk` wire does not reach the `fabric_clk` pin,
-so the extracted net has no port, and the clock paths to the test enable pins of the `fabric_clk` registers
-have no parasitics, which `scripts/scan_enable.tcl` refuses. In both partitions `scan_en` reaches its pins
-through one chain of buffers (16 in the lane and 32 in the association), which sets most of the time.
+The figures below were measured on the sign-off outputs of the lane's run R21, the association's run R22 and
+the top's run S13. The engine needs `scan_en` 2,205.6 ps ahead of the tester's edge, set by a test enable pin in
+the association (`u_assoc/u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`). In both partitions `scan_en` reaches its pins through one chain of buffers
+(16 in the lane and 32 in the association), which sets most of the time.
 
-.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
+.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
    :header-rows: 1
 
    * - level
@@ -791,6 +788,13 @@ through one chain of buffers (16 in the lane and 32 in the association), which s
      - worst test enable pin
      - `scan_en` edge
      - scan flops / clock gates
+   * - daf_top
+     - the top's pins, through every partition instance
+     - 2,205.6
+     - `core_clk`, 10,000.0
+     - `u_assoc/u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`
+     - falling
+     - 23,877 / 257
    * - daf_lane
      - the lane's own pins
      - 811.2
@@ -815,7 +819,7 @@ the port registers. `core_rst_n` is bounded to one core period instead of being 
 shift mode every port keeps 40% of the 10 ns tester cycle on each side, so that a path from an input to an
 output (the core reset clearing `mrg_valid` and `det_ready`) fits in one cycle.
 
-.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S11: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
+.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S13: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - interface
@@ -946,7 +950,7 @@ The single lane constraint set is the two files `sdc/daf_lane_func.sdc` (functio
 `sdc/daf_lane_shift.sdc` (scan shift). Between them they hold the lane's clock (`core_clk`, 1,071.8 ps in
 func and 10,000 ps in shift), its uncertainty (32 ps setup, 8 ps hold), its derates and every port budget.
 The lane was built and signed off once with these files, and the same files and the same hardened lane
-serve all four instances in both orientations. Flat timing of the release run (F9: the whole hierarchy,
+serve all four instances in both orientations. Flat timing of the latest run (F11: the whole hierarchy,
 each instance linked to the lane's netlist and parasitics) gives each instance's worst slack, in ps,
 setup at SS and hold at FF:
 
@@ -962,27 +966,27 @@ setup at SS and hold at FF:
    * - `u_lane0`
      - R0
      - +40.2 / +9.4
-     - +4,742.6 / +9.4
-     - +130.4 / +87.4
-     - +81.9 / +21.3
+     - +4,747.5 / +9.4
+     - +63.4 / +133.4
+     - +169.5 / +33.9
    * - `u_lane1`
      - R0
-     - +40.2 / +9.4
-     - +4,739.6 / +9.4
-     - +162.5 / +73.4
-     - +15.8 / +96.9
+     - +40.3 / +9.4
+     - +4,737.3 / +9.4
+     - +66.4 / +113.3
+     - +18.9 / +114.2
    * - `u_lane2`
      - MX
      - +40.2 / +9.4
-     - +4,738.9 / +9.4
-     - +92.1 / +140.9
-     - +80.9 / +70.9
+     - +4,745.6 / +9.4
+     - +75.8 / +203.3
+     - +43.7 / +62.7
    * - `u_lane3`
      - R0
      - +40.2 / +9.4
-     - +4,747.8 / +9.4
-     - +132.4 / +110.2
-     - +102.6 / +87.4
+     - +4,748.6 / +9.4
+     - +67.9 / +100.5
+     - +160.3 / +71.7
 
 The port columns are for the functional mode; the budget table in the port budget notes gives them by port
 group.
@@ -990,10 +994,10 @@ group.
 Measured figures
 ----------------
 
-The release run (lane R18, association R19, top S11 on its routed database G20) gave the figures below. The
-lane and the association end SIGNOFF PASS, also with the release bars. The top ends SIGNOFF OPEN: 504 of
-the partitions' pins have slews over the 0.32 ns limit at SS on the top's unrepeated wires (the open item
-in the README), so the engine is not signed off.
+The latest runs (lane R21, association R22, top S13 on its routed database after the closing ECO rounds,
+G39) gave the figures below, with drops at SS. The lane and the association end SIGNOFF PASS. The top's
+sign-off passes every check but one: 502 of the partitions' pins have slews over the 0.32 ns limit at SS on
+the top's unrepeated wires (the open item in the README), so the engine is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1002,22 +1006,22 @@ in the README), so the engine is not signed off.
      - lane
      - association
      - top
-   * - static drop, VDD / VSS
-     - 0.45% / 0.44%
-     - 0.42% / 0.38%
-     - 2.18% / 2.18%, summed with a partition's own 2.63% at most
+   * - static drop at SS, VDD / VSS
+     - 0.56% / 0.55%
+     - 0.52% / 0.47%
+     - 2.02% / 1.85%, summed with a partition's own 2.58% at most
    * - mean clock latency behind the clock pin, SS
      - 259.6 ps
      - 300.1 ps
-     - 621.6 ps from `core_clk` to the registers
+     - 605.9 ps from `core_clk` to the registers
    * - port skew, SS (limit 53.6 ps)
      - 25.1 ps
      - 48.4 ps
-     - 25.5 ps
+     - 30.4 ps
    * - placed cells
      - 25,611
      - 42,579
-     - 29,012 of its own
+     - 29,515 of its own
 
 Hand-off views
 --------------
