@@ -1364,3 +1364,26 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,433
      - `closing_eco.rst`
+   * - F11
+     - all
+     - S13's top, lane R21, association R22
+     - flat timing, func and shift, at SS and FF: FLAT TIMING PASS
+     - +14.4 (top), +23.3 (association), +40.2 (lanes)
+     - 
+     - +3.3 (top, shift), +3.6 (top, func)
+     - 
+     - 
+     - 
+     - `closing_eco.rst`
+   * - S14
+     - `daf_top`
+     - 67d5e2d (G39's database, the six stale pending rows out)
+     - sign-off, 10 threads: SIGNOFF OPEN, 29 checks passed, electrical open (502 partition pins over the slew
+       limit at SS)
+     - +14.4
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,433
+     - `closing_eco.rst`

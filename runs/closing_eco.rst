@@ -169,4 +169,26 @@ open. Its figures:
      - 514,725 um
 
 The six stale rows were taken out of `signoff/pending` (67d5e2d) and the same database was signed off again
-(S14, 10 threads, into a folder of its own so that the project's checks could go on reading S13's).
+(S14, 10 threads, into a folder of its own so that the project's checks could go on reading S13's, 62 min with
+an own CI run beside it): SIGNOFF OPEN, 29 checks passed, electrical open (the same 502 pins), every figure as
+in S13.
+
+The project's checks on S13's outputs, each with its failing bad-input target run beside it (the tail of the
+signoff target, run by a script in the build folder after the sign-off, since the partitions' sign-off runs
+R21 and R22 of S12 stand):
+
+* `make LEVEL=daf_top scan-shift-final`: SCAN SHIFT PASS, 13 of 13 chains through the three final netlists;
+* `make LEVEL=daf_top check-final`: every item passes, 5 channels, the widest 12.00 um, SLVT 9.2% of 29,515
+  cells, the grid on M1, M2, M3, M5 to M9;
+* `make xcheck-final`: XCHECK NETLIST PASS;
+* `make ir-sum`: IR SUM PASS, the largest sum 2.5770% on VDD at `u_lane3` (the top's 2.0214% and the lane's
+  0.5556%);
+* `make check-notch`: NOTCH PASS;
+* `make scan-enable`: lane 811.2 ps, association 1,681.6 ps, the engine 2,205.6 ps ahead of the tester's
+  edge, at `u_assoc/u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`;
+* `make flat-timing` (F11, report-only off): FLAT TIMING PASS; func setup at SS lanes +40.2 ps, association
+  +23.3 ps, top +14.4 ps; hold at FF lanes +9.4 ps, association +6.3 ps, top +3.6 ps (shift +3.3 ps);
+* `make LEVEL=daf_top handoff`: the hand-off set written, with both modes' constraints (781 and 780 delays
+  with a reference pin).
+
+`make integration-tables` then wrote the integration notes' tables from S13, R21 and R22.
