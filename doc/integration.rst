@@ -216,7 +216,7 @@ a bus, so bits are not in numeric order. The exact position of every pin is in t
 Supply and static drop
 ----------------------
 
-Signals use M1 to M7. M7 also carries supply straps (0.288 um at a 5.4 um pitch for each pair) that land on
+Signals use M1 to M7. M7 also carries supply straps (0.288 um at a 2.7 um pitch for each pair) that land on
 the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.2 um pitch for each pair).
 The SoC feeds each rail at M9 pads on a 43.2 um grid, one 16 um pad over each point, and the analysis feeds
 the M9 strap under a pad at five points 3.2 um apart along it. No feed point lies in the notch.

@@ -457,8 +457,9 @@ the drops add. For IR each 256x64 SRAM draws 5 mW, each 128x64 register file 4 m
 At the top each partition instance draws its own run's power (SRAM figures plus logic at the workload's
 activity), so the top's share is judged with all the current that flows through its grid.
 
-The top's grid has M7 straps of 0.288 um at a 5.4 um pitch for each VDD and VSS pair, and M8 and M9 meshes of
-2 um straps, the widest the rules allow, at a 7.2 um pitch. The SoC feeds it at M9 points 43.2 um apart on each
+The top's grid has M7 straps of 0.288 um at a 2.7 um pitch for each VDD and VSS pair, and M8 and M9 meshes of
+2 um straps, the widest the rules allow, at a 7.2 um pitch. Where a row's rails end more than 4 um from an M5
+strap, beside a macro's halo or at the die's edge, an M5 strap crosses them there and lands on the M6 straps. The SoC feeds it at M9 points 43.2 um apart on each
 rail, VDD and VSS staggered by 21.6 um, each feed a 16 um pad over an M9 strap; the analysis feeds that strap at
 five points 3.2 um apart under the pad, and the integration notes repeat this pitch. A grid fed at every strap
 would show no drop and prove nothing. The core grid stops 1.56 um from a macro, inside the 2.16 um halo of its
