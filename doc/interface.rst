@@ -260,8 +260,8 @@ write of 1 to `COMMIT` copies the three into a commit register, which is held un
 raises a request to the core. The core copies the commit register into its own configuration when no list
 is open (between frames), or at once if none is, and acknowledges. `COMMIT` busy reads 1 from the write until
 the acknowledge has been seen and withdrawn, and then `IRQ_STATUS` bit 1 is set. A commit during a frame takes
-effect before the next frame starts. A list whose header is taken before `COMMIT` busy falls may use either
-configuration, and every later list uses the new one. The core clamps the range cell shift to 1 to 9 and the azimuth cell shift
+effect before the next frame starts. After a commit written while no list is open, a list whose header is taken
+before `COMMIT` busy falls may use either configuration, and every later list uses the new one. The core clamps the range cell shift to 1 to 9 and the azimuth cell shift
 to 1 to 6 when it takes them.
 
 Status. At the end of every merged list the core records the list's figures, and sends a snapshot to the fabric

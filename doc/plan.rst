@@ -353,7 +353,8 @@ with the candidate set delayed in simulation, the workload frame took 4,094 cycl
 latency check measures every query of the workload and auction runs (6 cycles in each). The price read-modify-write closes in three cycles, and an assertion in the association checks
 that two bids on one entry in consecutive cycles see each other.
 
-The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average.
+The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average. The
+4,096-cycle limit applies to every such frame, whatever its scene and the order of its records.
 The budget from the long-range header to the last merged beat, on the workload scene:
 
 .. list-table::
