@@ -28,7 +28,13 @@ module daf_assoc_price
   input  logic                        lookup_valid,
   input  logic [ID_BITS-1:0]          lookup_lid,
   output logic                        lookup_owned,    // valid the cycle after
-  output logic [ID_BITS-1:0]          lookup_owner
+  output logic [ID_BITS-1:0]          lookup_owner,
+  // ENTRY AFTER EACH BANK'S LATEST BID
+  output logic [3:0]                  known_valid,
+  output logic [3:0][7:0]             known_index,
+  output logic [3:0]                  known_owned,
+  output logic [3:0][COST_BITS-1:0]   known_cost,
+  output logic [3:0][ID_BITS-1:0]     known_owner
 );
 
   localparam int BANKS = 4;
@@ -172,6 +178,11 @@ module daf_assoc_price
       .lookup_index    (lookup_index),
       .lookup_owned    (bank_owned[b]),
       .lookup_owner    (bank_owner[b]),
+      .known_valid     (known_valid[b]),
+      .known_index     (known_index[b]),
+      .known_owned     (known_owned[b]),
+      .known_cost      (known_cost[b]),
+      .known_owner     (known_owner[b]),
       .write_valid     (write_valid[b]),
       .write_win       (write_win[b]),
       .write_displaced (write_displaced[b]),

@@ -14,6 +14,11 @@ module daf_assoc_select
   input  logic [CANDIDATES-1:0][ID_BITS-1:0]    lid,
   input  logic [CANDIDATES-1:0][COST_BITS-1:0]  cost,
   input  logic [KEY_BITS-1:0]                   floor_key,       // rebid floor (cost, long id)
+  input  logic [3:0]                            known_valid,     // entry after each bank's latest bid
+  input  logic [3:0][7:0]                       known_index,
+  input  logic [3:0]                            known_owned,
+  input  logic [3:0][COST_BITS-1:0]             known_cost,
+  input  logic [3:0][ID_BITS-1:0]               known_owner,
   output logic                                  bid_valid,
   output logic                                  bid_found,
   output logic [ID_BITS-1:0]                    bid_sid,
@@ -32,6 +37,32 @@ module daf_assoc_select
   localparam int FIRST_OUTPUTS = PADDED >> 1;
   localparam int SECOND_OUTPUTS = FIRST_OUTPUTS >> SECOND_LEVELS;
 
+  // KNOWN LOSSES
+  // A candidate whose entry a bank has just shown held by a cheaper (cost, short id) would lose its bid,
+  // and prices only fall, so it is dropped from the set as if it had been bid on and lost. Costs are
+  // compared on their low byte when both lie below 256, and a cost from 256 up is beaten by a held cost
+  // below it. Any other pair keeps its candidate, which the bid then settles.
+  localparam int LOW_BITS = 8;
+
+  logic [3:0]                       sid_above;
+  logic [3:0]                       known_low;
+  logic [CANDIDATES-1:0]            beaten;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      sid_above[b] = query_sid > known_owner[b];
+      known_low[b] = known_valid[b] && known_owned[b] && known_cost[b][COST_BITS-1:LOW_BITS] == '0;
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      logic [1:0] bank;
+      logic       high;
+      bank = lid[i][1:0];
+      high = cost[i][COST_BITS-1:LOW_BITS] != '0;
+      beaten[i] = known_low[bank] && known_index[bank] == lid[i][ID_BITS-1:2]
+               && (high || {cost[i][LOW_BITS-1:0], sid_above[bank]} > {known_cost[bank][LOW_BITS-1:0], 1'b0});
+    end
+  end
+
   // FLOOR AND FIRST LEVEL
   logic [PADDED-1:0]                found;
   logic [PADDED-1:0][KEY_BITS-1:0]  key;
@@ -45,7 +76,7 @@ module daf_assoc_select
     key = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       key[i] = {cost[i], lid[i]};
-      found[i] = hit[i] && (!query_rebid || key[i] > floor_key);
+      found[i] = hit[i] && (!query_rebid || key[i] > floor_key) && !beaten[i];
     end
   end
 

@@ -6,6 +6,9 @@ CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
 UTILIZATION := 0.52
+# The outline of RTL freeze (runs R18, R19), which the top's floorplan holds. The known-loss check and
+# the displacement stack of the frame-rate repair came after it, so the start lies above 52%.
+CORE_SIZE := 117.936 118.800
 CORE_MARGIN := 1.08
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6

@@ -17,10 +17,14 @@ foreach inst [$block getInsts] {
 }
 
 # A square core. Sizes snap to 0.432 um across (sites and M5 tracks) and 2.16 um up (rows
-# and M4 tracks).
-set core_area [expr {$area / $::env(UTILIZATION)}]
-set core_width [expr {0.432 * round(sqrt($core_area) / 0.432)}]
-set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
+# and M4 tracks). A given core size holds an outline fixed at RTL freeze.
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {$area / $::env(UTILIZATION)}]
+  set core_width [expr {0.432 * round(sqrt($core_area) / 0.432)}]
+  set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -32,8 +36,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-puts [format "cell and macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $area $core_width $core_height $die_width $die_height]
+puts [format "cell and macro area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $area $core_width $core_height $die_width $die_height [expr {100.0 * $area / ($core_width * $core_height)}]]
 
 # REGISTER FILES
 # The four price banks stand in a row at the centre, bank 0 to the west, between the
