@@ -424,7 +424,7 @@ budget-table-bad:
 # and goes on while the top is built.
 SIGNOFF_THREADS ?= 8
 LANE_THREADS ?= 6
-ASSOC_THREADS ?= 4
+ASSOC_THREADS ?= 8
 TOP_THREADS ?= 12
 
 signoff:
