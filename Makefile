@@ -529,8 +529,9 @@ latency-bad:
 	  >build/latency/bad/verdict.txt; status=$$?; cat build/latency/bad/verdict.txt; \
 	  test $$status -eq 1 && grep -q '^LATENCY FAIL: worst query latency' build/latency/bad/verdict.txt
 
-# Frames of 1,024 against 1,024 records at four gated candidates a query, each within 4,096 cycles. The run
-# stays out of the sign-off bench while four of its five frames miss the limit.
+# Frames of 1,024 against 1,024 records at four gated candidates a query, each within 4,096 cycles: the frames,
+# frames_spread and frames_sorted cases in one run. The run stays out of the sign-off bench while frames of
+# the first two miss the limit.
 frames:
 	scripts/check_frames.sh
 

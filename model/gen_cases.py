@@ -255,11 +255,11 @@ def vehicle_points(rng, count):
     return points[:count]
 
 
-def road_scene(rng):
+def road_scene(rng, moving_vehicles=MOVING_VEHICLES):
     targets = []
 
     # traffic in four lanes, two each way
-    for _ in range(MOVING_VEHICLES):
+    for _ in range(moving_vehicles):
         lane = rng.choice((-5.25, -1.75, 1.75, 5.25))
         speed = rng.uniform(9.0, 19.0) * (1 if lane < 3 else -1)
         targets.append(Target(rng.uniform(6.0, TRAFFIC_RANGE), lane + rng.uniform(-0.4, 0.4), speed,
@@ -1015,6 +1015,117 @@ def frames_case(rng):
     return case
 
 
+# SPREAD FRAMES AT THE THROUGHPUT LIMIT
+# The cluster frame with its long ids spread over the clusters, and the shared frame with every far long in
+# lane 0, so that ingest takes one beat in two cycles.
+
+def spread_record(r, a):
+    return record(r, a=a, snr=0)
+
+
+def spread_cluster(member):
+    return 16 * (member % 2) + 32 * (member >> 5) + (member >> 1) % 16
+
+
+def spread_cluster_frame(steps):
+    cells = [(2 * (cluster % 16) + (cluster >> 4) % 2, 2 * (cluster >> 4)) for cluster in range(256)]
+    longs = []
+    for index in range(4):
+        for member in range(256):
+            range_cell, azimuth_cell = cells[spread_cluster(member)]
+            longs.append(spread_record(64 * range_cell + 24 + 8 * index, 32 * azimuth_cell + 16 - 1024))
+    shorts = [spread_record(64 * range_cell + 22 - 4 * step, 32 * azimuth_cell + 16 - 1024)
+              for range_cell, azimuth_cell in cells for step in steps]
+    return longs, shorts
+
+
+def spread_shared_frame(order, rng):
+    azimuth = 32 * SHARED_AZIMUTH_CELL + 16 - 1024
+    longs = [spread_record(64 * SHARED_RANGE_CELL + 24 + 8 * index, azimuth) for index in range(4)]
+    longs += [spread_record(64 * (100 + 2 * (far % 64)) + 24, 32 * 2 * (far >> 6) + 16 - 1024)
+              for far in range(RECORDS - 4)]
+
+    if order == "random":
+        steps = [index % 12 for index in range(RECORDS)]
+        rng.shuffle(steps)
+    elif order == "farthest":
+        steps = [11 - 12 * index // RECORDS for index in range(RECORDS)]
+    else:
+        steps = [12 * index // RECORDS for index in range(RECORDS)]
+    shorts = [spread_record(64 * SHARED_RANGE_CELL + 22 - step, azimuth) for step in steps]
+    return longs, shorts
+
+
+def frames_spread_case(rng):
+    config = FRAMES_CONFIG
+    scenes = [spread_cluster_frame((3, 2, 1, 0)) for _ in range(3)] + [spread_cluster_frame((0, 1, 2, 3))]
+    scenes += [spread_shared_frame(order, rng) for order in ("random", "farthest", "nearest")]
+    beats = []
+    for number, (longs, shorts) in enumerate(scenes):
+        assert len(longs) == len(shorts) == RECORDS
+        lanes = [lane_of(detection, config) for detection in longs]
+        if number < 4:
+            assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        else:
+            assert set(lanes[4:]) == {0}
+        beats += frame(longs, shorts)
+
+    case = Case("frames_spread", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 7
+    for number, merged in enumerate(lists):
+        per_short = Counter(short_id for _, short_id, _ in merged.pairs)
+        assert merged.gated == 4 * RECORDS
+        assert all(per_short[short_id] == 4 for short_id in range(RECORDS))
+        if number < 4:
+            assert all(spread_cluster(long_id % 256) == short_id // 4 for _, short_id, long_id in merged.pairs)
+            assert merged.overflow == 0
+            assert (merged.fused, bids(merged)) == (RECORDS, 2560), number
+        else:
+            # The far longs of the shared bucket come after the four shared ones and overflow.
+            assert merged.overflow == 4
+            assert (merged.fused, bids(merged)) == (4, 4090), number
+    return case
+
+
+# SORTED FRAMES AT THE THROUGHPUT LIMIT
+# Road frames with the shorts sent farthest first and the longs nearest first. Fewer moving vehicles than the
+# workload's give about four gated candidates a query on this scene at the default gate.
+SORTED_MOVING_VEHICLES = 16
+SORTED_FRAMES = 3
+
+
+def range_sorted(beats, kind, descending):
+    header = Header.unpack(beats[0].data)
+    words = [word for beat in beats[1:] for word in (beat.data & (1 << 64) - 1, beat.data >> 64)]
+    records = [Detection.unpack(word) for word in words[:header.count]]
+    records.sort(key=lambda detection: detection.r, reverse=descending)
+    return sub_frame(kind, records, header.speed, header.yaw, header.interval)
+
+
+def frames_sorted_case(rng):
+    targets = road_scene(rng, SORTED_MOVING_VEHICLES)
+    road, _ = road_frames(rng, SORTED_FRAMES, RECORDS, RECORDS, targets=targets)
+    sub_frame_beats = 1 + RECORDS // 2
+    beats = []
+    for start in range(0, len(road), 2 * sub_frame_beats):
+        beats += range_sorted(road[start:start + sub_frame_beats], HEADER_LONG, False)
+        beats += range_sorted(road[start + sub_frame_beats:start + 2 * sub_frame_beats], HEADER_SHORT, True)
+    assert len(beats) == len(road)
+
+    case = Case("frames_sorted", beats)
+    lists = run_engine([beat.as_tuple() for beat in beats], case.config)
+    unsorted = run_engine([beat.as_tuple() for beat in road], case.config)
+    assert len(lists) == SORTED_FRAMES
+    for merged, original in zip(lists, unsorted):
+        assert merged.longs == merged.shorts == RECORDS
+        assert 3.9 <= merged.gated / RECORDS <= 4.2, merged.gated
+        assert merged.overflow == original.overflow
+        assert 400 <= merged.overflow <= 500 and 450 <= merged.fused <= 550, (merged.overflow, merged.fused)
+        assert 2300 <= bids(merged) <= 2600, bids(merged)
+    return case
+
+
 # DENSE FRAMES AT THE THROUGHPUT LIMIT
 # The same size and mean density, with every gated candidate in 16 clusters of 16 shorts against 16 longs. A
 # range and azimuth weight of 15 leaves only the velocity term, so the 256 costs of a cluster all differ.
@@ -1087,7 +1198,8 @@ def frames_dense_case(rng):
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
-                 datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case)
+                 datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case, frames_spread_case,
+                 frames_sorted_case)
 
 
 def case_random(builder):

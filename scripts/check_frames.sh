@@ -13,7 +13,12 @@ fail() {
   exit 2
 }
 
-[ -f "$cases/$run.meta.hex" ] || fail "no $cases/$run.meta.hex"
+# The frames run plays three cases in turn, and every one must be present and played.
+chain=$run
+[ "$run" = frames ] && chain="frames frames_spread frames_sorted"
+for name in $chain; do
+  [ -f "$cases/$name.meta.hex" ] || fail "no $cases/$name.meta.hex"
+done
 
 # SRAM MODELS
 # The kit's model ORs write data into the old word, so each run takes a copy that writes the word.
@@ -57,8 +62,12 @@ if [ -z "$figure" ] && grep -q 'BENCH FAIL' "$log"; then
   exit 1
 fi
 [ -n "$figure" ] || fail "$run: no FIGURE frame_cycles line in $log"
+for name in $chain; do
+  grep -q "^case $name: [0-9]* beats, " "$log" || fail "$run: case $name was not played"
+done
 frames=$(grep -c -E '^frame [0-9]+: [0-9]+ cycles, STS_CYCLES [0-9]+, rebid queries [0-9]+' "$log")
-lists=$(sed -n 's/^case [a-z_]*: [0-9]* beats, \([0-9]*\) lists,.*/\1/p' "$log")
+lists=$(sed -n 's/^case [a-z_]*: [0-9]* beats, \([0-9]*\) lists,.*/\1/p' "$log" \
+  | awk '{ total += $1 } END { print total }')
 [ "$frames" -gt 0 ] && [ "$frames" = "$lists" ] || fail "$run: $frames frame lines for ${lists:-no} lists"
 echo "FIGURE frame_cycles $figure"
 

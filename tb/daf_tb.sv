@@ -698,11 +698,12 @@ module daf_tb;
   endtask
 
   // Each frame's snapshot is read while the next frame runs. A list takes thousands of cycles and a snapshot
-  // crosses in a few, so STS_FRAMES read again after the figures shows that they belong to this frame.
+  // crosses in a few, so STS_FRAMES read again after the figures shows that they belong to this frame. The
+  // figures are kept by list number since the core reset, across the cases of a run.
   int frame_status_cycles [$];
   logic [31:0] frame_status_assoc [$];
 
-  task automatic read_frame_status(input int lists);
+  task automatic read_frame_status(input int earlier, input int lists);
     logic [31:0] frames;
     logic [31:0] cycles;
     logic [31:0] assoc;
@@ -714,34 +715,37 @@ module daf_tb;
       do begin
         u_ahb.read(REG_STS_FRAMES, frames);
         polls++;
-        if (polls > POLL_LIMIT) fail($sformatf("STS_FRAMES reads %0d after list %0d ended", frames[15:0], i));
-      end while (frames[15:0] < 16'(i + 1));
+        if (polls > POLL_LIMIT) begin
+          fail($sformatf("STS_FRAMES reads %0d after list %0d ended", frames[15:0], earlier + i));
+        end
+      end while (frames[15:0] < 16'(earlier + i + 1));
       u_ahb.read(REG_STS_CYCLES, cycles);
       u_ahb.read(REG_STS_ASSOC, assoc);
       u_ahb.read(REG_STS_FRAMES, again);
-      if (frames[15:0] != 16'(i + 1) || again[15:0] != 16'(i + 1)) begin
-        fail($sformatf("status of frame %0d not read before the next snapshot (STS_FRAMES %0d, then %0d)", i,
-                       frames[15:0], again[15:0]));
+      if (frames[15:0] != 16'(earlier + i + 1) || again[15:0] != 16'(earlier + i + 1)) begin
+        fail($sformatf("status of frame %0d not read before the next snapshot (STS_FRAMES %0d, then %0d)",
+                       earlier + i, frames[15:0], again[15:0]));
       end
       frame_status_cycles.push_back(int'(cycles[15:0]));
       frame_status_assoc.push_back(assoc);
     end
   endtask
 
-  task automatic run_workload();
-    longint cycles;
-    longint largest;
-    logic [31:0] value;
-    int short_count;
+  // Plays the loaded case as back-to-back frames and prints each frame's figures, numbered from the start of
+  // the run. Returns the largest frame, the number of status figures that differ and the last frame's cycles.
+  task automatic play_frames(output longint largest, output int status_faults, output longint cycles);
+    int earlier;
     int lists;
     int fused;
-    int status_faults;
+    earlier = u_monitor.end_cycles.size();
+    if (frame_status_cycles.size() != earlier) fail($sformatf("%0d frame snapshots for %0d earlier lists",
+                                                              frame_status_cycles.size(), earlier));
     fork
       begin
         send_stimulus(0, beats);
         wait_lists(int'(meta[1]));
       end
-      read_frame_status(int'(meta[1]));
+      read_frame_status(earlier, int'(meta[1]));
     join
     check_status(1'b1);
 
@@ -751,10 +755,10 @@ module daf_tb;
     largest = 0;
     cycles = 0;
     status_faults = 0;
-    for (int i = 0; i < lists; i++) begin
+    for (int i = earlier; i < lists; i++) begin
       cycles = u_monitor.end_cycles[i] - long_header_cycles[i] + 1;
       fused = 0;
-      for (int j = u_monitor.list_first[i]; j < u_monitor.list_first[i + 1]; j++) begin
+      for (int j = u_monitor.list_first[i - earlier]; j < u_monitor.list_first[i - earlier + 1]; j++) begin
         if (u_monitor.expected[j][65:64] == KIND_FUSED) fused++;
       end
       $display("frame %0d: %0d cycles, STS_CYCLES %0d, rebid queries %0d, fused %0d", i, cycles,
@@ -769,8 +773,12 @@ module daf_tb;
       end
       if (cycles > largest) largest = cycles;
     end
-    $display("FIGURE frame_cycles %0d", largest);
-    if (status_faults > 0) fail($sformatf("%0d frame status figures differ", status_faults));
+  endtask
+
+  // The last frame's cycle count, and the gated candidates and overflow of the last list.
+  task automatic frames_summary(input longint cycles);
+    logic [31:0] value;
+    int short_count;
     read_expect(REG_STS_CYCLES, 32'(cycles), "STS_CYCLES of the last frame");
 
     short_count = 0;
@@ -782,6 +790,50 @@ module daf_tb;
              real'(value[15:0]) / real'(short_count > 0 ? short_count : 1), value[15:0], short_count);
     u_ahb.read(REG_STS_OVERFLOW, value);
     $display("overflow records: %0d", value[10:0]);
+  endtask
+
+  task automatic run_workload();
+    longint largest;
+    longint cycles;
+    int status_faults;
+    play_frames(largest, status_faults, cycles);
+    $display("FIGURE frame_cycles %0d", largest);
+    if (status_faults > 0) fail($sformatf("%0d frame status figures differ", status_faults));
+    frames_summary(cycles);
+    if (largest > FRAME_CYCLE_LIMIT) fail($sformatf("frame_cycles %0d above %0d", largest, FRAME_CYCLE_LIMIT));
+  endtask
+
+  // The next case of a chained run, on its own configuration. No core reset lies between the cases, so the
+  // input errors counted so far stay in STS_FRAMES.
+  task automatic chain_case(input string name);
+    int lists;
+    int errors;
+    int list_errors;
+    walk_stimulus(beats, lists, errors, list_errors);
+    carried_errors += list_errors;
+    load_case(name);
+    commit(meta[3], meta[4], meta[5]);
+  endtask
+
+  // Every frame of the three cases is judged by the same limit, and the figure is the largest of them all.
+  // A case that misses the limit does not stop the run, so every frame is printed.
+  string frames_chain [0:2] = '{"frames", "frames_spread", "frames_sorted"};
+
+  task automatic run_frames();
+    longint largest;
+    longint case_largest;
+    longint cycles;
+    int status_faults;
+    largest = 0;
+    foreach (frames_chain[k]) begin
+      if (k > 0) chain_case(frames_chain[k]);
+      play_frames(case_largest, status_faults, cycles);
+      if (status_faults > 0) fail($sformatf("%s: %0d frame status figures differ", frames_chain[k], status_faults));
+      frames_summary(cycles);
+      $display("%s: largest frame %0d cycles", frames_chain[k], case_largest);
+      if (case_largest > largest) largest = case_largest;
+    end
+    $display("FIGURE frame_cycles %0d", largest);
     if (largest > FRAME_CYCLE_LIMIT) fail($sformatf("frame_cycles %0d above %0d", largest, FRAME_CYCLE_LIMIT));
   endtask
 
@@ -1228,7 +1280,8 @@ module daf_tb;
     irq_checks();
 
     case (test)
-      "workload", "frames", "frames_dense": run_workload();
+      "workload", "frames_dense": run_workload();
+      "frames": run_frames();
       "stalls": run_stalls();
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
