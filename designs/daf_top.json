@@ -80,7 +80,6 @@
       "+test=overflow",
       "+test=auction",
       "+test=merge",
-      "+test=empty",
       "+test=order",
       "+test=stalls +seed=1",
       "+test=core_reset",

@@ -52,9 +52,9 @@ reset cut off is not in the expected file, and the bench drops it as a consumer 
 Runs
 ----
 
-The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. `frames` and
-`frames_dense` run outside it (`make frames`, `make frames-dense`), since they fail on the present design.
-Each run names the review cases it covers.
+The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
+the eleven runs below from `workload` to `error_irq`. `frames` and `frames_dense` run outside it (`make frames`,
+`make frames-dense`), since they fail on the present design. Each run names the review cases it covers.
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +80,11 @@ Each run names the review cases it covers.
        then the `datapath` case (costs at the saturation edge in each way, six inserts into every bucket
        index, losers whose second candidate is owned, so no rebid may be counted) and the `saturation` case
        (saturated candidates under a gate of 65,535, ordered by long id)
-   * - `empty`
-     - empty short list against a stored long list, both lists empty, single-detection sub-frames
    * - `order`
      - two long-range lists in a row, a short-range list with no stored long list, two short-range lists
-       after one long list, a count that disagrees with `det_last`, and `det_first` inside a sub-frame
+       after one long list, a count that disagrees with `det_last`, and `det_first` inside a sub-frame. Then
+       the `empty` case without a reset: an empty short list against a stored long list, both lists empty,
+       single-detection sub-frames
    * - `stalls`
      - random gaps on `det_valid` and random `mrg_ready`, from a seed
    * - `core_reset`

@@ -837,6 +837,13 @@ module daf_tb;
     if (largest > FRAME_CYCLE_LIMIT) fail($sformatf("frame_cycles %0d above %0d", largest, FRAME_CYCLE_LIMIT));
   endtask
 
+  // The empty case follows the order case without a reset: empty sub-frames and single detections.
+  task automatic run_order();
+    run_plain();
+    chain_case("empty");
+    run_plain();
+  endtask
+
   // The distance case follows the merge case without a reset: costs at and around the gate in every lane
   // and way, from an alias 32 cells away and from terms whose carry-save sum carries into bit 10.
   task automatic run_merge();
@@ -1282,6 +1289,7 @@ module daf_tb;
     case (test)
       "workload", "frames_dense": run_workload();
       "frames": run_frames();
+      "order": run_order();
       "stalls": run_stalls();
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
