@@ -53,7 +53,8 @@ long-range sub-frame followed by a short-range one, and it produces one merged l
    long-only record of the list being built (the output holds its latest beat, up to two records, until the
    list's next record or its end). We call this overflow.
 2. Short-range ingest and queries. Record j gets the short id j. It is corrected, written to staging, and
-   issued as a query. The auction runs while the records arrive, and ends when the last bid has settled.
+   issued as a query. The auction runs while the records arrive, and ends when every reservation is back at
+   the top (interface note), so no short waits in a retry context, the stack or the rebid queue.
 3. Scan and merge. Every hash bucket is read. Each stored long record that has an owner is fused with the
    owner's short record and emitted as fused, and the short is marked. Every other stored long record is
    emitted as long-only.
@@ -169,16 +170,27 @@ it by deferred acceptance:
   long id).
 * A rebid is a fresh query of the short, with its record read back from staging, that considers only
   candidates above its floor in (cost, long id) order. Prices only fall, so no skipped candidate could be won.
-* A short with no candidate above its floor stays unmatched.
+* A candidate whose price entry is known to be held by a lower (cost, short id) is dropped from the set
+  before the bid, for the same reason: the bid would lose.
+* A short with no candidate left above its floor stays unmatched.
 
 The price table has 1,024 entries of 32 bits: owner 9:0, cost 25:10, valid 26, zeros above. Entry of long id
 n: bank n mod 4, word n >> 3, half (n >> 2) mod 2, written by the write mask. It is cleared at the start of
-every long-range sub-frame, which takes 128 cycles on the write ports, hidden under ingest.
+every long-range sub-frame, which takes 128 cycles on the write ports, hidden under ingest. Queries wait for
+its end (`ctl_ready`), also after a long-range list too short to hide it.
 
 The price table is four read-modify-write pipelines, one per bank, and each takes at most one bid a cycle.
 The loop is three cycles: read address, read data compared with the bid after the bypass of the writes in
 flight, write. Two bids on one entry always meet in one bank's pipeline, so a bid on an entry that the two
 bids before it wrote sees their results.
+
+Each bank keeps the entry that its latest bid left, won or lost, with the entry's index, and forgets it while
+the table is cleared. The selection drops a candidate whose long id is that entry's and whose (cost, short id)
+lies above the entry's (cost, owner). Costs are compared on their low eight bits when both lie below 256, and a
+candidate cost of 256 or more is dropped against a held cost below 256. Any other candidate is kept and its
+bid settles it. The entry can only be older than the bank's present state, and prices only fall, so a
+dropped candidate is one that would have lost. The drop serves throughput only: four longs gated by every
+short, for example, cost most shorts one query and no bid once the four owners are cheap.
 
 Two sources bid. The selection keeps the two cheapest candidates above the floor of each arriving set. The
 first bid goes to its bank at once. A loser keeps its second candidate in one of `RETRY_CONTEXTS` retry contexts
@@ -189,9 +201,21 @@ their last lost or held object. Holding one candidate rather than the whole set 
 bits. At most two outcomes arise in a cycle (a first bid or an empty candidate set, and a
 retry), so the rebid queue takes up to two entries a cycle. Returned reservations are counted in the
 association and leave one a cycle on `rbd_credit`. The queue holds `REBID_SLOTS` entries, as many as there are
-reservations, so it can never overflow. The number of bids in a
-list does not depend on the schedule (each short bids on exactly the candidates it prefers to its final
-object), so the two sources serve throughput only.
+reservations, so it can never overflow.
+
+The first-bid outcomes reach the queue through a stack of four entries. Owners displaced one after another by
+ever cheaper first bids (shorts of one cluster sent farthest first) then bid again cheapest first, and the
+later ones lose to it instead of displacing it. While results of new queries (tag 1) arrive, the top of the
+stack goes to the queue once two cycles have passed since the latest push. Once no such result has arrived
+for three cycles, the top goes at once. Either way the stack sends one entry a cycle. A push onto a full
+stack sends the oldest entry to the queue instead, so the queue still takes at most two entries a cycle
+(that one and a retry outcome). Every entry of the stack holds its reservation, so the queue's bound and the
+deadlock rule stand, and the auction has not settled while the stack holds an entry.
+
+Neither the drop nor the stack changes the matching, which is the stable matching of the order above. In any
+deferred acceptance a short bids on exactly the candidates it prefers to its final object, so each bid of the
+engine is one of the model's, and a dropped candidate is never bid on. The engine's rebid queries depend on
+the schedule. Neither count is compared with the model.
 
 The rebid queue and the reservation rule of the interface note keep the auction free of deadlock: a new query
 is issued only with a reservation, and every short that waits in a retry context or for a rebid holds one.
@@ -355,7 +379,7 @@ that two bids on one entry in consecutive cycles see each other.
 
 The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average. The
 4,096-cycle limit applies to every such frame, whatever its scene and the order of its records.
-The budget from the long-range header to the last merged beat, on the workload scene:
+The budget from the long-range header to the last merged beat, as measured on the workload scene:
 
 .. list-table::
    :header-rows: 1
@@ -363,37 +387,38 @@ The budget from the long-range header to the last merged beat, on the workload s
    * - phase
      - cycles
    * - long-range header and 512 data beats, one insert a lane a cycle
-     - 513 to 1,024
+     - 513 to 1,024 (workload 643 to 665)
    * - price table clear
      - hidden under ingest
    * - short-range header and 1,024 queries at one a cycle
      - 1,025
-   * - rebid queries (displaced owners, and losers that find no retry context)
-     - about 350 to 600
-   * - auction tail (a last short that loses every candidate from its context)
-     - about 60
+   * - rebid queries (displaced owners, and losers with a third candidate or no free retry context)
+     - about 730 to 830
+   * - auction tail (the last rebids and retries)
+     - about 60 to 90
    * - scan and merge, one record a cycle
-     - about 600 to 900
-   * - drain of about 500 unmatched shorts, two a beat
-     - about 260
+     - about 900 to 930
+   * - flag pass, drain of about 500 unmatched shorts two a beat, and the last beats
+     - about 430 to 450
    * - total
-     - about 3,100 to 3,900, against 4,096
+     - about 3,810 to 3,920, against 4,096
 
 On the workload scene the model finds about 2,500 bids, 1,700 losses, 350 displacements and 500 matched shorts
-a list. The number of bids and the matching do not depend on the schedule; the rebid count does, so the
-`STS_ASSOC` rebid figure is a measurement and is not compared with the model.
+a list, and the engine issues about 730 to 830 rebid queries. The `STS_ASSOC` rebid figure is a measurement
+and is not compared with the model.
 
-The rebid count also depends on the scene and on the order of the records, and the design does not bound it.
-Every displaced owner, and every loser that finds no free retry context, is queried again through the
-dispatcher, in the one query slot a cycle that new queries use. Frames of the same size and density therefore
-miss the limit: 256 clusters of four shorts and four longs with the shorts farthest first take 4,238 cycles
-with 1,536 rebid queries, four longs gated by every short take up to 4,409 (bench run `frames`), and 16
-clusters of 16 shorts against 16 longs, shorts worst first, take 5,416 with 1,920 rebid queries (bench run
-`frames_dense`). The 4,096-cycle limit is met on the workload scene only. No engine whose price table takes
-one bid a bank a cycle can meet it for every frame of this size and density: four longs of ids 0, 4, 8 and 12
-in one bucket, gated by all 1,024 shorts, give 4,090 bids (a count that does not depend on the schedule), all
-in bank 0, so the auction cannot settle before about cycle 4,620, and the 1,024 stored longs still leave at
-two a beat after it.
+Every displaced owner, every loser with a third candidate or without a free retry context, is queried again
+in the one query slot a cycle that new queries use, so the frame grows with the rebid queries. The known-loss
+drop removes the queries of shorts whose candidates are all held by cheaper owners, and the stack removes the
+displacement chains of shorts that arrive in falling cost order within a cluster. The bench run `frames`
+holds frames of the workload's size and mean density built against both: clusters of four shorts and four
+longs in either order, four longs gated by every short in three orders, and radar frames with the shorts
+sorted by falling range. Each takes at most 4,096 cycles.
+
+The limit is missed for one class of frame: shorts that all gate the same group of longs at distinct costs
+and arrive in falling cost order over the whole group, so that every short displaces the owner before it
+and each displaced owner needs a rebid query for every object it then loses. 16 clusters of 16 shorts
+against 16 longs take up to 5,033 cycles (bench run `frames_dense`), with about 1,500 rebid queries.
 
 Floorplan
 ---------
