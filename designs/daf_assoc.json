@@ -69,13 +69,13 @@
       "+test=overflow",
       "+test=auction",
       "+test=merge",
-      "+test=empty",
       "+test=order",
       "+test=stalls +seed=1",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_length +seed=1",
-      "+test=config"
+      "+test=config",
+      "+test=frames"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,7 +86,8 @@
       "+test=fabric_reset",
       "+test=reset_length +seed=1",
       "+test=config",
-      "+test=error_irq"
+      "+test=error_irq",
+      "+test=frames"
     ],
     "timescale": "1ns/1ps"
   },

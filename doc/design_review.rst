@@ -125,8 +125,9 @@ and the test or run that covers it. No requirement was eased.
      - stated in the specification; the bench does not compare it with the model
      - bench run `workload`
 
-The fault below was found after RTL freeze by bench runs, not by a review. Its fix changes the architecture
-and will get the same review.
+The fault below was found after RTL freeze by bench runs, not by a review. Its fix, a change to the auction,
+was then reviewed as the plan was, by reviewers who got only the requirements and the changed specification,
+and the faults they showed follow it.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +138,65 @@ and will get the same review.
      - fix
      - covered by
    * - Frames of 1,024 against 1,024 records at four gated candidates a query in which later shorts displace
-       earlier owners: 256 clusters of four shorts and four longs, shorts farthest first, take 4,238 cycles
-       with 1,536 rebid queries, four longs gated by every short up to 4,409, and 16 clusters of 16 shorts
-       against 16 longs 5,416 with 1,920 rebid queries. The budget's 350 to 600
-       rebid queries are the workload scene's, and nothing bounds them
+       earlier owners: 256 clusters of four shorts and four longs, shorts farthest first, took 4,238 cycles
+       with 1,536 rebid queries, and four longs gated by every short, with the far longs in one lane, up to
+       4,725. Every displaced owner and every loser with a third candidate is queried again in the one query
+       slot a cycle, and nothing bounded their number
      - blocker
-     - open, with the requirement's owner: no engine whose price table takes one bid a bank a cycle meets the
-       limit for every such frame (four longs of one bucket in one bank, gated by every short, give 4,090 bids
-       in that bank). Fewer rebid queries and the drain beside the scan would bring the frames above within the
-       limit
-     - `make frames` and `make frames-dense` (both fail, listed in `signoff/pending`)
+     - each bank keeps the entry its latest bid left, and the selection drops a candidate that entry shows held
+       by a lower (cost, short id), so shorts whose candidates are all held by cheaper owners cost one query
+       and no bid; first-bid outcomes pass a four-entry stack, so owners displaced in falling cost order bid
+       again cheapest first. The specification states the class that still misses
+     - bench run `frames` in the sign-off bench of every level (15 frames, each within 4,096 cycles)
+   * - Four longs of one bank (ids 0, 4, 8 and 12) gated by every short: a bank keeps one entry, so each query
+       drops at most one candidate, retries on bank 0 starve behind first bids, and about every short needs a
+       rebid query
+     - blocker
+     - none within the outline: four kept entries a bank would take four times the candidate compares (64
+       against 16) in an association already above its starting utilization. Listed as a class that misses
+       the limit
+     - `make frames-dense` (outside the sign-off bench; listed in `signoff/pending`)
+   * - Shorts sent in falling cost order over one group of longs (16 clusters of 16 against 16) still need a
+       rebid query for every object a displaced owner then loses
+     - blocker
+     - none found that fits the outline. Listed as a class that misses the limit
+     - `make frames-dense`
+   * - All longs in lane-0 cells, four a cell, with each cell's four shorts sent farthest first: ingest takes
+       1,025 cycles, and a stack under pushes in three of every four cycles sends most entries oldest first
+     - serious
+     - none beyond the stack. Listed as a class that misses the limit
+     - `make frames-dense`
+   * - The stack's rules left open a push onto a full stack in a cycle with a pop (three queue writes), the
+       pop rate, and which results count as new queries
+     - serious
+     - a push onto a full stack sends the oldest entry and pops nothing; the top leaves one a cycle once aged
+       or once no tag 1 result has come for three cycles
+     - bench run `frames` (the stack fills in the cluster frames); queue overflow assertion
+   * - The plan ended the auction at the last settled bid, which would scan while displaced owners wait in the
+       stack
+     - serious
+     - the auction ends when every reservation is back at the top, as the interface note has it, and stack
+       entries hold theirs
+     - bench run `frames`; the top's settle rule (reservations back) is unchanged
+   * - The plan did not order the price table's clear before the first query, so a short long-range list
+       could let a bid, and a kept entry, see the previous list's owners
+     - serious
+     - queries wait for `ctl_ready`, and the kept entries are forgotten while the clear runs (both as built;
+       the plan now says so)
+     - bench run `order` with the `empty` case (single-detection sub-frames)
+   * - The budget's scan and drain rows could not be derived from the stated rates, and its rows did not add
+       up to its total
+     - serious
+     - rows restated from the measured phases: the scan is bound by its credit loop at about 3.5 cycles a
+       bucket row, the drain by one staging word a cycle
+     - bench run `workload` (`FIGURE frame_cycles`)
+   * - The held entries, candidate compares and stack add area after RTL freeze at a fixed outline
+     - serious
+     - the association keeps the frozen outline (the top's floorplan holds it) and starts at 54.0% against
+       the 52% target, listed as a missed target
+     - the association's floorplan stage and the floorplan check
+   * - The plan justified the engine's bids as the model's less the dropped ones, which is not so for a
+       candidate ranked below the short's final object
+     - minor
+     - the bids of the engine are a subset of the model's, and neither count is compared
+     - none needed (no check relies on it)

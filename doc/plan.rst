@@ -379,7 +379,8 @@ that two bids on one entry in consecutive cycles see each other.
 
 The workload is 1,024 short against 1,024 long detections, with four gated candidates a query on average. The
 4,096-cycle limit applies to every such frame, whatever its scene and the order of its records.
-The budget from the long-range header to the last merged beat, as measured on the workload scene:
+The budget from the long-range header to the last merged beat, with each phase as measured on the workload
+scene's four frames:
 
 .. list-table::
    :header-rows: 1
@@ -390,18 +391,19 @@ The budget from the long-range header to the last merged beat, as measured on th
      - 513 to 1,024 (workload 643 to 665)
    * - price table clear
      - hidden under ingest
-   * - short-range header and 1,024 queries at one a cycle
-     - 1,025
-   * - rebid queries (displaced owners, and losers with a third candidate or no free retry context)
-     - about 730 to 830
+   * - short-range header, then 1,024 queries and the rebid queries at one a cycle, with the slots that wait
+       for a reservation
+     - 1,025 + about 730 to 830 rebid queries + about 50 (workload 1,727 to 1,820)
    * - auction tail (the last rebids and retries)
      - about 60 to 90
-   * - scan and merge, one record a cycle
-     - about 900 to 930
-   * - flag pass, drain of about 500 unmatched shorts two a beat, and the last beats
+   * - scan of the 256 bucket rows, about 3.5 cycles a row (four scan credits round a loop of about 14
+       cycles), with at most one merged record a cycle
+     - about 900 to 930, at least one cycle a stored record (1,036 with 1,024 stored)
+   * - flag pass (64 cycles), then the drain at one staging word a cycle for each pair with an unmatched short,
+       and the last beats
      - about 430 to 450
    * - total
-     - about 3,810 to 3,920, against 4,096
+     - 3,811 to 3,921 on the workload, against 4,096
 
 On the workload scene the model finds about 2,500 bids, 1,700 losses, 350 displacements and 500 matched shorts
 a list, and the engine issues about 730 to 830 rebid queries. The `STS_ASSOC` rebid figure is a measurement
