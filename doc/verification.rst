@@ -53,8 +53,9 @@ Runs
 ----
 
 The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
-the eleven runs below from `workload` to `error_irq`. `frames` and `frames_dense` run outside it (`make frames`,
-`make frames-dense`), since they fail on the present design. Each run names the review cases it covers.
+the twelve runs below from `workload` to `frames`, and at the lane and the association the same less
+`error_irq`. `frames_dense` runs outside it (`make frames-dense`), since its frames are the class that the
+design does not finish within 4,096 cycles. Each run names the review cases it covers.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ the eleven runs below from `workload` to `error_irq`. `frames` and `frames_dense
        times farthest first, once nearest first) and the shared frame with every other long in one lane (in the
        same three orders). The `frames_sorted` case has three road frames with the shorts by falling range and
        the longs by rising range. Printed and judged as `workload`, and `FIGURE frame_cycles` is the largest of
-       the 15 frames. `make frames` runs it outside the sign-off bench and fails above 4,096 cycles in any frame
+       the 15 frames, and fails above 4,096 cycles in any frame. `make frames` runs it alone
    * - `frames_dense`
      - two frames of 1,024 against 1,024 records at four gated candidates a query, all of them in 16 clusters of
        16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order that displaces the
