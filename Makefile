@@ -536,8 +536,8 @@ latency-bad:
 frames:
 	scripts/check_frames.sh
 
-# Two frames of the same size and mean density, with the candidates in 16 clusters of 16 against 16, judged
-# by the same limit.
+# Five frames of the same size and mean density, judged by the same limit: two with the candidates in 16 clusters
+# of 16 against 16, two with four longs of one price bank gated by every short, and one with every long in lane 0.
 frames-dense:
 	FRAMES_RUN=frames_dense FRAMES_WORK=build/frames_dense scripts/check_frames.sh
 

@@ -115,10 +115,14 @@ the eleven runs below from `workload` to `error_irq`. `frames` and `frames_dense
        the longs by rising range. Printed and judged as `workload`, and `FIGURE frame_cycles` is the largest of
        the 15 frames. `make frames` runs it outside the sign-off bench and fails above 4,096 cycles in any frame
    * - `frames_dense`
-     - two frames of 1,024 against 1,024 records at four gated candidates a query, all of them in 16 clusters of
-       16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order that displaces the
-       most owners, and 768 shorts that gate nothing, sent after the clusters and then before them. Printed and
-       judged as `workload`. `make frames-dense` runs it outside the sign-off bench with the same limit
+     - five frames of 1,024 against 1,024 records at four gated candidates a query. In two, all candidates lie
+       in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order
+       that displaces the most owners, and 768 shorts that gate nothing are sent after the clusters and then
+       before them. In two more, every short gates the same four longs of price bank 0 (ids 0, 4, 8 and 12),
+       from one velocity and then from 12 velocities sent in falling cost order. In the last, every long is in
+       lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts against four longs have their
+       shorts farthest first. Printed and judged as `workload`. `make frames-dense` runs it outside the
+       sign-off bench with the same limit
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

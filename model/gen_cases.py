@@ -1172,25 +1172,94 @@ def dense_frame(others_first):
     return longs, shorts
 
 
+# Four longs of one price bank that every short gates. The bank keeps only the entry of its latest bid, so
+# the known-loss drop can remove one of a short's four candidates at most.
+CROWDED_CELL = 20
+CROWDED_IDS = (0, 4, 8, 12)
+CROWDED_STEPS = 12
+
+
+def crowded_frame(steps):
+    config = DENSE_CONFIG
+    range_base, azimuth_base = 64 * CROWDED_CELL, 32 * CROWDED_CELL - 1024
+    shared = [record(range_base + 40, v=index, a=azimuth_base + 20) for index in range(4)]
+    read = set(query_block(record(range_base + 48, a=azimuth_base + 24), config))
+
+    # far longs in lanes 0 and 1, four to a bucket that no short reads
+    far = [[], []]
+    for lane in range(2):
+        for bucket in range(256):
+            if (lane, bucket) in read:
+                continue
+            range_cell = 2 * (bucket >> 4) + 32
+            azimuth_cell = 2 * (bucket % 16) + lane
+            far[lane] += [record(64 * range_cell + 8 + 8 * way, a=32 * azimuth_cell + 16 - 1024) for way in range(4)]
+
+    # even long ids in lane 0, odd ones in lane 1
+    even = []
+    for index in range(RECORDS // 2):
+        even.append(shared[CROWDED_IDS.index(2 * index)] if 2 * index in CROWDED_IDS else far[0].pop(0))
+    longs = lane_pairs(even, far[1][:RECORDS // 2])
+
+    shorts = [record(range_base + 48, v=-1 - step, a=azimuth_base + 24) for step in steps]
+    return longs, shorts
+
+
+# Every long in a lane 0 cell, four to a cell, so ingest takes one beat in two cycles. Each cell has four
+# shorts that gate its four longs alone, sent farthest first.
+def lane_cluster_frame():
+    longs, shorts = [], []
+    for cluster in range(RECORDS // 4):
+        range_base = 64 * 2 * (cluster >> 4)
+        azimuth_base = 32 * 2 * (cluster % 16) - 1024
+        longs += [record(range_base + 40, v=index, a=azimuth_base + 20) for index in range(4)]
+        shorts += [record(range_base + 48, v=-4 * step, a=azimuth_base + 24) for step in (3, 2, 1, 0)]
+    return longs, shorts
+
+
 def frames_dense_case(rng):
     config = DENSE_CONFIG
+    scenes = [dense_frame(others_first) for others_first in (False, True)]
+    scenes.append(crowded_frame([0] * RECORDS))
+    scenes.append(crowded_frame([CROWDED_STEPS - 1 - CROWDED_STEPS * index // RECORDS for index in range(RECORDS)]))
+    scenes.append(lane_cluster_frame())
     beats = []
-    for others_first in (False, True):
-        longs, shorts = dense_frame(others_first)
+    for number, (longs, shorts) in enumerate(scenes):
         assert len(longs) == len(shorts) == RECORDS
         lanes = [lane_of(detection, config) for detection in longs]
-        assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        if number < 4:
+            assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        else:
+            assert set(lanes) == {0}
         beats += frame(longs, shorts)
 
     case = Case("frames_dense", beats, config)
     lists = run_engine([beat.as_tuple() for beat in beats], config)
-    assert len(lists) == 2
+    assert len(lists) == 5
     for number, merged in enumerate(lists):
         per_short = Counter(short_id for _, short_id, _ in merged.pairs)
         assert merged.overflow == 0 and merged.gated == 4 * RECORDS
-        assert sorted(Counter(per_short.values()).items()) == [(16, 16 * DENSE_CLUSTERS)], number
-        assert len({pair_cost for pair_cost, _, _ in merged.pairs}) == 256, number
-        assert (merged.fused, bids(merged)) == (16 * DENSE_CLUSTERS, 2176), number
+        if number < 2:
+            assert sorted(Counter(per_short.values()).items()) == [(16, 16 * DENSE_CLUSTERS)], number
+            assert len({pair_cost for pair_cost, _, _ in merged.pairs}) == 256, number
+            assert (merged.fused, bids(merged)) == (16 * DENSE_CLUSTERS, 2176), number
+            continue
+        assert all(per_short[short_id] == 4 for short_id in range(RECORDS)), number
+        if number < 4:
+            assert {long_id for _, _, long_id in merged.pairs} == set(CROWDED_IDS), number
+            assert (merged.fused, bids(merged)) == (4, 4090), number
+        else:
+            assert all(long_id // 4 == short_id // 4 for _, short_id, long_id in merged.pairs)
+            assert merged.owner == {long_id: long_id // 4 * 4 + 3 - long_id % 4 for long_id in range(RECORDS)}
+            assert (merged.fused, bids(merged)) == (RECORDS, 2560), number
+
+    # costs of the crowded frames: one point, then twelve that each undercut every earlier one
+    assert sorted({pair_cost for pair_cost, _, _ in lists[2].pairs}) == [1, 4, 9, 16]
+    short_costs = [[pair_cost for pair_cost, short_id, _ in sorted(lists[3].pairs, key=lambda pair: pair[2])
+                    if short_id == index] for index in range(RECORDS)]
+    assert len({tuple(costs) for costs in short_costs}) == CROWDED_STEPS
+    assert all(all(later <= earlier for later, earlier in zip(short_costs[index + 1], short_costs[index]))
+               for index in range(RECORDS - 1))
     return case
 
 
