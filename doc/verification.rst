@@ -72,7 +72,10 @@ the eleven runs below from `workload` to `error_irq`. `frames` and `frames_dense
        range-sorted long list that puts both records of many beats in one lane
    * - `auction`
      - equal costs, rebid chains, and a dense cluster in which each short displaces the previous owner, so
-       the reservations run out and the dispatcher must wait
+       the reservations run out and the dispatcher must wait. Before the dense cluster, a frame in which
+       four displaced owners fill the rebid stack and the first must then win a long of equal cost and a
+       higher id, and in which a loser's retry in every first-level pair of the selection bids at an odd cost
+       against a rival one below it
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
        7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost

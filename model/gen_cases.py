@@ -478,6 +478,9 @@ def auction_case(rng):
     rng.shuffle(order)
     beats += frame(longs, [shorts[index] for index in order])
 
+    stack_beats, stack_owners = stack_and_retry_frame()
+    beats += stack_beats
+
     # dense cluster: every later short beats every earlier one on every long
     centre_range, centre_azimuth = 21 * 64, 41 * 32 - 1024
     longs = [record(centre_range + range_step * 64 - 32 + 8 * (index % 4) + 3, 0,
@@ -490,9 +493,60 @@ def auction_case(rng):
     lists = run_engine([beat.as_tuple() for beat in beats], case.config)
     assert lists[0].owner == {0: 0, 1: 1, 2: 2}
     assert deferred_acceptance(lists[1].pairs, lists[1].shorts)[2] >= 3
-    assert deferred_acceptance(lists[2].pairs, lists[2].shorts)[2] >= 12
-    assert lists[2].fused == len(longs) - lists[2].overflow
+    assert lists[2].owner == stack_owners and lists[2].overflow == 0
+    assert deferred_acceptance(lists[3].pairs, lists[3].shorts)[2] >= 12
+    assert lists[3].fused == len(longs) - lists[3].overflow
     return case
+
+
+# A chain of five shorts, each cheaper on long 0 than the one before, fills the rebid stack with the four
+# displaced owners, so the first of them rises through both middle entries before it bids again. Long 1
+# costs it exactly as much as long 0 and must be its next bid, although a floor with long id bit 4 set would
+# pass over it.
+CHAIN_CELL = (26, 20)
+CHAIN_VELOCITIES = (10, 8, 6, 4, 2)         # shorts in sending order
+CHAIN_TIE = 20                              # velocity of long 1
+
+# A short loses its cheaper long to an earlier owner and retries on its second, whose cost is odd, against a
+# later short whose cost there is one lower. Every lane has it twice, with the pair in ways 0 and 1, then in
+# ways 2 and 3 behind two longs that no short gates, so each first-level pair of the selection holds it once.
+RETRY_VELOCITIES = dict(first=0, second=-39, owner=17, retry=-19, rival=-59, blocker=200)
+GAP_CELL = (56, 60)
+GAP_SHORTS = 8
+
+
+def stack_and_retry_frame():
+    config = AUCTION_CONFIG
+    longs, shorts = [], []
+    owners = {0: len(CHAIN_VELOCITIES) - 1, 1: 0}
+
+    def place(cell, range_offset, azimuth_offset, velocity):
+        return record(64 * cell[0] + range_offset, velocity, 32 * cell[1] + azimuth_offset - 1024)
+
+    # rebid stack
+    longs += [place(CHAIN_CELL, 40, 20, 0), place(CHAIN_CELL, 40, 20, CHAIN_TIE)]
+    chain = [place(CHAIN_CELL, 40, 20, speed) for speed in CHAIN_VELOCITIES]
+    assert cost(chain[0], longs[0], config) == cost(chain[0], longs[1], config) == 100
+    shorts += chain
+    gap = [place(GAP_CELL, 40, 20, 0)] * GAP_SHORTS
+
+    # retries on an odd cost
+    speeds = RETRY_VELOCITIES
+    for pair in range(8):
+        lane, way = pair // 2, 2 * (pair % 2)
+        cell = (4 * pair + 2 + (lane >> 1), 10 + (lane & 1))
+        assert lane_and_bucket(*cell)[0] == lane
+        first_id = len(longs) + way
+        longs += [place(cell, 40, 20, speeds["blocker"] + 10 * blocker) for blocker in range(way)]
+        longs += [place(cell, 40, 20, speeds["first"]), place(cell, 40, 20, speeds["second"])]
+        owner, retry, rival = (place(cell, 40, 20, speeds["owner"]), place(cell, 44, 20, speeds["retry"]),
+                               place(cell, 40, 20, speeds["rival"]))
+        assert [cost(retry, longs[first_id + index], config) for index in range(2)] == [362, 401]
+        assert cost(owner, longs[first_id], config) == 289 and cost(rival, longs[first_id + 1], config) == 400
+        owners[first_id] = len(shorts) + GAP_SHORTS
+        owners[first_id + 1] = len(shorts) + GAP_SHORTS + 2
+        shorts += gap + [owner, retry, rival]
+    return frame(longs, shorts + gap), owners
 
 
 def exponent_pairs(rng):

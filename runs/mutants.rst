@@ -126,3 +126,47 @@ in the same cycle. No run reaches that cycle: every run ends at the same time on
 From the logic, a missed term retires the slot through `done_now` once the two transfers have been counted, a
 cycle or two later, so a run that reached it would again differ only in frame cycles. We did not build a
 stimulus for it. Both scan terms stay as survivors of the association run.
+
+Association survivors after the frame-rate repair
+-------------------------------------------------
+
+The association's mutation run on the repaired RTL (known-loss drop and first-bid rebid stack) left three
+survivors. Its bench list did not hold the `frames` run. Each survivor was applied by hand to a scratch copy of
+the RTL and the top bench was built with Verilator, then run on the case files before and after the change
+below. The unchanged RTL passes every run with both sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test added
+     - on the mutant, cases before
+     - on the mutant, cases after
+   * - 4: rebid stack, middle entry, bit 4 (long id bit 4) of the value taken on a pop or kept on a push with
+       a pop, stuck at 1
+     - `auction`, third list: five shorts, each cheaper on long 0 than the one before, fill the stack with four
+       displaced owners, and the first of them must then take long 1 at equal cost
+     - entry 1: only `frames` fails (8 records of a sorted road frame); entry 2: every run passes
+     - `auction` fails on either entry (4 records differ, long 1 goes to the second short)
+   * - 7: selection stage one, second key of pair 7 (lane 3, ways 2 and 3), cost bit 0 stuck at 0
+     - `auction`, third list: in each of the eight first-level pairs a loser retries at cost 401 against a
+       rival whose cost is 400
+     - only `frames` fails (12 records of a sorted road frame)
+     - `auction` fails (4 records differ, the retry short takes the rival's long)
+   * - 107: the stack's top leaves at once (`top_age == 2'd2` inverted)
+     - none
+     - `frames` fails on the limit, every list agrees with the model
+     - the same
+
+A floor with id bit 4 set passes over only a candidate of the same cost whose long id is at most 16 higher,
+and a retry bid one lower in cost changes its outcome only against an owner whose cost lies within one of it.
+Such ties are rare in the earlier cases, and the new list builds them on purpose. The run's report does not say
+which middle entry of the stack holds survivor 4, so both were tried. The same bit forced in pair 0 instead
+of pair 7 is caught by the cases before the change, in `workload` and `auction`, since ways 0 and 1 fill first
+in every bucket.
+
+Survivor 107 sends each displaced owner to the queue in arrival order, so the chains of the cluster frames come
+back. In the `frames` run, frames 0, 5, 6 and 7 grow to 4,241 cycles and 1,536 rebid queries each, against
+3,942 and 3,905 cycles and 1,237 and 1,207 rebid queries without the mutant. No list differs. The mutant
+exceeds the limit by 145 cycles and the design stays 154 below it, so the survivor is caught only by a run that
+holds `frames`, and only while the cluster frame stays that close to the limit.
