@@ -73,7 +73,10 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        range-sorted long list that puts both records of many beats in one lane
    * - `auction`
      - equal costs, rebid chains, and a dense cluster in which each short displaces the previous owner, so
-       the reservations run out and the dispatcher must wait
+       the reservations run out and the dispatcher must wait. Before the dense cluster, a frame in which
+       four displaced owners fill the rebid stack and the first must then win a long of equal cost and a
+       higher id, and in which a loser's retry in every first-level pair of the selection bids at an odd cost
+       against a rival one below it
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
        7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost
@@ -116,10 +119,14 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        the longs by rising range. Printed and judged as `workload`, and `FIGURE frame_cycles` is the largest of
        the 15 frames, and fails above 4,096 cycles in any frame. `make frames` runs it alone
    * - `frames_dense`
-     - two frames of 1,024 against 1,024 records at four gated candidates a query, all of them in 16 clusters of
-       16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order that displaces the
-       most owners, and 768 shorts that gate nothing, sent after the clusters and then before them. Printed and
-       judged as `workload`. `make frames-dense` runs it outside the sign-off bench with the same limit
+     - five frames of 1,024 against 1,024 records at four gated candidates a query. In two, all candidates lie
+       in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order
+       that displaces the most owners, and 768 shorts that gate nothing are sent after the clusters and then
+       before them. In two more, every short gates the same four longs of price bank 0 (ids 0, 4, 8 and 12),
+       from one velocity and then from 12 velocities sent in falling cost order. In the last, every long is in
+       lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts against four longs have their
+       shorts farthest first. Printed and judged as `workload`. `make frames-dense` runs it outside the
+       sign-off bench with the same limit
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

@@ -478,6 +478,9 @@ def auction_case(rng):
     rng.shuffle(order)
     beats += frame(longs, [shorts[index] for index in order])
 
+    stack_beats, stack_owners = stack_and_retry_frame()
+    beats += stack_beats
+
     # dense cluster: every later short beats every earlier one on every long
     centre_range, centre_azimuth = 21 * 64, 41 * 32 - 1024
     longs = [record(centre_range + range_step * 64 - 32 + 8 * (index % 4) + 3, 0,
@@ -490,9 +493,60 @@ def auction_case(rng):
     lists = run_engine([beat.as_tuple() for beat in beats], case.config)
     assert lists[0].owner == {0: 0, 1: 1, 2: 2}
     assert deferred_acceptance(lists[1].pairs, lists[1].shorts)[2] >= 3
-    assert deferred_acceptance(lists[2].pairs, lists[2].shorts)[2] >= 12
-    assert lists[2].fused == len(longs) - lists[2].overflow
+    assert lists[2].owner == stack_owners and lists[2].overflow == 0
+    assert deferred_acceptance(lists[3].pairs, lists[3].shorts)[2] >= 12
+    assert lists[3].fused == len(longs) - lists[3].overflow
     return case
+
+
+# A chain of five shorts, each cheaper on long 0 than the one before, fills the rebid stack with the four
+# displaced owners, so the first of them rises through both middle entries before it bids again. Long 1
+# costs it exactly as much as long 0 and must be its next bid, although a floor with long id bit 4 set would
+# pass over it.
+CHAIN_CELL = (26, 20)
+CHAIN_VELOCITIES = (10, 8, 6, 4, 2)         # shorts in sending order
+CHAIN_TIE = 20                              # velocity of long 1
+
+# A short loses its cheaper long to an earlier owner and retries on its second, whose cost is odd, against a
+# later short whose cost there is one lower. Every lane has it twice, with the pair in ways 0 and 1, then in
+# ways 2 and 3 behind two longs that no short gates, so each first-level pair of the selection holds it once.
+RETRY_VELOCITIES = dict(first=0, second=-39, owner=17, retry=-19, rival=-59, blocker=200)
+GAP_CELL = (56, 60)
+GAP_SHORTS = 8
+
+
+def stack_and_retry_frame():
+    config = AUCTION_CONFIG
+    longs, shorts = [], []
+    owners = {0: len(CHAIN_VELOCITIES) - 1, 1: 0}
+
+    def place(cell, range_offset, azimuth_offset, velocity):
+        return record(64 * cell[0] + range_offset, velocity, 32 * cell[1] + azimuth_offset - 1024)
+
+    # rebid stack
+    longs += [place(CHAIN_CELL, 40, 20, 0), place(CHAIN_CELL, 40, 20, CHAIN_TIE)]
+    chain = [place(CHAIN_CELL, 40, 20, speed) for speed in CHAIN_VELOCITIES]
+    assert cost(chain[0], longs[0], config) == cost(chain[0], longs[1], config) == 100
+    shorts += chain
+    gap = [place(GAP_CELL, 40, 20, 0)] * GAP_SHORTS
+
+    # retries on an odd cost
+    speeds = RETRY_VELOCITIES
+    for pair in range(8):
+        lane, way = pair // 2, 2 * (pair % 2)
+        cell = (4 * pair + 2 + (lane >> 1), 10 + (lane & 1))
+        assert lane_and_bucket(*cell)[0] == lane
+        first_id = len(longs) + way
+        longs += [place(cell, 40, 20, speeds["blocker"] + 10 * blocker) for blocker in range(way)]
+        longs += [place(cell, 40, 20, speeds["first"]), place(cell, 40, 20, speeds["second"])]
+        owner, retry, rival = (place(cell, 40, 20, speeds["owner"]), place(cell, 44, 20, speeds["retry"]),
+                               place(cell, 40, 20, speeds["rival"]))
+        assert [cost(retry, longs[first_id + index], config) for index in range(2)] == [362, 401]
+        assert cost(owner, longs[first_id], config) == 289 and cost(rival, longs[first_id + 1], config) == 400
+        owners[first_id] = len(shorts) + GAP_SHORTS
+        owners[first_id + 1] = len(shorts) + GAP_SHORTS + 2
+        shorts += gap + [owner, retry, rival]
+    return frame(longs, shorts + gap), owners
 
 
 def exponent_pairs(rng):
@@ -1172,25 +1226,94 @@ def dense_frame(others_first):
     return longs, shorts
 
 
+# Four longs of one price bank that every short gates. The bank keeps only the entry of its latest bid, so
+# the known-loss drop can remove one of a short's four candidates at most.
+CROWDED_CELL = 20
+CROWDED_IDS = (0, 4, 8, 12)
+CROWDED_STEPS = 12
+
+
+def crowded_frame(steps):
+    config = DENSE_CONFIG
+    range_base, azimuth_base = 64 * CROWDED_CELL, 32 * CROWDED_CELL - 1024
+    shared = [record(range_base + 40, v=index, a=azimuth_base + 20) for index in range(4)]
+    read = set(query_block(record(range_base + 48, a=azimuth_base + 24), config))
+
+    # far longs in lanes 0 and 1, four to a bucket that no short reads
+    far = [[], []]
+    for lane in range(2):
+        for bucket in range(256):
+            if (lane, bucket) in read:
+                continue
+            range_cell = 2 * (bucket >> 4) + 32
+            azimuth_cell = 2 * (bucket % 16) + lane
+            far[lane] += [record(64 * range_cell + 8 + 8 * way, a=32 * azimuth_cell + 16 - 1024) for way in range(4)]
+
+    # even long ids in lane 0, odd ones in lane 1
+    even = []
+    for index in range(RECORDS // 2):
+        even.append(shared[CROWDED_IDS.index(2 * index)] if 2 * index in CROWDED_IDS else far[0].pop(0))
+    longs = lane_pairs(even, far[1][:RECORDS // 2])
+
+    shorts = [record(range_base + 48, v=-1 - step, a=azimuth_base + 24) for step in steps]
+    return longs, shorts
+
+
+# Every long in a lane 0 cell, four to a cell, so ingest takes one beat in two cycles. Each cell has four
+# shorts that gate its four longs alone, sent farthest first.
+def lane_cluster_frame():
+    longs, shorts = [], []
+    for cluster in range(RECORDS // 4):
+        range_base = 64 * 2 * (cluster >> 4)
+        azimuth_base = 32 * 2 * (cluster % 16) - 1024
+        longs += [record(range_base + 40, v=index, a=azimuth_base + 20) for index in range(4)]
+        shorts += [record(range_base + 48, v=-4 * step, a=azimuth_base + 24) for step in (3, 2, 1, 0)]
+    return longs, shorts
+
+
 def frames_dense_case(rng):
     config = DENSE_CONFIG
+    scenes = [dense_frame(others_first) for others_first in (False, True)]
+    scenes.append(crowded_frame([0] * RECORDS))
+    scenes.append(crowded_frame([CROWDED_STEPS - 1 - CROWDED_STEPS * index // RECORDS for index in range(RECORDS)]))
+    scenes.append(lane_cluster_frame())
     beats = []
-    for others_first in (False, True):
-        longs, shorts = dense_frame(others_first)
+    for number, (longs, shorts) in enumerate(scenes):
         assert len(longs) == len(shorts) == RECORDS
         lanes = [lane_of(detection, config) for detection in longs]
-        assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        if number < 4:
+            assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+        else:
+            assert set(lanes) == {0}
         beats += frame(longs, shorts)
 
     case = Case("frames_dense", beats, config)
     lists = run_engine([beat.as_tuple() for beat in beats], config)
-    assert len(lists) == 2
+    assert len(lists) == 5
     for number, merged in enumerate(lists):
         per_short = Counter(short_id for _, short_id, _ in merged.pairs)
         assert merged.overflow == 0 and merged.gated == 4 * RECORDS
-        assert sorted(Counter(per_short.values()).items()) == [(16, 16 * DENSE_CLUSTERS)], number
-        assert len({pair_cost for pair_cost, _, _ in merged.pairs}) == 256, number
-        assert (merged.fused, bids(merged)) == (16 * DENSE_CLUSTERS, 2176), number
+        if number < 2:
+            assert sorted(Counter(per_short.values()).items()) == [(16, 16 * DENSE_CLUSTERS)], number
+            assert len({pair_cost for pair_cost, _, _ in merged.pairs}) == 256, number
+            assert (merged.fused, bids(merged)) == (16 * DENSE_CLUSTERS, 2176), number
+            continue
+        assert all(per_short[short_id] == 4 for short_id in range(RECORDS)), number
+        if number < 4:
+            assert {long_id for _, _, long_id in merged.pairs} == set(CROWDED_IDS), number
+            assert (merged.fused, bids(merged)) == (4, 4090), number
+        else:
+            assert all(long_id // 4 == short_id // 4 for _, short_id, long_id in merged.pairs)
+            assert merged.owner == {long_id: long_id // 4 * 4 + 3 - long_id % 4 for long_id in range(RECORDS)}
+            assert (merged.fused, bids(merged)) == (RECORDS, 2560), number
+
+    # costs of the crowded frames: one point, then twelve that each undercut every earlier one
+    assert sorted({pair_cost for pair_cost, _, _ in lists[2].pairs}) == [1, 4, 9, 16]
+    short_costs = [[pair_cost for pair_cost, short_id, _ in sorted(lists[3].pairs, key=lambda pair: pair[2])
+                    if short_id == index] for index in range(RECORDS)]
+    assert len({tuple(costs) for costs in short_costs}) == CROWDED_STEPS
+    assert all(all(later <= earlier for later, earlier in zip(short_costs[index + 1], short_costs[index]))
+               for index in range(RECORDS - 1))
     return case
 
 
