@@ -417,10 +417,20 @@ holds frames of the workload's size and mean density built against both: cluster
 longs in either order, four longs gated by every short in three orders, and radar frames with the shorts
 sorted by falling range. Each takes at most 4,096 cycles.
 
-The limit is missed for one class of frame: shorts that all gate the same group of longs at distinct costs
-and arrive in falling cost order over the whole group, so that every short displaces the owner before it
-and each displaced owner needs a rebid query for every object it then loses. 16 clusters of 16 shorts
-against 16 longs take up to 5,033 cycles (bench run `frames_dense`), with about 1,500 rebid queries.
+The limit is missed for three classes of frame, which the bench run `frames_dense` holds (`make
+frames-dense`, outside the sign-off bench):
+
+* Shorts that gate one group of longs at distinct costs and arrive in falling cost order, so that every
+  short displaces the owner before it and each displaced owner needs a rebid query for every object it then
+  loses. 16 clusters of 16 shorts against 16 longs take 4,870 and 5,033 cycles, with about 1,500 rebid
+  queries.
+* Four longs of one price bank (ids 0, 4, 8 and 12) gated by every short. The bank keeps one entry, so a
+  query drops at most one candidate, and retries on that bank wait behind first bids. The frame takes 5,435
+  cycles with the shorts at one position and 5,526 with them in falling cost order, with 2,022 and 2,116
+  rebid queries.
+* Every long in lane 0 with clusters of four shorts sent farthest first. Ingest takes 1,025 cycles, and a
+  stack that gets a push in most cycles sends most entries oldest first. The frame takes 4,408 cycles with
+  1,193 rebid queries.
 
 Floorplan
 ---------
