@@ -69,14 +69,17 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        checking the cycles and the fused count, then `FIGURE frame_cycles N` (largest over the frames), the mean
        gated candidates a query and the overflow count, read from the status registers
    * - `overflow`
-     - buckets filled past `HASH_WAYS`, overflow records checked list by list in a sustained run, and a
-       range-sorted long list that puts both records of many beats in one lane
+     - buckets filled past `HASH_WAYS`, a flood frame whose returns arrive faster than the output takes them
+       while `mrg_ready` is held low in spells, so that the top's overflow buffer runs full many times,
+       overflow records checked list by list in a sustained run, and a range-sorted long list that puts both
+       records of many beats in one lane
    * - `auction`
      - equal costs, rebid chains, and a dense cluster in which each short displaces the previous owner, so
        the reservations run out and the dispatcher must wait. Before the dense cluster, a frame in which
        four displaced owners fill the rebid stack and the first must then win a long of equal cost and a
-       higher id, and in which a loser's retry in every first-level pair of the selection bids at an odd cost
-       against a rival one below it
+       higher id, in which a loser's retry in every first-level pair of the selection bids at an odd cost
+       against a rival one below it, and in which, in every lane and way, a short must displace an owner whose
+       entry the association keeps at cost 36 (bit 5 set) with a bid of 25
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
        7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost

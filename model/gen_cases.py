@@ -433,6 +433,19 @@ def overflow_case(rng):
     shorts = [moved(longs[index], r=longs[index].r + 1) for index in (0, HASH_WAYS - 1, HASH_WAYS, HASH_WAYS + 2)]
     beats += frame(longs, shorts)
 
+    # 16 longs in each of 64 buckets, so returns arrive faster than the output takes them and the overflow
+    # buffer runs full with every alignment of its banks
+    flood = random.Random(f"{SEED}-overflow-flood")
+    longs = []
+    for insert in range(16):
+        for index in range(64):
+            lane, slot = index % 4, index >> 2
+            row, column = 2 * (slot >> 2) + 8 + (lane >> 1), 2 * (slot % 4) + 20 + (lane & 1)
+            longs.append(record(64 * row + flood.randrange(64), flood.randrange(-300, 300),
+                                32 * column - 1024 + flood.randrange(32), snr=flood.randrange(0, 64)))
+    shorts = [moved(long, r=long.r + 1) for long in longs[:64]]
+    beats += frame(longs, shorts)
+
     # sustained frames, then a range-sorted long list
     sustained, _ = road_frames(rng, 3, 512, 512)
     beats += sustained
@@ -451,6 +464,7 @@ def overflow_case(rng):
     case = Case("overflow", beats)
     lists = run_engine([beat.as_tuple() for beat in beats], case.config)
     assert lists[0].overflow == HASH_WAYS + 4 and all(merged.overflow > 0 for merged in lists)
+    assert lists[1].overflow == 64 * (16 - HASH_WAYS) and lists[1].fused > 0
     return case
 
 
@@ -514,6 +528,11 @@ RETRY_VELOCITIES = dict(first=0, second=-39, owner=17, retry=-19, rival=-59, blo
 GAP_CELL = (56, 60)
 GAP_SHORTS = 8
 
+# A short bids at a cost with bit 5 set (36) on a long that a later short takes at 25, which lies between 36
+# and 36 with bit 5 clear. The bid is the latest in its bank when the later set arrives, so the bank's kept
+# entry must not drop it. Every lane and way holds one such long, behind longs that no short gates.
+DROP_VELOCITIES = dict(long=0, held=6, taker=-5, blocker=200)
+
 
 def stack_and_retry_frame():
     config = AUCTION_CONFIG
@@ -546,7 +565,22 @@ def stack_and_retry_frame():
         owners[first_id] = len(shorts) + GAP_SHORTS
         owners[first_id + 1] = len(shorts) + GAP_SHORTS + 2
         shorts += gap + [owner, retry, rival]
-    return frame(longs, shorts + gap), owners
+    shorts += gap
+
+    # known-loss drop against a held cost with bit 5 set
+    speeds = DROP_VELOCITIES
+    for lane in range(4):
+        for way in range(HASH_WAYS):
+            cell = (4 * way + 2 + (lane >> 1), 16 + 3 * lane)
+            assert lane_and_bucket(*cell)[0] == lane
+            long_id = len(longs) + way
+            longs += [place(cell, 40, 20, speeds["blocker"] + 10 * blocker) for blocker in range(way)]
+            longs.append(place(cell, 40, 20, speeds["long"]))
+            held, taker = place(cell, 40, 20, speeds["held"]), place(cell, 40, 20, speeds["taker"])
+            assert cost(held, longs[long_id], config) == 36 and cost(taker, longs[long_id], config) == 25
+            owners[long_id] = len(shorts) + 1 + GAP_SHORTS
+            shorts += [held] + gap + [taker] + gap
+    return frame(longs, shorts), owners
 
 
 def exponent_pairs(rng):

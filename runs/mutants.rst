@@ -170,3 +170,53 @@ back. In the `frames` run, frames 0, 5, 6 and 7 grow to 4,241 cycles and 1,536 r
 3,942 and 3,905 cycles and 1,237 and 1,207 rebid queries without the mutant. No list differs. The mutant
 exceeds the limit by 145 cycles and the design stays 154 below it, so the survivor is caught only by a run that
 holds `frames`, and only while the cluster frame stays that close to the limit.
+
+Top survivors with the frames run
+---------------------------------
+
+The top's mutation run with the `frames` run in its bench left three survivors in the new logic. Each was
+applied by hand to a scratch copy of the RTL, and the twelve runs of the top bench were played with Verilator
+on the case files before and after the change below. The unchanged RTL passes all twelve after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test added
+     - on the mutant, cases before
+     - on the mutant, cases after
+   * - 19: known-loss drop, bit 5 of the kept cost as the selection reads it for candidate 9 (lane 2, way 1),
+       stuck at 0
+     - `auction`, third list: in every lane and way, a short bids 36 on a long and a later short must take
+       it at 25
+     - every run passes
+     - `auction` fails (4 records differ, the lane 2 way 1 long stays with the short that bid 36)
+   * - 13: enable of entry 0 of bank 1 of the top's overflow buffer, `bank_push[1]` stuck at 1
+     - `overflow`: a flood frame whose returns outrun the output, with `mrg_ready` held low in 42 spells
+     - every run passes, also with the flood frame alone while `mrg_ready` stays high
+     - `overflow` fails (12 records of the flood list differ)
+   * - 107: the stack's quiet counter, bit 0 inverted
+     - none possible
+     - every run passes, `frames` at 4,036 cycles against 3,942
+     - the same
+
+Survivor 19 reads a kept cost of 36 as 4, so a candidate at 25 is dropped as a known loss although it would
+win. The drop only sees the bank's latest bid, so the test places the later short eight queries behind the
+first, with no other bid in between. The run's report names the selection's multiplexer by its Yosys cell,
+which reads the kept cost for lane 2, way 1, and the mutant was placed there. The new groups cover every lane
+and way, since the earlier lists happen to hold no such pair.
+
+Survivor 13 rewrites entry 0 of bank 1 in every cycle in which that bank's write pointer is 0, with whatever
+the bank would take. That entry holds a record that has not been read only when the bank holds seven records
+with both pointers at 0, which needs the buffer full, so the output must stall while returns keep coming. No
+run did that with enough overflow: `stalls` has 79 overflow records in three lists. The flood frame sends
+768 returns at up to two a cycle, and the overflow run holds `mrg_ready` low for 24 cycles at a time,
+releasing it for one to three cycles between spells, so the buffer fills at shifting alignments of its banks.
+
+Survivor 107 lets the stack's top go one or two cycles after the latest new query result instead of three,
+so a single cycle without such a result releases it. Only the order in which displaced owners reach the queue
+changes. The matching does not depend on the schedule, and every list agrees with the model. What moves is
+the cycle count and the rebid queries: in `frames`, frames 0 and 5 to 7 take 4,036 and 4,023 cycles with
+1,335 and 1,320 rebid queries, against 3,942 and 3,905 cycles with 1,237 and 1,207 queries. The specification
+bounds a frame at 4,096 cycles and leaves the rebid queries to the schedule, so a test at the ports could
+only see this mutant by holding the design to its own cycle or rebid counts. We added none.

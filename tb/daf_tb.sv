@@ -167,6 +167,7 @@ module daf_tb;
   bit stall_output = 1'b0;
   bit stall_input = 1'b0;
   int output_stall = 0;
+  bit hold_output = 1'b0;
   int carried_errors = 0;                    // input errors of an earlier case in the same run
   int least_rebids = 0;                      // rebid queries that the last list forces
   int most_rebids = 65535;                   // rebid queries that the last list allows
@@ -239,7 +240,9 @@ module daf_tb;
   // CONSUMER
   always @(posedge core_clk) begin
     #(core_skew);
-    if (!stall_output) begin
+    if (hold_output) begin
+      mrg_ready = 1'b0;
+    end else if (!stall_output) begin
       mrg_ready = 1'b1;
     end else if (output_stall > 0) begin
       output_stall--;
@@ -874,6 +877,24 @@ module daf_tb;
     run_plain();
   endtask
 
+  // The flood list's returns outrun the output. Holding mrg_ready low lets the overflow buffer fill, and
+  // short releases of one to three cycles move the banks' pointers, so it is full at every alignment.
+  task automatic run_overflow();
+    fork
+      run_plain();
+      begin
+        wait (u_monitor.lists_done >= 1);
+        repeat (200) @(posedge core_clk);
+        for (int release_count = 0; release_count < 42; release_count++) begin
+          hold_output = 1'b1;
+          repeat (24) @(posedge core_clk);
+          hold_output = 1'b0;
+          repeat (1 + release_count % 3) @(posedge core_clk);
+        end
+      end
+    join
+  endtask
+
   task automatic run_stalls();
     stall_input = 1'b1;
     stall_output = 1'b1;
@@ -1291,6 +1312,7 @@ module daf_tb;
       "frames": run_frames();
       "order": run_order();
       "stalls": run_stalls();
+      "overflow": run_overflow();
       "fabric_reset": run_fabric_reset();
       "reset_length": run_reset_length();
       "config": run_config();
