@@ -1,17 +1,17 @@
 name,figure,value
-daf_assoc,bench_frame_cycles,3925
-daf_assoc,cell_area_um2,7183.76
+daf_assoc,bench_frame_cycles,3921
+daf_assoc,cell_area_um2,7621.3
 daf_assoc,core_area_um2,14010.8
 daf_assoc,die_area_um2,14526.8
 daf_assoc,excepted_endpoints,0
 daf_assoc,exceptions,2
-daf_assoc,hold_slack_ns,0.002202
+daf_assoc,hold_slack_ns,0.004378
 daf_assoc,period_ns,1.0718
-daf_assoc,power_mw,43.7527
-daf_assoc,setup_slack_ns,0.005598
-daf_assoc,synth_cells,34553
-daf_assoc,timed_endpoints,41404
-daf_assoc,wire_length_um,372085
+daf_assoc,power_mw,43.6245
+daf_assoc,setup_slack_ns,0.002672
+daf_assoc,synth_cells,37185
+daf_assoc,timed_endpoints,42172
+daf_assoc,wire_length_um,411338
 daf_lane,bench_frame_cycles,3925
 daf_lane,cell_area_um2,3254.74
 daf_lane,core_area_um2,10842.9
