@@ -48,19 +48,29 @@ module daf_assoc_select
   logic [3:0]                       known_low;
   logic [CANDIDATES-1:0]            beaten;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      sid_above[b] = query_sid > known_owner[b];
-      known_low[b] = known_valid[b] && known_owned[b] && known_cost[b][COST_BITS-1:LOW_BITS] == '0;
-    end
-    for (int i = 0; i < CANDIDATES; i++) begin
-      logic [1:0] bank;
-      logic       high;
-      bank = lid[i][1:0];
-      high = cost[i][COST_BITS-1:LOW_BITS] != '0;
-      beaten[i] = known_low[bank] && known_index[bank] == lid[i][ID_BITS-1:2]
-               && (high || {cost[i][LOW_BITS-1:0], sid_above[bank]} > {known_cost[bank][LOW_BITS-1:0], 1'b0});
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_known
+    logic [COST_BITS-1:0] held;
+
+    assign held = known_cost[b];
+    assign sid_above[b] = query_sid > known_owner[b];
+    assign known_low[b] = known_valid[b] && known_owned[b] && held[COST_BITS-1:LOW_BITS] == '0;
+  end
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_beaten
+    logic [ID_BITS-1:0]   long_id;
+    logic [COST_BITS-1:0] bid;
+    logic [1:0]           bank;
+    logic [7:0]           index;
+    logic [COST_BITS-1:0] held;
+
+    assign long_id = lid[i];
+    assign bid = cost[i];
+    assign bank = long_id[1:0];
+    assign index = known_index[bank];
+    assign held = known_cost[bank];
+    assign beaten[i] = known_low[bank] && index == long_id[ID_BITS-1:2]
+                    && (bid[COST_BITS-1:LOW_BITS] != '0
+                        || {bid[LOW_BITS-1:0], sid_above[bank]} > {held[LOW_BITS-1:0], 1'b0});
   end
 
   // FLOOR AND FIRST LEVEL
