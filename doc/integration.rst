@@ -10,8 +10,12 @@ Outline
 The engine is an L: the bounding rectangle less its north-east quarter, which is left free for the safety
 island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
 the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
-The tables below are those of the latest runs: the top's sign-off S13 of its routed database after the
-closing ECO rounds (G39), and the lane and the association of runs R21 and R22, with drops and powers at SS.
+The tables below are those of the top's sign-off S13 of its routed database after the closing ECO rounds
+(G39), and of the lane's and the association's runs R21 and R22, with drops and powers at SS. They were not
+written again after the association's frame-rate repair (runs R23 and R26), whose layout, abstract and pins
+are unchanged but whose cells are not: the association's own drop at SS is now 0.59% on VDD and 0.61% on VSS,
+its workload power 43.6 mW, its two scan chains 5,033 flops each, and the summed drop at most 2.58% on VDD
+at `u_lane3` (`make ir-sum` on S16, R25 and R26).
 The tables in these notes are written by `make integration-tables` from the build outputs, and each caption
 names the level, run and files it comes from.
 
@@ -773,9 +777,10 @@ through every partition instance. A partition's figure counts from its own `scan
 for an integrator who places the partition alone. `make scan-enable` measures them with
 `scripts/scan_enable.tcl`.
 
-The figures below were measured on the sign-off outputs of the lane's run R21, the association's run R22 and
-the top's run S13. The engine needs `scan_en` 2,205.6 ps ahead of the tester's edge, set by a test enable pin in
-the association (`u_assoc/u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`). In both partitions `scan_en` reaches its pins through one chain of buffers
+The table below was measured on the sign-off outputs of the lane's run R21, the association's run R22 and
+the top's run S13. Since the association's frame-rate repair (runs S16, R25 and R26) the engine needs `scan_en`
+2,415.0 ps ahead of the tester's edge, set by a test enable pin in the association
+(`u_assoc/u_scan.g_slot[1].g_lane[0].lane_record[63]/SE`), and the association alone 1,892.7 ps. In both partitions `scan_en` reaches its pins through one chain of buffers
 (16 in the lane and 32 in the association), which sets most of the time.
 
 .. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)

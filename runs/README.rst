@@ -1387,3 +1387,219 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 4,433
      - `closing_eco.rst`
+   * - T1
+     - `daf_assoc`
+     - 247304d with a variant of the association's RTL (not kept)
+     - frames bench and synthesis: the known-loss drop with a 16-bit cost compare; cluster frame 4,238 cycles,
+       shared frames 3,789, workload 3,924
+     -
+     -
+     -
+     -
+     -
+     - 5,696.7 (synthesis)
+     - `frame_rate.rst`
+   * - T2
+     - `daf_assoc`
+     - 247304d with a variant of the association's RTL (not kept)
+     - T1 and a rebid queue issuing its cheapest floor first: cluster 3,790, shared 3,789, workload 3,906, dense
+       5,077; 892 um^2 over the base, not taken
+     -
+     -
+     -
+     -
+     -
+     - 6,295.4 (synthesis)
+     - `frame_rate.rst`
+   * - T3
+     - `daf_assoc`
+     - 247304d with a variant of the association's RTL (not kept)
+     - the drop with an 8-bit cost compare and a four-entry first-bid stack: cluster 3,905, shared 3,784,
+       workload 3,921, dense 5,033; taken
+     -
+     -
+     -
+     -
+     -
+     - 5,768.7 (synthesis)
+     - `frame_rate.rst`
+   * - T4
+     - `daf_assoc`
+     - 247304d with a variant of the association's RTL (not kept)
+     - T3 with a three-entry stack: cluster 3,973
+     -
+     -
+     -
+     -
+     -
+     - 5,709.8 (synthesis)
+     - `frame_rate.rst`
+   * - T5
+     - `daf_assoc`
+     - 247304d with a variant of the association's RTL (not kept)
+     - T4 with two retry contexts: workload 3,958, above the repair run's 3,925; not taken
+     -
+     -
+     -
+     -
+     -
+     - 5,644.0 (synthesis)
+     - `frame_rate.rst`
+   * - B5
+     - `daf_top`
+     - 8296edb, `make frames` (RTL, Verilator)
+     - 15 frames of 1,024 against 1,024 records: cluster frames 3,905 to 3,942 cycles farthest first,
+       shared-four frames 3,320 to 3,784, sorted road frames 3,851 to 3,861; every list agrees with the model;
+       FRAMES PASS
+     - frame 3,942 cycles
+     -
+     -
+     -
+     -
+     -
+     - `frame_rate.rst`
+   * - B6
+     - `daf_top`
+     - 8296edb, `make frames-dense` (RTL, Verilator)
+     - five frames of the classes that miss: dense clusters 4,870 and 5,033 cycles, four longs of bank 0 gated
+       by every short 5,435 and 5,526, every long in lane 0 4,408; every list agrees with the model; FRAMES FAIL
+       (limit 4,096)
+     - frame 5,526 cycles
+     -
+     -
+     -
+     -
+     -
+     - `frame_rate.rst`
+   * - L2
+     - `daf_top`
+     - 79bf801, `make latency` (RTL, Verilator)
+     - 9,194 queries of the workload and auction runs, worst 6 cycles, contention-free 6; LATENCY PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - `frame_rate.rst`
+   * - R24
+     - `daf_lane`
+     - bdb593a (S12's lane, its stages marked up to date), the frames run in the bench
+     - sign-off, 3 threads: SIGNOFF PASS, 29 checks passed; bench before the auction and overflow cases gained
+       their lists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `frame_rate.rst`
+   * - R23
+     - `daf_assoc`
+     - 28592c0 (flow, 8 threads); sign-off at 29d5fe3
+     - route and sign-off of the repaired association at its frozen outline (54.0% at the floorplan): 0 router
+       violations; sign-off passed every check but `record` (synthesized cells, cell area and wire length
+       moved); IR 0.59% VDD, 0.61% VSS at SS; mutants 30 of 30 and 20 of 20
+     - +2.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,621
+     - `frame_rate.rst`
+   * - R25
+     - `daf_lane`
+     - 29d5fe3 (S12's lane, its stages marked up to date)
+     - sign-off, 3 threads, with the final bench (frames run, the auction and overflow cases' new lists):
+       SIGNOFF PASS, 29 checks passed
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `frame_rate.rst`
+   * - R26
+     - `daf_assoc`
+     - 3b27b95 (R23's database)
+     - sign-off with `--record`, 6 threads: SIGNOFF PASS, 28 checks passed; `runs/signoff.csv` renewed
+     - +2.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,621
+     - `frame_rate.rst`
+   * - S15
+     - `daf_top`
+     - 29d5fe3 (G39's database, stages marked up to date, GDS streamed again with R23's association)
+     - sign-off, 8 threads: SIGNOFF FAIL on `levels` and `record`, electrical open (498 partition pins over the
+       slew limit at SS); the association's own run was not at its default folder, so `levels` found none and
+       power counted the association at its Liberty's figure (167.5 mW against 214.1 recorded)
+     - +14.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,433
+     - `frame_rate.rst`
+   * - S16
+     - `daf_top`
+     - 3b27b95 (S15's database), with R25 and R26 in their default folders
+     - sign-off, 8 threads: SIGNOFF FAIL on `levels` alone (the association's selection text changed after R25
+       and R26), electrical open (498 partition pins over the slew limit at SS, worst 0.9779 ns); drop 2.02%
+       VDD, 1.85% VSS at SS; power 211.2 mW
+     - +14.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,433
+     - `frame_rate.rst`
+   * - F12
+     - all
+     - `make flat-timing` on S15, R26 and R25
+     - flat timing of the engine, func and shift at SS and FF: setup passes (top +14.4 ps, association +3.6 ps,
+       lanes +40.2 ps); hold fails at FF on 27 top endpoints in each mode, worst -9.1 ps at
+       `u_long_buffer.entry[83]/D` behind `u_assoc/lng_record`; FLAT TIMING FAIL
+     - +3.6
+     - 0
+     - -9.1
+     -
+     -
+     -
+     - `frame_rate.rst`
+   * - R27
+     - `daf_lane`
+     - 6f95e0a (S12's lane)
+     - sign-off on the final RTL text, 4 threads: SIGNOFF PASS, 29 checks passed
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `frame_rate.rst`
+   * - R28
+     - `daf_assoc`
+     - 6f95e0a (R23's database)
+     - sign-off on the final RTL text, 6 threads: SIGNOFF PASS, 29 checks passed (record within 2% of R26's);
+       mutants 30 of 30 and 20 of 20
+     - +2.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,621
+     - `frame_rate.rst`
+   * - S17
+     - `daf_top`
+     - 6f95e0a (S16's database)
+     - `levels` alone, after R27 and R28: passed (2 of 2); SIGNOFF PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `frame_rate.rst`
