@@ -531,7 +531,8 @@ latency-bad:
 	  test $$status -eq 1 && grep -q '^LATENCY FAIL: worst query latency' build/latency/bad/verdict.txt
 
 # Frames of 1,024 against 1,024 records at four gated candidates a query, each within 4,096 cycles: the frames,
-# frames_spread and frames_sorted cases in one run, which is also part of every level's sign-off bench.
+# frames_spread, frames_sorted and frames_tail cases in one run, which is also part of every level's sign-off
+# bench.
 frames:
 	scripts/check_frames.sh
 

@@ -147,7 +147,7 @@ and the faults they showed follow it.
        by a lower (cost, short id), so shorts whose candidates are all held by cheaper owners cost one query
        and no bid; first-bid outcomes pass a four-entry stack, so owners displaced in falling cost order bid
        again cheapest first. The specification states the class that still misses
-     - bench run `frames` in the sign-off bench of every level (15 frames, each within 4,096 cycles)
+     - bench run `frames` in the sign-off bench of every level (16 frames, each within 4,096 cycles)
    * - Four longs of one bank (ids 0, 4, 8 and 12) gated by every short: a bank keeps one entry, so each query
        drops at most one candidate, retries on bank 0 starve behind first bids, and about every short needs a
        rebid query

@@ -414,8 +414,9 @@ in the one query slot a cycle that new queries use, so the frame grows with the 
 drop removes the queries of shorts whose candidates are all held by cheaper owners, and the stack removes the
 displacement chains of shorts that arrive in falling cost order within a cluster. The bench run `frames`
 holds frames of the workload's size and mean density built against both: clusters of four shorts and four
-longs in either order, four longs gated by every short in three orders, and radar frames with the shorts
-sorted by falling range. Each takes at most 4,096 cycles.
+longs in either order, four longs gated by every short in three orders, radar frames with the shorts sorted
+by falling range, and a frame whose last four shorts start four chains of 64 displacements after the last new
+query, when the stack must send each displaced owner on at once. Each takes at most 4,096 cycles.
 
 The limit is missed for three classes of frame, which the bench run `frames_dense` holds (`make
 frames-dense`, outside the sign-off bench):

@@ -112,15 +112,17 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        errors held from before it (0x1), and a clean list after a fabric reset with two errors counted by the
        core (0x1). `IRQ_STATUS` is cleared before each judged list
    * - `frames`
-     - 15 frames of 1,024 against 1,024 records at about four gated candidates a query, from three cases played
+     - 16 frames of 1,024 against 1,024 records at about four gated candidates a query, from four cases played
        in turn, each on its own configuration. The `frames` case has five frames in which every short gates
        exactly four longs: 256 clusters of four longs and four shorts (shorts farthest first, then nearest
        first), and four longs gated by every short (shorts in random, farthest-first and nearest-first order).
        The `frames_spread` case has the cluster frame with each cluster's longs spread over the sub-frame (three
        times farthest first, once nearest first) and the shared frame with every other long in one lane (in the
        same three orders). The `frames_sorted` case has three road frames with the shorts by falling range and
-       the longs by rising range. Printed and judged as `workload`, and `FIGURE frame_cycles` is the largest of
-       the 15 frames, and fails above 4,096 cycles in any frame. `make frames` runs it alone
+       the longs by rising range. The `frames_tail` case has one frame whose last four shorts each start a chain
+       of 64 displacements, which runs after the last new query. Printed and judged as `workload`, and
+       `FIGURE frame_cycles` is the largest of the 16 frames, and fails above 4,096 cycles in any frame.
+       `make frames` runs it alone
    * - `frames_dense`
      - five frames of 1,024 against 1,024 records at four gated candidates a query. In two, all candidates lie
        in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order

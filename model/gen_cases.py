@@ -1214,6 +1214,74 @@ def frames_sorted_case(rng):
     return case
 
 
+# TAIL FRAME AT THE THROUGHPUT LIMIT
+# Eight rows of 128 longs along range, each short between two longs. Four shorts sent last take a long in the
+# middle of rows 0 to 3, and each starts a chain of 64 displacements that runs after the last new query.
+TAIL_ROWS = 8
+TAIL_ROW = 128
+TAIL_START = 62
+TAIL_CHAINS = 4
+
+
+def tail_frame():
+    long_rows, short_rows = [], []
+    for row in range(TAIL_ROWS):
+        azimuth = 32 * row + 16 - 1024
+        ranges = [64 + 16 * index + 4 for index in range(TAIL_ROW)]
+        long_rows.append([record(r, a=azimuth) for r in ranges])
+        shorts = [record(r + 8, v=4, a=azimuth) for r in ranges]
+
+        # The ends of rows 0 to 6 are moved so that they gate four longs too. Row 7 keeps its plain ends and
+        # gives up four shorts, so the chain starts leave 1,024 shorts and 4,096 gated candidates.
+        if row < TAIL_ROWS - 1:
+            shorts[0] = record(ranges[0] + 8, a=azimuth)
+            shorts[-2] = record(ranges[-2] + 8, a=azimuth)
+            shorts[-1] = record(ranges[-2] + 12, a=azimuth)
+        else:
+            del shorts[60:60 + TAIL_CHAINS]
+        short_rows.append(shorts)
+
+    # an even and an odd azimuth row in each beat, so lanes 0 or 2 and 1 or 3
+    longs = []
+    for row in range(0, TAIL_ROWS, 2):
+        longs += lane_pairs(long_rows[row], long_rows[row + 1])
+    shorts = [short for row_shorts in short_rows for short in row_shorts]
+    shorts += [record(64 + 16 * TAIL_START + 4, v=4, a=32 * row + 16 - 1024) for row in range(TAIL_CHAINS)]
+    return longs, shorts
+
+
+def tail_long_id(row, index):
+    return 2 * TAIL_ROW * (row // 2) + 2 * index + row % 2
+
+
+def frames_tail_case(rng):
+    config = FRAMES_CONFIG
+    longs, shorts = tail_frame()
+    assert len(longs) == len(shorts) == RECORDS
+    lanes = [lane_of(detection, config) for detection in longs]
+    assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2]))
+
+    beats = frame(longs, shorts)
+    case = Case("frames_tail", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 1
+    merged = lists[0]
+    per_short = Counter(short_id for _, short_id, _ in merged.pairs)
+    assert merged.overflow == 0 and merged.gated == 4 * RECORDS
+    assert sorted(Counter(per_short[short_id] for short_id in range(RECORDS)).items()) == \
+        [(2, 1), (3, 2), (4, 1017), (5, TAIL_CHAINS)]
+    assert (merged.fused, bids(merged)) == (RECORDS - TAIL_CHAINS, 1288)
+
+    # chain owners, one long further on, and the chain's last short unmatched
+    held = {short_id: long_id for long_id, short_id in merged.owner.items()}
+    for row in range(TAIL_CHAINS):
+        assert merged.owner[tail_long_id(row, TAIL_START)] == RECORDS - TAIL_CHAINS + row
+        for index in range(TAIL_START, TAIL_ROW - 3):
+            assert held[TAIL_ROW * row + index] == tail_long_id(row, index + 1)
+        assert TAIL_ROW * row + TAIL_ROW - 3 not in held
+    return case
+
+
 # DENSE FRAMES AT THE THROUGHPUT LIMIT
 # The same size and mean density, with every gated candidate in 16 clusters of 16 shorts against 16 longs. A
 # range and azimuth weight of 15 leaves only the velocity term, so the 256 costs of a cluster all differ.
@@ -1356,7 +1424,7 @@ def frames_dense_case(rng):
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
                  datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case, frames_spread_case,
-                 frames_sorted_case)
+                 frames_sorted_case, frames_tail_case)
 
 
 def case_random(builder):

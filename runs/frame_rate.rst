@@ -247,4 +247,5 @@ Not done
   top's floorplan and the locked outline limit hold, left no other choice for the 365 um^2 that the repair
   added.
 * Survivor 107 of the top's mutation run (the stack's idle counter) has no test at the ports, since it moves
-  only cycle and rebid counts (`runs/mutants.rst`).
+  only cycle and rebid counts (`runs/mutants.rst`). The `frames_tail` case of the `frames` run, added later,
+  catches it on the cycle limit.

@@ -196,9 +196,10 @@ on the case files before and after the change below. The unchanged RTL passes al
      - every run passes, also with the flood frame alone while `mrg_ready` stays high
      - `overflow` fails (12 records of the flood list differ)
    * - 107: the stack's quiet counter, bit 0 inverted
-     - none possible
-     - every run passes, `frames` at 4,036 cycles against 3,942
-     - the same
+     - `frames_tail`, a new case in the `frames` run: four chains of 64 displacements after the last new
+       query
+     - every run passes, `frames` at 3,950 cycles against 3,942
+     - `frames` fails (frame 15 takes 4,249 cycles against 3,930, every list agrees)
 
 Survivor 19 reads a kept cost of 36 as 4, so a candidate at 25 is dropped as a known loss although it would
 win. The drop only sees the bank's latest bid, so the test places the later short eight queries behind the
@@ -213,10 +214,59 @@ run did that with enough overflow: `stalls` has 79 overflow records in three lis
 768 returns at up to two a cycle, and the overflow run holds `mrg_ready` low for 24 cycles at a time,
 releasing it for one to three cycles between spells, so the buffer fills at shifting alignments of its banks.
 
-Survivor 107 lets the stack's top go one or two cycles after the latest new query result instead of three,
-so a single cycle without such a result releases it. Only the order in which displaced owners reach the queue
-changes. The matching does not depend on the schedule, and every list agrees with the model. What moves is
-the cycle count and the rebid queries: in `frames`, frames 0 and 5 to 7 take 4,036 and 4,023 cycles with
-1,335 and 1,320 rebid queries, against 3,942 and 3,905 cycles with 1,237 and 1,207 queries. The specification
-bounds a frame at 4,096 cycles and leaves the rebid queries to the schedule, so a test at the ports could
-only see this mutant by holding the design to its own cycle or rebid counts. We added none.
+Survivor 107 inverts bit 0 of the stack's count of cycles since the latest new query's result. The count then
+reads 1 in the cycle after such a result and 3 in the next, and from then on it holds at 2, because the
+counter reloads its own inverted value. The top of the stack therefore goes after a single cycle without a new
+query's result, and once the new queries of a frame have ended, the three-cycle rule never releases it again:
+it goes only once two cycles have passed since the latest push. Only the time and order in which displaced
+owners reach the queue change. The matching does not depend on the schedule, and every list agrees with the
+model. On the earlier cases the cycle counts moved a little either way: frames 0 and 5 to 7 took 3,950 and
+3,920 cycles (1,234 and 1,203 rebid queries) against 3,942 and 3,905 (1,237 and 1,207), and frames 12 and 14
+took 3,821 and 3,836 against 3,851 and 3,853. The mutant's own log from sign-off run S16 gives the same
+figures. No frame came near the limit.
+
+The mutant costs most once the new queries have ended, so the new `frames_tail` case puts a long auction tail
+there. Its frame has eight rows of 128 longs along range, with each short between two longs of its row, so the
+shorts take their longs without a rebid. The last four shorts take long 62 of rows 0 to 3 at a lower cost, and
+each displaced short then takes the next long of its row from the next short at equal cost on its lower short
+id, for 64 displacements a row. The four chains advance together, with four pushes in consecutive cycles a
+step. On the design the count stands at 3, so each owner leaves the stack in the cycle after its push, and a
+step takes 17 cycles. On the mutant the count stands at 2, so the four owners wait until two cycles have
+passed since the fourth push and then leave newest first, and a step takes 22 cycles. The test case note
+describes the frame in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame of the `frames` run
+     - design
+     - mutant
+   * - 0 (cluster frame, shorts farthest first)
+     - 3,942 cycles, 1,237 rebid queries
+     - 3,950 cycles, 1,234 rebid queries
+   * - 5 to 7 (spread cluster frames, farthest first)
+     - 3,905 cycles, 1,207 rebid queries
+     - 3,920 cycles, 1,203 rebid queries
+   * - 15 (`frames_tail`)
+     - 3,930 cycles, 258 rebid queries
+     - 4,249 cycles, 258 rebid queries
+   * - `make frames`
+     - FRAMES PASS, largest 3,942 cycles
+     - FRAMES FAIL, largest 4,249 cycles
+
+The lines of `make frames` for frame 15, on the design and on a scratch copy of the RTL with the mutant:
+
+.. code-block:: text
+
+   frame 15: 3930 cycles, STS_CYCLES 3930, rebid queries 258, fused 1020
+   FRAMES PASS: 16 frames, largest 3942 cycles, limit 4096
+
+   frame 15: 4249 cycles, STS_CYCLES 4249, rebid queries 258, fused 1020
+   FRAMES FAIL: largest frame 4249 cycles, above 4096
+
+The design stays 166 cycles below the limit and the mutant lies 153 above it. Trial frames of similar rows
+on a scratch build showed why four chains are used: one chain of 64 costs the mutant 2 cycles a step (3,912
+against 4,040 cycles, within the limit), two cost 3 and three cost 4, while four, five, six and eight chains
+all cost about 5. The mutant is thus caught only by the cycle limit, and only while the design's tail frame
+stays this far below it. The sign-off bench's twelve runs took 10.45 s of simulation before the new case and
+10.36 s after, within the spread between repeated runs.
