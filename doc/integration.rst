@@ -10,16 +10,13 @@ Outline
 The engine is an L: the bounding rectangle less its north-east quarter, which is left free for the safety
 island's lockstep MCU. No pin, cell, wire or supply shape of the engine lies in the notch, on any layer, and
 the top's DEF blocks it on every layer and for placement. `make check-notch` checks this on the final layout.
-The tables below are those of the top's sign-off S13 of its routed database after the closing ECO rounds
-(G39), and of the lane's and the association's runs R21 and R22, with drops and powers at SS. They were not
-written again after the association's frame-rate repair (runs R23 and R26), whose layout, abstract and pins
-are unchanged but whose cells are not: the association's own drop at SS is now 0.59% on VDD and 0.61% on VSS,
-its workload power 43.6 mW, its two scan chains 5,033 flops each, and the summed drop at most 2.58% on VDD
-at `u_lane3` (`make ir-sum` on S16, R25 and R26).
+The tables below are those of the top's sign-off S18 of its routed database after the closing ECO rounds
+(G39, with the second round run again on the association's views after the frame-rate repair, G40), and of
+the lane's and the association's sign-off runs R29 and R30, with drops and powers at SS.
 The tables in these notes are written by `make integration-tables` from the build outputs, and each caption
 names the level, run and files it comes from.
 
-.. list-table:: Outline (daf_top run S13: build/daf_top/final.def)
+.. list-table:: Outline (daf_top run S18: build/daf_top/final.def)
    :header-rows: 1
 
    * - item
@@ -38,7 +35,7 @@ names the level, run and files it comes from.
      - M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, placement
      -  
 
-.. list-table:: Edges of the outline, counterclockwise (daf_top run S13: build/daf_top/final.def)
+.. list-table:: Edges of the outline, counterclockwise (daf_top run S18: build/daf_top/final.def)
    :header-rows: 1
 
    * - edge
@@ -81,7 +78,7 @@ The lanes stand in two orientations, mirrors only. `u_lane0` and `u_lane1` are i
 quadrant, `u_lane2` is in MX (FS in the DEF) at the north end of the south-east quadrant, and `u_lane3` is in
 R0 south of it.
 
-.. list-table:: Partitions in the outline (daf_top run S13: build/daf_top/final.def; daf_lane run R21, daf_assoc run R22: build/LEVEL/final.def)
+.. list-table:: Partitions in the outline (daf_top run S18: build/daf_top/final.def; daf_lane run R29, daf_assoc run R30: build/LEVEL/final.def)
    :header-rows: 1
 
    * - instance
@@ -133,7 +130,7 @@ a bus, so bits are not in numeric order. The exact position of every pin is in t
 * West edge, from south to north: the test ports, `fabric_clk`, and the AHB-Lite slave with `fabric_rst_n`
   among its pins. These are on M4 and M6, with the signals of one interface interleaved.
 
-.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S13: build/daf_top/final.def)
+.. list-table:: Signal pins by interface, west to east along the south and north edges, south to north along the others (daf_top run S18: build/daf_top/final.def)
    :header-rows: 1
 
    * - interface
@@ -225,7 +222,7 @@ the partitions' M6 straps. M8 and M9 carry the power meshes (2 um straps at a 7.
 The SoC feeds each rail at M9 pads on a 43.2 um grid, one 16 um pad over each point, and the analysis feeds
 the M9 strap under a pad at five points 3.2 um apart along it. No feed point lies in the notch.
 
-.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S13: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
+.. list-table:: Supply feed points of the top, one pad a group of points; VSS pads lie 24.600 um east and 21.600 um north of VDD pads (daf_top run S18: signoff/daf_top.feeds.toml, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - rail
@@ -259,7 +256,7 @@ the M9 strap under a pad at five points 3.2 um apart along it. No feed point lie
 Each partition's own analysis feeds its rails over its M6 pin shapes, which are the straps that the top's M7
 straps land on.
 
-.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/report.json)
+.. list-table:: Where each level's static drop analysis feeds its rails (daf_top run S18, daf_lane run R29, daf_assoc run R30: build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - level
@@ -285,11 +282,11 @@ straps land on.
      - 22 pin shapes on M6
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.75% within each
-partition and 2.25% at the top, all judged with the feed points above only. In run S13 the top's worst
+partition and 2.25% at the top, all judged with the feed points above only. In run S18 the top's worst
 drop at SS is 2.02% on VDD and 1.85% on VSS, and every partition instance stays at 2.58% or below once its own
-drop (runs R21 and R22) is added to the top's drop at the instance.
+drop (runs R29 and R30) is added to the top's drop at the instance.
 
-.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S13, daf_lane run R21, daf_assoc run R22: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
+.. list-table:: Static drop share of each level and its worst drop; a partition's own share and the top's add to 3.00% a rail (daf_top run S18, daf_lane run R29, daf_assoc run R30: signoff/LEVEL.limits.toml, build/signoff/LEVEL/report.json)
    :header-rows: 1
 
    * - rail
@@ -313,9 +310,9 @@ drop (runs R21 and R22) is added to the top's drop at the instance.
    * - VDD
      - daf_assoc
      - 0.75%
-     - 0.52%
-     - 3.29
-     - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.624)
+     - 0.59%
+     - 3.74
+     - `clkbuf_leaf_15_core_clk` at (83.268, 79.110)
    * - VSS
      - daf_top
      - 2.25%
@@ -331,11 +328,11 @@ drop (runs R21 and R22) is added to the top's drop at the instance.
    * - VSS
      - daf_assoc
      - 0.75%
-     - 0.47%
-     - 2.99
-     - `u_price.g_bank[3].u_bank.u_bank.u_rf` at (92.578, 60.240)
+     - 0.61%
+     - 3.83
+     - `clkbuf_leaf_15_core_clk` at (83.268, 78.840)
 
-.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
+.. list-table:: Static drop summed at each partition instance: its own worst drop and the top's at the instance (daf_top run S18, daf_lane run R29, daf_assoc run R30: build/signoff/LEVEL/report.json, build/signoff/daf_top/ir/RAIL.voltage.csv)
    :header-rows: 1
 
    * - rail
@@ -357,7 +354,7 @@ drop (runs R21 and R22) is added to the top's drop at the instance.
      - daf_lane
      - 0.56%
      - 1.61%
-     - 2.17%
+     - 2.16%
      - 3.00%
    * - VDD
      - `u_lane2`
@@ -376,9 +373,9 @@ drop (runs R21 and R22) is added to the top's drop at the instance.
    * - VDD
      - `u_assoc`
      - daf_assoc
-     - 0.52%
-     - 1.09%
-     - 1.61%
+     - 0.59%
+     - 1.10%
+     - 1.69%
      - 3.00%
    * - VSS
      - `u_lane0`
@@ -411,9 +408,9 @@ drop (runs R21 and R22) is added to the top's drop at the instance.
    * - VSS
      - `u_assoc`
      - daf_assoc
-     - 0.47%
-     - 1.77%
-     - 2.25%
+     - 0.61%
+     - 1.79%
+     - 2.40%
      - 3.00%
 
 SRAMs
@@ -425,7 +422,7 @@ partition and the two `fakeram_256x128` staging SRAMs at the top. The specificat
 SRAM's Liberty power on the workload in addition to that figure, so the drops above count 2.6 to 5.2 mW more
 for each SRAM than the specification's figure alone.
 
-.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at SS, plus the stated IR figure (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
+.. list-table:: SRAMs by instance, with the power that the static drop analysis draws from each: its Liberty power in the bench run test=workload, mode func, at SS, plus the stated IR figure (daf_top run S18, daf_lane run R29, daf_assoc run R30: build/signoff/LEVEL/power/instances.tsv, build/signoff/LEVEL/ir/VDD.tcl and VSS.tcl, signoff/LEVEL.limits.toml)
    :header-rows: 1
 
    * - instance
@@ -563,7 +560,7 @@ Clocks and resets
   `fabric_rst_n` 4 `fabric_clk` and 8 `core_clk` cycles. After a core reset, software commits the
   configuration again.
 
-.. list-table:: Clock entry points (daf_top run S13: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
+.. list-table:: Clock entry points (daf_top run S18: build/daf_top/final.def, sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc, build/signoff/daf_top/report.json)
    :header-rows: 1
 
    * - clock
@@ -579,7 +576,7 @@ Clocks and resets
      - (77.436, 0.000)
      - M5
      - 1,071.8 ps in func, 10,000.0 ps in shift
-     - 605.9 / 451.6 / 366.3
+     - 606.0 / 451.7 / 366.4
    * - `fabric_clk`
      - `fabric_clk`
      - west
@@ -590,11 +587,11 @@ Clocks and resets
 
 The partitions take `core_clk` at one pin each. The top's tree trims each partition clock pin so that the
 partition's registers, at the pin's arrival plus the partition's own mean latency, are clocked near the top's
-own register mean. The table gives the arrival at each pin in run S13 and the latency behind it from the
-partitions' latency views (runs R21 and R22). In run S13 the partitions' registers are clocked from
-47.4 ps ahead of the top's own (`u_lane2`) to 25.2 ps behind them (`u_lane1`).
+own register mean. The table gives the arrival at each pin in run S18 and the latency behind it from the
+partitions' latency views (runs R29 and R30). In run S18 the partitions' registers are clocked from
+47.5 ps ahead of the top's own (`u_lane2`) to 25.1 ps behind them (`u_lane1`).
 
-.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 605.9 ps (daf_top run S13: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R21, daf_assoc run R22: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
+.. list-table:: Partition clock pins at the top, func mode, SS: arrival from the `core_clk` port, the partition's own mean latency behind its pin, and their sum against the top's register mean of 606.0 ps (daf_top run S18: build/signoff/daf_top/layout/final.odb and parasitics/SS.spef with the sign-off's views and constraints; daf_lane run R29, daf_assoc run R30: build/LEVEL/final.def, build/LEVEL/views/LEVEL_slow.latency)
    :header-rows: 1
 
    * - instance
@@ -616,7 +613,7 @@ partitions' latency views (runs R21 and R22). In run S13 the partitions' registe
      - 321.1
      - 259.6
      - 580.7
-     - -25.2
+     - -25.3
    * - `u_lane1`
      - daf_lane
      - N
@@ -626,7 +623,7 @@ partitions' latency views (runs R21 and R22). In run S13 the partitions' registe
      - 371.5
      - 259.6
      - 631.1
-     - +25.2
+     - +25.1
    * - `u_lane2`
      - daf_lane
      - FS
@@ -636,27 +633,27 @@ partitions' latency views (runs R21 and R22). In run S13 the partitions' registe
      - 298.9
      - 259.6
      - 558.5
-     - -47.4
+     - -47.5
    * - `u_lane3`
      - daf_lane
      - N
      - (240.636, 28.176)
-     - 303.3
-     - 344.9
-     - 324.1
+     - 303.6
+     - 345.3
+     - 324.4
      - 259.6
-     - 583.7
-     - -22.2
+     - 584.0
+     - -22.0
    * - `u_assoc`
      - daf_assoc
      - N
      - (69.804, 89.136)
-     - 244.0
-     - 278.0
-     - 261.0
-     - 300.1
-     - 561.1
-     - -44.9
+     - 242.6
+     - 276.5
+     - 259.5
+     - 305.5
+     - 565.0
+     - -41.0
 
 Scan
 ----
@@ -664,10 +661,10 @@ Scan
 The engine has 13 scan chains. Each lane instance keeps its two chains and the association partition its
 two, so ten chains run through the partitions and three through the top's own registers. Chain 12 holds the
 top's `fabric_clk` registers, and no chain mixes the two clocks. At the 100 MHz tester clock the longest chain,
-4,939 flops in the association partition, takes 49.39 us to load. `scan_en` and `scan_mode` are held at 1
+5,033 flops in the association partition, takes 50.33 us to load. `scan_en` and `scan_mode` are held at 1
 throughout shift. In functional use both must be 0.
 
-.. list-table:: Scan chains: 13 chains, the longest 4,939 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
+.. list-table:: Scan chains: 13 chains, the longest 5,033 flops, shifted at `core_clk` 10,000.0 ps, `fabric_clk` 10,000.0 ps with `scan_en` and `scan_mode` at 1 (daf_top run S18, daf_lane run R29, daf_assoc run R30: build/LEVEL/final_scan_chains.txt, build/signoff/daf_top/layout/final.v, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - scan in
@@ -738,15 +735,15 @@ throughout shift. In functional use both must be 0.
      - `core_clk`
      - `u_assoc`
      - daf_assoc
-     - 4,939
-     - 49.39
+     - 5,033
+     - 50.33
    * - `scan_in[9]`
      - `scan_out[9]`
      - `core_clk`
      - `u_assoc`
      - daf_assoc
-     - 4,939
-     - 49.39
+     - 5,033
+     - 50.33
    * - `scan_in[10]`
      - `scan_out[10]`
      - `core_clk`
@@ -777,13 +774,11 @@ through every partition instance. A partition's figure counts from its own `scan
 for an integrator who places the partition alone. `make scan-enable` measures them with
 `scripts/scan_enable.tcl`.
 
-The table below was measured on the sign-off outputs of the lane's run R21, the association's run R22 and
-the top's run S13. Since the association's frame-rate repair (runs S16, R25 and R26) the engine needs `scan_en`
-2,415.0 ps ahead of the tester's edge, set by a test enable pin in the association
-(`u_assoc/u_scan.g_slot[1].g_lane[0].lane_record[63]/SE`), and the association alone 1,892.7 ps. In both partitions `scan_en` reaches its pins through one chain of buffers
+The table below was measured on the sign-off outputs of the lane's run R29, the association's run R30 and
+the top's run S18. In both partitions `scan_en` reaches its pins through one chain of buffers
 (16 in the lane and 32 in the association), which sets most of the time.
 
-.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_top run S13, daf_lane run R21, daf_assoc run R22: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
+.. list-table:: Time that `scan_en` needs ahead of the tester's next clock edge: its arrival at a test enable pin and the pin's setup time, less the clock's arrival at the register, plus the setup uncertainty, the largest over the level's pins at SS with 5% OCV and extracted parasitics (daf_top run S18, daf_lane run R29, daf_assoc run R30: build/signoff/LEVEL/layout/final.v and parasitics/SS.spef, sdc/LEVEL_shift.sdc, build/scan_enable/LEVEL.tsv)
    :header-rows: 1
 
    * - level
@@ -795,11 +790,11 @@ the top's run S13. Since the association's frame-rate repair (runs S16, R25 and 
      - scan flops / clock gates
    * - daf_top
      - the top's pins, through every partition instance
-     - 2,205.6
+     - 2,415.0
      - `core_clk`, 10,000.0
-     - `u_assoc/u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`
+     - `u_assoc/u_scan.g_slot[1].g_lane[0].lane_record[63]/SE`
      - falling
-     - 23,877 / 257
+     - 24,065 / 261
    * - daf_lane
      - the lane's own pins
      - 811.2
@@ -809,11 +804,11 @@ the top's run S13. Since the association's frame-rate repair (runs S16, R25 and 
      - 2,271 / 21
    * - daf_assoc
      - the association's own pins
-     - 1,681.6
+     - 1,892.7
      - `core_clk`, 10,000.0
-     - `u_scan.g_slot[3].g_lane[2].lane_record[122]/SE`
+     - `u_scan.g_slot[1].g_lane[0].lane_record[63]/SE`
      - falling
-     - 9,878 / 102
+     - 10,066 / 106
 
 Port budgets
 ------------
@@ -824,7 +819,7 @@ the port registers. `core_rst_n` is bounded to one core period instead of being 
 shift mode every port keeps 40% of the 10 ns tester cycle on each side, so that a path from an input to an
 output (the core reset clearing `mrg_valid` and `det_ready`) fits in one cycle.
 
-.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S13: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
+.. list-table:: Budgets of the top's ports: delay outside the engine, -max / -min in ps (daf_top run S18: sdc/daf_top_func.sdc, sdc/daf_top_shift.sdc)
    :header-rows: 1
 
    * - interface
@@ -999,9 +994,9 @@ group.
 Measured figures
 ----------------
 
-The latest runs (lane R21, association R22, top S13 on its routed database after the closing ECO rounds,
-G39) gave the figures below, with drops at SS. The lane and the association end SIGNOFF PASS. The top's
-sign-off passes every check but one: 502 of the partitions' pins have slews over the 0.32 ns limit at SS on
+The latest runs (lane R29, association R30, top S18 on its routed database after the closing ECO rounds,
+G39 and G40) gave the figures below, with drops at SS. The lane and the association end SIGNOFF PASS. The top's
+sign-off passes every check but one: 498 of the partitions' pins have slews over the 0.32 ns limit at SS on
 the top's unrepeated wires (the open item in the README), so the engine is not signed off.
 
 .. list-table::
@@ -1013,20 +1008,20 @@ the top's unrepeated wires (the open item in the README), so the engine is not s
      - top
    * - static drop at SS, VDD / VSS
      - 0.56% / 0.55%
-     - 0.52% / 0.47%
+     - 0.59% / 0.61%
      - 2.02% / 1.85%, summed with a partition's own 2.58% at most
    * - mean clock latency behind the clock pin, SS
      - 259.6 ps
-     - 300.1 ps
-     - 605.9 ps from `core_clk` to the registers
+     - 305.5 ps
+     - 606.0 ps from `core_clk` to the registers
    * - port skew, SS (limit 53.6 ps)
      - 25.1 ps
-     - 48.4 ps
-     - 30.4 ps
+     - 38.4 ps
+     - 30.3 ps
    * - placed cells
      - 25,611
-     - 42,579
-     - 29,515 of its own
+     - 46,484
+     - 29,553 of its own
 
 Hand-off views
 --------------

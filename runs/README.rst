@@ -1603,3 +1603,78 @@ other routed figures are the flow's own timing of the final database.
      -
      -
      - `frame_rate.rst`
+   * - B7
+     - all
+     - 3a0b2c6
+     - `make frames` with the `frames_tail` case (16 frames): FRAMES PASS, largest 3,942 cycles, the tail frame
+       3,930; on a scratch copy of the RTL with survivor 107 the tail frame takes 4,249 (FRAMES FAIL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants.rst`
+   * - G40
+     - `daf_top`
+     - 061bdcb, on G39's build folder, 12 threads
+     - the second closing ECO round (`9_close2`) run again from `9_close` on R23's association views: hold
+       repair found 266 endpoints under its margins (worst -19.9 ps with them, against 208 in G39) and put in
+       328 hold buffers (290 in G39); 663 nets routed again to 0 violations (51 min); final setup +14.2 ps, hold
+       +3.6 ps
+     - +14.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,436
+     - `frame_rate.rst`
+   * - R29
+     - `daf_lane`
+     - 061bdcb (S12's lane)
+     - sign-off with the `frames_tail` case in the bench, 5 threads, `--record`: SIGNOFF PASS, 28 checks
+       passed; mutants 29 of 30 and 18 of 20
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `frame_rate.rst`
+   * - R30
+     - `daf_assoc`
+     - 061bdcb (R23's database)
+     - sign-off with the `frames_tail` case in the bench, 8 threads, `--record`: SIGNOFF PASS, 28 checks
+       passed; mutants 30 of 30 and 20 of 20
+     - +2.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,621
+     - `frame_rate.rst`
+   * - S18
+     - `daf_top`
+     - 061bdcb (G40), with R29 and R30 in their default folders
+     - sign-off, 15 threads, `--record`: SIGNOFF OPEN, 28 checks passed, `levels` among them; electrical open
+       (498 partition pins over the slew limit at SS, worst 0.9779 ns); drop 2.02% VDD, 1.85% VSS; power
+       211.2 mW; mutants 29 of 30 and 19 of 20
+     - +14.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 4,436
+     - `frame_rate.rst`
+   * - F13
+     - all
+     - `make flat-timing` on S18, R30 and R29
+     - flat timing of the engine, func and shift at SS and FF: FLAT TIMING PASS, no violating endpoint; hold at
+       FF top +3.4 ps, association +3.2 ps, lanes +9.4 ps
+     - +3.6 (association), +14.2 (top), +40.2 (lanes)
+     - 0
+     - +3.2
+     -
+     -
+     -
+     - `frame_rate.rst`

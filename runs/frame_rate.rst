@@ -1,5 +1,5 @@
-Frame rate on every frame of the workload's size (T1 to T5, B5, B6, L2, R23 to R28, S15 to S17, F12)
-=====================================================================================================
+Frame rate on every frame of the workload's size (T1 to T5, B5 to B7, L2, R23 to R30, S15 to S18, G40, F12, F13)
+================================================================================================================
 
 The 4,096-cycle limit applies to every frame of 1,024 short against 1,024 long records at four gated
 candidates a query, whatever its scene and record order. The repair run's RTL met it on the workload scene
@@ -215,9 +215,58 @@ outputs, and one is a status register behind `sts_gated_count`. The repaired ass
 `lng_record` about 24 ps earlier at FF than R22's: its fast view gives `lng_record[19]` a clock-to-output of
 222 ps against 246 ps. The top's hold repair of G39 was made against the old figure. The top's sign-off on
 the new views still reads hold +2.5 ps at FF on the same database, so on these paths the views and the
-netlist with its parasitics differ by about 12 ps more. This was not analysed further in this run. The next step is a hold
-round on the top's side of these paths against the flat endpoints, or an output hold margin in the
-association's flow, and sign-off again. The row stands in `signoff/pending`.
+netlist with its parasitics differ by about 12 ps more. The cause and the repair follow in the next section.
+
+Hold at the top after the repair (G40, R29, R30, S18, F13)
+----------------------------------------------------------
+
+The top's stages had been marked up to date after R23, so no stage of the top had repaired hold against the
+association's new views. The flow's hold repair reads each partition's hold view, whose clock-to-output
+tables are moved down to the earliest arrival at each output (`scripts/hold_view.py`). Sign-off reads the
+plain timing view, which keeps the latest path's table. In R23's fast view the two differ by 10.6 ps on
+`lng_record[19]` and by up to 14.7 ps over the outputs, which is the gap between S16's +2.5 ps and F12's
+-9.1 ps.
+
+The second closing round (`9_close2`) was therefore run again from `9_close` on the current views (G40),
+with its stages' other inputs unchanged. Its hold repair found 266 endpoints under its margins (the
+partitions' hold uncertainty and the 4 ps output margin), worst -19.9 ps with those margins counted, against
+208 in G39, and put in 328 hold buffers against 290. The round routed 663 nets again to no violation in 51
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S16 and F12 (G39's database)
+     - S18 and F13 (G40's database)
+   * - top setup at SS, sign-off
+     - +14.4 ps
+     - +14.2 ps
+   * - top hold at FF, sign-off
+     - +2.5 ps
+     - +3.4 ps
+   * - flat timing, hold at FF, top
+     - -9.1 ps, 27 endpoints in each mode
+     - +3.4 ps, none
+   * - flat timing, hold at FF, association and lanes
+     - +3.2 ps, +9.4 ps
+     - +3.2 ps, +9.4 ps
+   * - flat timing, setup at SS, top, association, lanes
+     - +14.4, +3.6, +40.2 ps
+     - +14.2, +3.6, +40.2 ps
+   * - top cell area, power on the workload
+     - 4,432.9 um^2, 211.2 mW
+     - 4,435.7 um^2, 211.2 mW
+   * - partition pins over the slew limit at SS
+     - 498, worst 0.9779 ns
+     - 498, worst 0.9779 ns
+
+The `frames_tail` case joined the bench after R27 and R28 (run B7, `runs/mutants.rst`), so the lane and the
+association were signed off again with it (R29, R30: SIGNOFF PASS, 28 checks each, with `--record`). The
+top's sign-off S18 then ran with both in their default folders: SIGNOFF OPEN, with every check passed, `levels`
+among them, but the electrical row that stands in `signoff/pending`. In the `frames` run of all three
+benches the largest of the 16 frames is 3,942 cycles and the tail frame takes 3,930. Flat timing F13 passes in
+both modes, and the `flat_timing` row left `signoff/pending`.
 
 Project checks
 --------------
@@ -241,8 +290,9 @@ Not done
 --------
 
 * The top was not laid out again: its RTL did not change and the association's abstract is equal to R22's.
-  Its stages were marked up to date with `make -t`, which a later `make` from an empty folder would instead
-  rebuild from S12's flow with the association's new views.
+  Its stages up to the first closing round were marked up to date with `make -t`, and only the second
+  closing round ran on the association's new views (G40). A `make` from an empty folder would rebuild every
+  stage of the top with those views, which no run here has done.
 * The association starts at 54.0% of its frozen core against the 52% target. Keeping the outline, which the
   top's floorplan and the locked outline limit hold, left no other choice for the 365 um^2 that the repair
   added.
