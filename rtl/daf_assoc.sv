@@ -215,11 +215,6 @@ module daf_assoc
   logic [COST_BITS-1:0]  next_cost;
   logic [ID_BITS-1:0]    next_lid;
   logic                  more;
-  logic [3:0]            known_valid;
-  logic [3:0][7:0]       known_index;
-  logic [3:0]            known_owned;
-  logic [3:0][COST_BITS-1:0] known_cost;
-  logic [3:0][ID_BITS-1:0]   known_owner;
 
   daf_assoc_select u_select (
     .clk         (core_clk),
@@ -232,11 +227,7 @@ module daf_assoc
     .lid         (lid),
     .cost        (cost),
     .floor_key   ({floor_cost, floor_lid}),
-    .known_valid (known_valid),
-    .known_index (known_index),
-    .known_owned (known_owned),
-    .known_cost  (known_cost),
-    .known_owner (known_owner),
+    .forget      (!ctl_ready),
     .bid_valid   (bid_valid),
     .bid_found   (bid_found),
     .bid_sid     (bid_sid),
@@ -278,12 +269,7 @@ module daf_assoc
     .lookup_valid  (lookup_valid),
     .lookup_lid    (lookup_lid),
     .lookup_owned  (lookup_owned),
-    .lookup_owner  (lookup_owner),
-    .known_valid   (known_valid),
-    .known_index   (known_index),
-    .known_owned   (known_owned),
-    .known_cost    (known_cost),
-    .known_owner   (known_owner)
+    .lookup_owner  (lookup_owner)
   );
 
   // SCAN

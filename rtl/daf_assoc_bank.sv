@@ -20,12 +20,6 @@ module daf_assoc_bank
   input  logic [INDEX_BITS-1:0]  lookup_index,
   output logic                   lookup_owned,    // valid the cycle after
   output logic [ID_BITS-1:0]     lookup_owner,
-  // ENTRY AFTER THE LATEST BID
-  output logic                   known_valid,
-  output logic [INDEX_BITS-1:0]  known_index,
-  output logic                   known_owned,
-  output logic [COST_BITS-1:0]   known_cost,
-  output logic [ID_BITS-1:0]     known_owner,
   // OUTCOME
   output logic                   write_valid,
   output logic                   write_win,
@@ -147,27 +141,9 @@ module daf_assoc_bank
     .gated_clk   (clk_last)
   );
 
-  logic [INDEX_BITS-1:0] last_index;
-
   always_ff @(posedge clk_last) begin
     last_winner <= write_winner;
-    last_index <= write_index;
   end
-
-  // The entry that the latest bid left, won or lost. Prices only fall, so it never lies below the entry's
-  // present owner, and a bid above it would lose. The table clear forgets it.
-  always_ff @(posedge clk) begin
-    if (reset || clearing) begin
-      known_valid <= 1'b0;
-    end else if (write_valid) begin
-      known_valid <= 1'b1;
-    end
-  end
-
-  assign known_index = last_index;
-  assign known_owned = last_winner.valid;
-  assign known_cost = last_winner.cost;
-  assign known_owner = last_winner.owner;
 
   // WRITE PORT
   assign write_enable = clearing || (write_valid && write_win);

@@ -28,13 +28,7 @@ module daf_assoc_price
   input  logic                        lookup_valid,
   input  logic [ID_BITS-1:0]          lookup_lid,
   output logic                        lookup_owned,    // valid the cycle after
-  output logic [ID_BITS-1:0]          lookup_owner,
-  // ENTRY AFTER EACH BANK'S LATEST BID
-  output logic [3:0]                  known_valid,
-  output logic [3:0][7:0]             known_index,
-  output logic [3:0]                  known_owned,
-  output logic [3:0][COST_BITS-1:0]   known_cost,
-  output logic [3:0][ID_BITS-1:0]     known_owner
+  output logic [ID_BITS-1:0]          lookup_owner
 );
 
   localparam int BANKS = 4;
@@ -104,6 +98,9 @@ module daf_assoc_price
   // RETRY CONTEXTS
   logic                  allocate;
   logic [ID_BITS-1:0]    allocate_sid;
+  logic [COST_BITS-1:0]  allocate_cost;
+  logic [ID_BITS-1:0]    allocate_lid;
+  logic                  allocate_more;
   logic                  context_space;
   logic                  retry_valid;
   logic [ID_BITS-1:0]    retry_sid;
@@ -122,9 +119,9 @@ module daf_assoc_price
     .scan_en       (scan_en),
     .allocate      (allocate),
     .allocate_sid  (allocate_sid),
-    .allocate_cost (first_next_cost),
-    .allocate_lid  (first_next_lid),
-    .allocate_more (first_more),
+    .allocate_cost (allocate_cost),
+    .allocate_lid  (allocate_lid),
+    .allocate_more (allocate_more),
     .space         (context_space),
     .blocked_valid (issue_found),
     .blocked_bank  (issue_lid[1:0]),
@@ -178,11 +175,6 @@ module daf_assoc_price
       .lookup_index    (lookup_index),
       .lookup_owned    (bank_owned[b]),
       .lookup_owner    (bank_owner[b]),
-      .known_valid     (known_valid[b]),
-      .known_index     (known_index[b]),
-      .known_owned     (known_owned[b]),
-      .known_cost      (known_cost[b]),
-      .known_owner     (known_owner[b]),
       .write_valid     (write_valid[b]),
       .write_win       (write_win[b]),
       .write_displaced (write_displaced[b]),
@@ -209,6 +201,7 @@ module daf_assoc_price
   logic                  compare_first_active;
   logic                  compare_first_found;
   logic [1:0]            compare_first_bank;
+  logic [ID_BITS-1:0]    compare_first_sid;
   logic                  compare_next_found;
   logic [COST_BITS-1:0]  compare_next_cost;
   logic [ID_BITS-1:0]    compare_next_lid;
@@ -219,6 +212,7 @@ module daf_assoc_price
   logic                  first_active;
   logic                  first_found;
   logic [1:0]            first_bank;
+  logic [ID_BITS-1:0]    first_sid;
   logic                  retry_done;
   logic [1:0]            retry_bank;
   logic                  retry_done_more;
@@ -259,6 +253,7 @@ module daf_assoc_price
 
   always_ff @(posedge clk_compare_first) begin
     compare_first_bank <= issue_lid[1:0];
+    compare_first_sid <= issue_sid;
     compare_next_found <= issue_next_found;
     compare_next_cost <= issue_next_cost;
     compare_next_lid <= issue_next_lid;
@@ -267,6 +262,7 @@ module daf_assoc_price
 
   always_ff @(posedge clk_first) begin
     first_bank <= compare_first_bank;
+    first_sid <= compare_first_sid;
     first_next_found <= compare_next_found;
     first_next_cost <= compare_next_cost;
     first_next_lid <= compare_next_lid;
@@ -295,16 +291,99 @@ module daf_assoc_price
   assign retry_win = write_win[retry_bank];
   assign retry_displaced = write_displaced[retry_bank];
 
-  // A loser with a second candidate takes a context, or a rebid when every context is held.
-  assign first_lost_to_context = first_found && !first_win && first_next_found && context_space;
-  assign allocate = first_lost_to_context;
-  assign allocate_sid = write_sid[first_bank];
+  // WINNERS' NEXT CANDIDATES
+  // The latest first-bid winners keep their second candidate. An owner displaced by a first bid while its
+  // entry is kept bids on that candidate from a retry context, as a loser does, instead of in a rebid query.
+  // An entry goes when it is used, when its short wins again or when a retry displaces its short.
+  localparam int WINNERS = 8;
 
+  logic [WINNERS-1:0]                 winner_valid;
+  logic [WINNERS-1:0][ID_BITS-1:0]    winner_sid;
+  logic [WINNERS-1:0][COST_BITS-1:0]  winner_cost;
+  logic [WINNERS-1:0][ID_BITS-1:0]    winner_lid;
+  logic [WINNERS-1:0]                 winner_more;
+  logic [WINNERS-1:0]                 winner_hit;
+  logic [WINNERS-1:0]                 winner_same;
+  logic [WINNERS-1:0]                 winner_gone;
+  logic                               winner_insert;
+  logic [$clog2(WINNERS)-1:0]         winner_pointer;
+  logic [COST_BITS-1:0]               hit_cost;
+  logic [ID_BITS-1:0]                 hit_lid;
+  logic                               hit_more;
+  logic                               displaced_retry;
+  logic                               clk_winner;
+
+  assign winner_insert = first_found && first_win && first_next_found;
+
+  always_comb begin
+    hit_cost = '0;
+    hit_lid = '0;
+    hit_more = 1'b0;
+    for (int i = 0; i < WINNERS; i++) begin
+      winner_hit[i] = winner_valid[i] && first_found && first_displaced
+                   && winner_sid[i] == write_sid[first_bank];
+      winner_same[i] = winner_valid[i] && winner_insert && winner_sid[i] == first_sid;
+      winner_gone[i] = winner_valid[i] && retry_done && retry_displaced
+                    && winner_sid[i] == write_sid[retry_bank];
+      if (winner_hit[i]) begin
+        hit_cost = hit_cost | winner_cost[i];
+        hit_lid = hit_lid | winner_lid[i];
+        hit_more = hit_more | winner_more[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      winner_valid <= '0;
+      winner_pointer <= '0;
+    end else begin
+      for (int i = 0; i < WINNERS; i++) begin
+        if (winner_hit[i] || winner_same[i] || winner_gone[i]) begin
+          winner_valid[i] <= 1'b0;
+        end
+      end
+      if (winner_insert) begin
+        winner_valid[winner_pointer] <= 1'b1;
+        winner_pointer <= winner_pointer + 1'b1;
+      end
+    end
+  end
+
+  daf_clock_gate u_gate_winner (
+    .clk         (clk),
+    .enable      (winner_insert),
+    .test_enable (scan_en),
+    .gated_clk   (clk_winner)
+  );
+
+  always_ff @(posedge clk_winner) begin
+    winner_sid[winner_pointer] <= first_sid;
+    winner_cost[winner_pointer] <= first_next_cost;
+    winner_lid[winner_pointer] <= first_next_lid;
+    winner_more[winner_pointer] <= first_more;
+  end
+
+  // CONTEXTS FOR LOSERS AND DISPLACED WINNERS
+  // A loser with a second candidate, or a displaced owner with a kept entry, takes a context. A first bid
+  // either wins or loses, so at most one context is taken a cycle.
+  assign first_lost_to_context = first_found && !first_win && first_next_found && context_space;
+  assign displaced_retry = |winner_hit && context_space;
+  assign allocate = first_lost_to_context || displaced_retry;
+  assign allocate_sid = write_sid[first_bank];
+  assign allocate_cost = displaced_retry ? hit_cost : first_next_cost;
+  assign allocate_lid = displaced_retry ? hit_lid : first_next_lid;
+  assign allocate_more = displaced_retry ? hit_more : first_more;
+
+  // A loser without a next candidate goes to a rebid when the selection saw more candidates beyond its bid.
   assign first_credit = first_active
-                     && (!first_found || (first_win && !first_displaced) || (!first_win && !first_next_found));
+                     && (!first_found || (first_win && !first_displaced)
+                         || (!first_win && !first_next_found && !first_more));
   assign retry_credit = retry_done && ((retry_win && !retry_displaced) || (!retry_win && !retry_done_more));
 
-  assign enqueue_valid[0] = first_found && (first_displaced || (!first_win && first_next_found && !context_space));
+  assign enqueue_valid[0] = first_found
+                         && ((first_displaced && !displaced_retry)
+                             || (!first_win && (first_next_found ? !context_space : first_more)));
   assign enqueue_sid[0] = write_sid[first_bank];
   assign enqueue_cost[0] = write_cost[first_bank];
   assign enqueue_lid[0] = {write_index[first_bank], first_bank};

@@ -22,37 +22,90 @@ module daf_assoc_rebid
 
   localparam int INDEX_BITS = $clog2(REBID_SLOTS);
   localparam int ENTRY_BITS = ID_BITS + COST_BITS + ID_BITS;
-  localparam int STACK = 4;
+  localparam int STACK = 14;                  // entries held for ordering (see OUTCOME STACK)
 
-  // FIRST-BID STACK
-  // Owners displaced one after another by ever cheaper first bids are queued newest first, so that the
-  // cheapest bids again first and the others then lose without displacing it. While new queries arrive,
-  // the top waits two cycles after the latest push before it goes to the queue. A push onto a full stack
-  // sends the oldest entry on.
-  logic [1:0] quiet;                             // cycles since the last new query's result
+  // OUTCOME STACK
+  // Owners displaced one after another by ever cheaper bids (shorts of one cluster sent farthest first) must
+  // bid again cheapest first, so that the later ones lose to it instead of displacing it. Rebid entries of
+  // both outcomes therefore go through a stack of STACK entries, which holds them while results of new
+  // queries (tag 1) arrive. Cycles with a rebid result neither count as quiet nor end it, so the stack also
+  // holds while its own entries come back as rebids. Once three cycles have passed with no result, the top
+  // goes to the queue every cycle until a new query's result arrives.
+  //
+  // A push onto a full stack starts a drain. The newest run of entries (each one cheaper than the one below
+  // it, such as the owners displaced so far by a cluster that is still arriving) stays, with every entry
+  // pushed during the drain, above the others, and the others go to the queue one a cycle, newest first.
+  // The queue still takes at most two entries a cycle: the stack's and, when both outcomes arrive in one
+  // cycle, the first bid's, which then goes past the stack. Every entry holds its reservation.
+  localparam int COUNT_BITS_STACK = $clog2(STACK + 1);
+  localparam int INDEX_BITS_STACK = $clog2(STACK);
+
+  logic [1:0] quiet;                             // result-free cycles since the last new query's result
 
   always_ff @(posedge clk) begin
     if (reset || flush || fresh) begin
       quiet <= '0;
-    end else if (quiet != 2'd3) begin
+    end else if (quiet != 2'd3 && !retire) begin
       quiet <= quiet + 1'b1;
     end
   end
 
-  logic [STACK-1:0]                 stack_valid;
-  logic [STACK-1:0][ENTRY_BITS-1:0] stack_data;
-  logic [1:0]                       top_age;
-  logic                             push;
-  logic                             spill;
-  logic                             pop;
-  logic                             stack_out;
-  logic [ENTRY_BITS-1:0]            stack_out_data;
+  logic [STACK-1:0]                  stack_valid;
+  logic [STACK-1:0][ENTRY_BITS-1:0]  stack_data;
+  logic [STACK-1:0]                  stack_head;    // the entry began a run: it was not cheaper than the top
+  logic                              push;
+  logic [ENTRY_BITS-1:0]             stack_in;
+  logic                              in_head;
+  logic [COUNT_BITS_STACK-1:0]       run;           // entries of the newest run
+  logic                              run_below;     // an older entry lies below the newest run
+  logic                              drain;
+  logic [COUNT_BITS_STACK-1:0]       parked;        // entries above those that the drain sends
+  logic                              draining;
+  logic                              start;
+  logic                              pop;
+  logic [INDEX_BITS_STACK-1:0]       pop_index;
+  logic [ENTRY_BITS-1:0]             stack_out_data;
+  logic                              direct;
+  logic [ENTRY_BITS-1:0]             direct_data;
 
-  assign push = enqueue_valid[0];
-  assign spill = push && stack_valid[STACK-1];
-  assign pop = !spill && stack_valid[0] && (top_age == 2'd2 || quiet == 2'd3);
-  assign stack_out = spill || pop;
-  assign stack_out_data = spill ? stack_data[STACK-1] : stack_data[0];
+  assign push = |enqueue_valid;
+  assign stack_in = enqueue_valid[1] ? {enqueue_sid[1], enqueue_cost[1], enqueue_lid[1]}
+                                     : {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
+  assign in_head = !(stack_valid[0] && stack_in[ID_BITS+:COST_BITS] < stack_data[0][ID_BITS+:COST_BITS]);
+  assign direct = &enqueue_valid;
+  assign direct_data = {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
+
+  always_comb begin
+    run = COUNT_BITS_STACK'(STACK);
+    for (int i = STACK - 1; i >= 0; i--) begin
+      if (stack_head[i] || !stack_valid[i]) begin
+        run = COUNT_BITS_STACK'(i + 1);
+      end
+    end
+  end
+
+  assign run_below = run < COUNT_BITS_STACK'(STACK) && stack_valid[run[INDEX_BITS_STACK-1:0]];
+  assign draining = drain && parked < COUNT_BITS_STACK'(STACK) && stack_valid[parked[INDEX_BITS_STACK-1:0]];
+  assign start = !draining && push && stack_valid[STACK-1];
+  assign pop = draining || (stack_valid[0] && (quiet == 2'd3 || start));
+  assign pop_index = draining ? parked[INDEX_BITS_STACK-1:0]
+                   : (start && run_below) ? run[INDEX_BITS_STACK-1:0] : '0;
+  assign stack_out_data = stack_data[pop_index];
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      drain <= 1'b0;
+      parked <= '0;
+    end else if (draining) begin
+      parked <= parked + COUNT_BITS_STACK'(push);
+    end else if (start) begin
+      drain <= 1'b1;
+      parked <= run_below ? run + 1'b1 : COUNT_BITS_STACK'(1);
+    end else begin
+      drain <= 1'b0;
+      parked <= '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -64,46 +117,28 @@ module daf_assoc_rebid
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || flush || push) begin
-      top_age <= '0;
-    end else if (top_age != 2'd2) begin
-      top_age <= top_age + 1'b1;
-    end
-  end
+  // A push enters at the top and moves the entries above the sent one down; a pop alone moves the entries
+  // below the sent one up.
+  logic clk_stack;
 
-  // A push with a pop replaces the top.
-  for (genvar i = 0; i < STACK; i++) begin : g_stack
-    logic clk_stack;
+  daf_clock_gate u_gate_stack (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stack)
+  );
 
-    daf_clock_gate u_gate_stack (
-      .clk         (clk),
-      .enable      (push || pop),
-      .test_enable (scan_en),
-      .gated_clk   (clk_stack)
-    );
-
-    if (i == 0) begin : g_top
-      always_ff @(posedge clk_stack) begin
-        if (push) begin
-          stack_data[i] <= {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
-        end else begin
-          stack_data[i] <= stack_data[i+1];
-        end
-      end
-    end else if (i < STACK - 1) begin : g_middle
-      always_ff @(posedge clk_stack) begin
-        if (push && !pop) begin
-          stack_data[i] <= stack_data[i-1];
-        end else if (!push) begin
-          stack_data[i] <= stack_data[i+1];
-        end
-      end
-    end else begin : g_bottom
-      always_ff @(posedge clk_stack) begin
-        if (push && !pop) begin
-          stack_data[i] <= stack_data[i-1];
-        end
+  always_ff @(posedge clk_stack) begin
+    for (int i = 0; i < STACK; i++) begin
+      if (push && i == 0) begin
+        stack_data[i] <= stack_in;
+        stack_head[i] <= in_head;
+      end else if (i > 0 && push && (!pop || i <= int'(pop_index))) begin
+        stack_data[i] <= stack_data[i-1];
+        stack_head[i] <= stack_head[i-1];
+      end else if (!push && i >= int'(pop_index) && i < STACK - 1) begin
+        stack_data[i] <= stack_data[i+1];
+        stack_head[i] <= stack_head[i+1];
       end
     end
   end
@@ -111,9 +146,9 @@ module daf_assoc_rebid
   logic [1:0]                 queue_valid;
   logic [1:0][ENTRY_BITS-1:0] queue_data;
 
-  assign queue_valid = {enqueue_valid[1], stack_out};
+  assign queue_valid = {direct, pop};
   assign queue_data[0] = stack_out_data;
-  assign queue_data[1] = {enqueue_sid[1], enqueue_cost[1], enqueue_lid[1]};
+  assign queue_data[1] = direct_data;
 
   // Pointers carry one wrap bit. Every entry between retire and write is held by a reservation.
   logic [INDEX_BITS:0]   write_pointer;
@@ -231,6 +266,11 @@ module daf_assoc_rebid
   );
 
   // ASSERTIONS
+  stack_never_overflows: assert property (
+    @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
+    !(push && !pop && stack_valid[STACK-1])
+  );
+
   rebid_queue_never_overflows: assert property (
     @(posedge clk) disable iff (reset || !$past(1'b1, POWER_UP_EDGES))
     (occupancy + pushes) <= (INDEX_BITS+1)'(REBID_SLOTS)

@@ -14,11 +14,7 @@ module daf_assoc_select
   input  logic [CANDIDATES-1:0][ID_BITS-1:0]    lid,
   input  logic [CANDIDATES-1:0][COST_BITS-1:0]  cost,
   input  logic [KEY_BITS-1:0]                   floor_key,       // rebid floor (cost, long id)
-  input  logic [3:0]                            known_valid,     // entry after each bank's latest bid
-  input  logic [3:0][7:0]                       known_index,
-  input  logic [3:0]                            known_owned,
-  input  logic [3:0][COST_BITS-1:0]             known_cost,
-  input  logic [3:0][ID_BITS-1:0]               known_owner,
+  input  logic                                  forget,          // table clear
   output logic                                  bid_valid,
   output logic                                  bid_found,
   output logic [ID_BITS-1:0]                    bid_sid,
@@ -37,63 +33,40 @@ module daf_assoc_select
   localparam int FIRST_OUTPUTS = PADDED >> 1;
   localparam int SECOND_OUTPUTS = FIRST_OUTPUTS >> SECOND_LEVELS;
 
-  // KNOWN LOSSES
-  // A candidate whose entry a bank has just shown held by a cheaper (cost, short id) would lose its bid,
-  // and prices only fall, so it is dropped from the set as if it had been bid on and lost. Costs are
-  // compared on their low byte when both lie below 256, and a cost from 256 up is beaten by a held cost
-  // below it. Any other pair keeps its candidate, which the bid then settles.
-  localparam int LOW_BITS = 8;
+  // BID SLOTS
+  // Slot i keeps the latest first bid made from candidate position i (lane, way): its long, cost and short.
+  // The long's price entry is at most that bid from then on, since the entry is the least bid made on it.
+  // Keys carry their position below the long id, so the bid's slot is known without a search.
+  localparam int POS_BITS = $clog2(CANDIDATES);
+  localparam int PKEY_BITS = KEY_BITS + POS_BITS;
 
-  logic [3:0]                       sid_above;
-  logic [3:0]                       known_low;
-  logic [CANDIDATES-1:0]            beaten;
-
-  for (genvar b = 0; b < 4; b++) begin : g_known
-    logic [COST_BITS-1:0] held;
-
-    assign held = known_cost[b];
-    assign sid_above[b] = query_sid > known_owner[b];
-    assign known_low[b] = known_valid[b] && known_owned[b] && held[COST_BITS-1:LOW_BITS] == '0;
-  end
-
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_beaten
-    logic [ID_BITS-1:0]   long_id;
-    logic [COST_BITS-1:0] bid;
-    logic [1:0]           bank;
-    logic [7:0]           index;
-    logic [COST_BITS-1:0] held;
-
-    assign long_id = lid[i];
-    assign bid = cost[i];
-    assign bank = long_id[1:0];
-    assign index = known_index[bank];
-    assign held = known_cost[bank];
-    assign beaten[i] = known_low[bank] && index == long_id[ID_BITS-1:2]
-                    && (bid[COST_BITS-1:LOW_BITS] != '0
-                        || {bid[LOW_BITS-1:0], sid_above[bank]} > {held[LOW_BITS-1:0], 1'b0});
-  end
+  logic [CANDIDATES-1:0]                 slot_valid;
+  logic [CANDIDATES-1:0][ID_BITS-1:0]    slot_lid;
+  logic [CANDIDATES-1:0][COST_BITS-1:0]  slot_cost;
+  logic [CANDIDATES-1:0][ID_BITS-1:0]    slot_sid;
+  logic [POS_BITS-1:0]                   bid_pos;
 
   // FLOOR AND FIRST LEVEL
   logic [PADDED-1:0]                found;
-  logic [PADDED-1:0][KEY_BITS-1:0]  key;
+  logic [PADDED-1:0][PKEY_BITS-1:0] key;
   logic [FIRST_OUTPUTS-1:0]         first_found;
-  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] first_key;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] first_key;
   logic [FIRST_OUTPUTS-1:0]         first_second_found;
-  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] first_second_key;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] first_second_key;
 
   always_comb begin
     found = '0;
     key = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
-      key[i] = {cost[i], lid[i]};
-      found[i] = hit[i] && (!query_rebid || key[i] > floor_key) && !beaten[i];
+      key[i] = {cost[i], lid[i], POS_BITS'(i)};
+      found[i] = hit[i] && (!query_rebid || {cost[i], lid[i]} > floor_key);
     end
   end
 
   daf_assoc_minimum #(
     .COUNT    (PADDED),
     .LEVELS   (1),
-    .KEY_BITS (KEY_BITS)
+    .KEY_BITS (PKEY_BITS)
   ) u_first (
     .in_found         (found),
     .in_key           (key),
@@ -109,9 +82,9 @@ module daf_assoc_select
   logic                                   stage_one_valid;
   logic [ID_BITS-1:0]                     stage_one_sid;
   logic [FIRST_OUTPUTS-1:0]               stage_one_found;
-  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] stage_one_key;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] stage_one_key;
   logic [FIRST_OUTPUTS-1:0]               stage_one_second_found;
-  logic [FIRST_OUTPUTS-1:0][KEY_BITS-1:0] stage_one_second_key;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] stage_one_second_key;
   logic                                   clk_stage_one;
 
   always_ff @(posedge clk) begin
@@ -137,32 +110,75 @@ module daf_assoc_select
     stage_one_second_key <= first_second_key;
   end
 
+  // KNOWN LOSSES
+  // A candidate whose (cost, short id) lies above the bid in its position's slot, on the same long, would
+  // lose, and prices only fall, so it is dropped as if it had been bid on and lost. The drop is made on the
+  // first level's pairs, a cycle after arrival, so the slots hold the bids of every query up to two ahead
+  // of this one. A pair whose smaller key is dropped moves its larger key up.
+  logic [FIRST_OUTPUTS-1:0]                kept_found;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] kept_key;
+  logic [FIRST_OUTPUTS-1:0]                kept_second_found;
+  logic [FIRST_OUTPUTS-1:0][PKEY_BITS-1:0] kept_second_key;
+
+  function automatic logic lost(input logic [PKEY_BITS-1:0] k, input logic [ID_BITS-1:0] sid,
+                                input logic held, input logic [ID_BITS-1:0] held_lid,
+                                input logic [COST_BITS-1:0] held_cost, input logic [ID_BITS-1:0] held_sid);
+    return held && held_lid == k[POS_BITS+:ID_BITS]
+        && {k[POS_BITS+ID_BITS+:COST_BITS], sid} > {held_cost, held_sid};
+  endfunction
+
+  for (genvar p = 0; p < FIRST_OUTPUTS; p++) begin : g_drop
+    logic [POS_BITS-1:0] pa;
+    logic [POS_BITS-1:0] pb;
+    logic drop_a;
+    logic drop_b;
+    // Both keys of pair p come from positions 2p and 2p + 1.
+    assign pa = {POS_BITS'(p)} << 1 | POS_BITS'(stage_one_key[p][0]);
+    assign pb = {POS_BITS'(p)} << 1 | POS_BITS'(stage_one_second_key[p][0]);
+    assign drop_a = lost(stage_one_key[p], stage_one_sid,
+                         slot_valid[pa], slot_lid[pa], slot_cost[pa], slot_sid[pa]);
+    assign drop_b = lost(stage_one_second_key[p], stage_one_sid,
+                         slot_valid[pb], slot_lid[pb], slot_cost[pb], slot_sid[pb]);
+    always_comb begin
+      if (stage_one_found[p] && !drop_a) begin
+        kept_found[p] = 1'b1;
+        kept_key[p] = stage_one_key[p];
+        kept_second_found[p] = stage_one_second_found[p] && !drop_b;
+      end else begin
+        kept_found[p] = stage_one_second_found[p] && !drop_b;
+        kept_key[p] = stage_one_second_key[p];
+        kept_second_found[p] = 1'b0;
+      end
+      kept_second_key[p] = stage_one_second_key[p];
+    end
+  end
+
   // CANDIDATES BEYOND THE SECOND
   logic [$clog2(CANDIDATES+1)-1:0] found_count;
 
   always_comb begin
     found_count = '0;
     for (int i = 0; i < FIRST_OUTPUTS; i++) begin
-      found_count = found_count + $bits(found_count)'(stage_one_found[i])
-                  + $bits(found_count)'(stage_one_second_found[i]);
+      found_count = found_count + $bits(found_count)'(kept_found[i])
+                  + $bits(found_count)'(kept_second_found[i]);
     end
   end
 
   // SECOND LEVELS
   logic [SECOND_OUTPUTS-1:0]               second_found;
-  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] second_key;
+  logic [SECOND_OUTPUTS-1:0][PKEY_BITS-1:0] second_key;
   logic [SECOND_OUTPUTS-1:0]               second_second_found;
-  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] second_second_key;
+  logic [SECOND_OUTPUTS-1:0][PKEY_BITS-1:0] second_second_key;
 
   daf_assoc_minimum #(
     .COUNT    (FIRST_OUTPUTS),
     .LEVELS   (SECOND_LEVELS),
-    .KEY_BITS (KEY_BITS)
+    .KEY_BITS (PKEY_BITS)
   ) u_second (
-    .in_found         (stage_one_found),
-    .in_key           (stage_one_key),
-    .in_second_found  (stage_one_second_found),
-    .in_second_key    (stage_one_second_key),
+    .in_found         (kept_found),
+    .in_key           (kept_key),
+    .in_second_found  (kept_second_found),
+    .in_second_key    (kept_second_key),
     .out_found        (second_found),
     .out_key          (second_key),
     .out_second_found (second_second_found),
@@ -173,9 +189,9 @@ module daf_assoc_select
   logic                                    stage_two_valid;
   logic [ID_BITS-1:0]                      stage_two_sid;
   logic [SECOND_OUTPUTS-1:0]               stage_two_found;
-  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] stage_two_key;
+  logic [SECOND_OUTPUTS-1:0][PKEY_BITS-1:0] stage_two_key;
   logic [SECOND_OUTPUTS-1:0]               stage_two_second_found;
-  logic [SECOND_OUTPUTS-1:0][KEY_BITS-1:0] stage_two_second_key;
+  logic [SECOND_OUTPUTS-1:0][PKEY_BITS-1:0] stage_two_second_key;
   logic                                    stage_two_more;
   logic                                    clk_stage_two;
 
@@ -205,14 +221,14 @@ module daf_assoc_select
 
   // FINAL LEVELS
   logic                found_final;
-  logic [KEY_BITS-1:0] key_final;
+  logic [PKEY_BITS-1:0] key_final;
   logic                second_found_final;
-  logic [KEY_BITS-1:0] second_key_final;
+  logic [PKEY_BITS-1:0] second_key_final;
 
   daf_assoc_minimum #(
     .COUNT    (SECOND_OUTPUTS),
     .LEVELS   (FINAL_LEVELS),
-    .KEY_BITS (KEY_BITS)
+    .KEY_BITS (PKEY_BITS)
   ) u_final (
     .in_found         (stage_two_found),
     .in_key           (stage_two_key),
@@ -224,14 +240,60 @@ module daf_assoc_select
     .out_second_key   (second_key_final)
   );
 
+  // LATEST BID
+  // The bid of the query one ahead reaches no slot in time, so the cheapest candidate is checked against it
+  // here. If it would lose, the second cheapest is bid instead and no next candidate is kept: the third is
+  // not known here, so a loss of that bid sends the short to a rebid when more candidates remain.
+  logic                  last_valid;
+  logic [ID_BITS-1:0]    last_lid;
+  logic [COST_BITS-1:0]  last_cost;
+  logic [ID_BITS-1:0]    last_sid;
+  logic                  skip;
+  logic [PKEY_BITS-1:0]  bid_key;
+
+  assign skip = found_final && last_valid && last_lid == key_final[POS_BITS+:ID_BITS]
+             && {key_final[POS_BITS+ID_BITS+:COST_BITS], stage_two_sid} > {last_cost, last_sid};
+  assign bid_key = skip ? second_key_final : key_final;
+
   assign bid_valid = stage_two_valid;
-  assign bid_found = stage_two_valid && found_final;
+  assign bid_found = stage_two_valid && (skip ? second_found_final : found_final);
   assign bid_sid = stage_two_sid;
-  assign bid_cost = key_final[KEY_BITS-1:ID_BITS];
-  assign bid_lid = key_final[ID_BITS-1:0];
-  assign next_found = stage_two_valid && second_found_final;
-  assign next_cost = second_key_final[KEY_BITS-1:ID_BITS];
-  assign next_lid = second_key_final[ID_BITS-1:0];
+  assign bid_cost = bid_key[POS_BITS+ID_BITS+:COST_BITS];
+  assign bid_lid = bid_key[POS_BITS+:ID_BITS];
+  assign bid_pos = bid_key[POS_BITS-1:0];
+  assign next_found = stage_two_valid && second_found_final && !skip;
+  assign next_cost = second_key_final[POS_BITS+ID_BITS+:COST_BITS];
+  assign next_lid = second_key_final[POS_BITS+:ID_BITS];
   assign more = stage_two_more;
+
+  always_ff @(posedge clk) begin
+    if (reset || forget) begin
+      last_valid <= 1'b0;
+      slot_valid <= '0;
+    end else begin
+      last_valid <= bid_found;
+      if (bid_found) begin
+        slot_valid[bid_pos] <= 1'b1;
+      end
+    end
+  end
+
+  logic clk_slot;
+
+  daf_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (bid_found),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot) begin
+    last_lid <= bid_lid;
+    last_cost <= bid_cost;
+    last_sid <= bid_sid;
+    slot_lid[bid_pos] <= bid_lid;
+    slot_cost[bid_pos] <= bid_cost;
+    slot_sid[bid_pos] <= bid_sid;
+  end
 
 endmodule
