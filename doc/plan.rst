@@ -184,38 +184,49 @@ The loop is three cycles: read address, read data compared with the bid after th
 flight, write. Two bids on one entry always meet in one bank's pipeline, so a bid on an entry that the two
 bids before it wrote sees their results.
 
-Each bank keeps the entry that its latest bid left, won or lost, with the entry's index, and forgets it while
-the table is cleared. The selection drops a candidate whose long id is that entry's and whose (cost, short id)
-lies above the entry's (cost, owner). Costs are compared on their low eight bits when both lie below 256, and a
-candidate cost of 256 or more is dropped against a held cost below 256. Any other candidate is kept and its
-bid settles it. The entry can only be older than the bank's present state, and prices only fall, so a
-dropped candidate is one that would have lost. The drop serves throughput only: four longs gated by every
-short, for example, cost most shorts one query and no bid once the four owners are cheap.
+The selection keeps, for each of the 16 candidate positions (lane and way), the latest first bid made from
+that position: its long id, cost and short id. It forgets them while the table is cleared. A price entry is the
+least bid ever made on it, so the entry of that long lies at or below the kept bid from then on. A candidate
+whose long id is its position's kept one and whose (cost, short id) lies above the kept bid is dropped. The
+drop is made one cycle after the set arrives, on the pairs of the first compare level, so every query up to
+two ahead has its bid kept. The bid of the query just ahead is checked against the cheapest candidate before
+the bid leaves the selection. If the cheapest would lose to it, the second cheapest is bid instead, with no
+next candidate, and a loss of that bid queues the short for a rebid when a third candidate exists. The drop
+and the check serve throughput only: the rebids of a cluster's displaced owners, one a cycle, then each bid
+on the object that they will keep.
 
 Two sources bid. The selection keeps the two cheapest candidates above the floor of each arriving set. The
 first bid goes to its bank at once. A loser keeps its second candidate in one of `RETRY_CONTEXTS` retry contexts
 in the association and bids on it in a cycle when that bank has no first bid, so its first loss costs no query.
-At most one retry bids a cycle, the oldest first. A retry that loses while a third candidate exists, a loser
-that finds every retry context taken, and every displaced owner are queued for a rebid query with the floor of
-their last lost or held object. Holding one candidate rather than the whole set keeps a context to about 40
-bits. At most two outcomes arise in a cycle (a first bid or an empty candidate set, and a
-retry), so the rebid queue takes up to two entries a cycle. Returned reservations are counted in the
-association and leave one a cycle on `rbd_credit`. The queue holds `REBID_SLOTS` entries, as many as there are
-reservations, so it can never overflow.
+At most one retry bids a cycle, the oldest first. The last eight first-bid winners with a second candidate keep
+it as well. An owner that a first bid displaces while its winner entry is kept takes a retry context with that
+candidate, as a loser does. A retry that loses while a third candidate exists, a loser that finds every retry
+context taken, and every other displaced owner are queued for a rebid query with the floor of their last lost
+or held object. Holding one candidate rather than the whole set keeps a context to about 40 bits. At most two
+outcomes arise in a cycle (a first bid or an empty candidate set, and a retry), so the rebid queue takes up to
+two entries a cycle. Returned reservations are counted in the association and leave one a cycle on
+`rbd_credit`. The queue holds `REBID_SLOTS` entries, as many as there are reservations, so it can never
+overflow.
 
-The first-bid outcomes reach the queue through a stack of four entries. Owners displaced one after another by
-ever cheaper first bids (shorts of one cluster sent farthest first) then bid again cheapest first, and the
-later ones lose to it instead of displacing it. While results of new queries (tag 1) arrive, the top of the
-stack goes to the queue once two cycles have passed since the latest push. Once no such result has arrived
-for three cycles, the top goes at once. Either way the stack sends one entry a cycle. A push onto a full
-stack sends the oldest entry to the queue instead, so the queue still takes at most two entries a cycle
-(that one and a retry outcome). Every entry of the stack holds its reservation, so the queue's bound and the
-deadlock rule stand, and the auction has not settled while the stack holds an entry.
+The outcomes reach the queue through a stack of 14 entries. Owners displaced one after another by ever cheaper
+bids (shorts of one cluster sent farthest first) then bid again cheapest first, and the later ones lose to it
+instead of displacing it. The stack holds its entries while results of new queries (tag 1) arrive. A cycle
+with a rebid result (tag 2) neither counts towards the wait nor ends it. Once three cycles have passed with no
+result of either kind, the top goes to the queue every cycle until the next result of a new query. A push onto
+a full stack starts a drain. The newest run of entries, in which each entry is cheaper than the one below it,
+stays at the top with every entry pushed during the drain, and the older entries go to the queue one a cycle,
+newest first. A cluster that is still arriving therefore keeps its displaced owners until it is complete.
+When both outcomes arrive in one cycle, the retry's goes to the stack and the first bid's to the queue, so the
+queue still takes at most two entries a cycle. Every entry of the stack holds its reservation, so the queue's
+bound and the deadlock rule stand, and the auction has not settled while the stack holds an entry. With the
+four retry contexts, the stack leaves 14 of the 32 reservations to the queries in flight, which is about the
+number issued while one query's outcome comes back.
 
-Neither the drop nor the stack changes the matching, which is the stable matching of the order above. In any
-deferred acceptance a short bids on exactly the candidates it prefers to its final object, so each bid of the
-engine is one of the model's, and a dropped candidate is never bid on. The engine's rebid queries depend on
-the schedule. Neither count is compared with the model.
+None of the drop, the check, the kept candidates or the stack changes the matching, which is the stable
+matching of the order above. In any deferred acceptance a short bids on exactly the candidates it prefers to its
+final object, so each bid of the engine is one of the model's, and a dropped or skipped candidate is never bid
+on. A kept candidate is the next one above the floor that the displacement leaves. The engine's rebid queries
+depend on the schedule. Neither count is compared with the model.
 
 The rebid queue and the reservation rule of the interface note keep the auction free of deadlock: a new query
 is issued only with a reservation, and every short that waits in a retry context or for a rebid holds one.
@@ -387,51 +398,43 @@ scene's four frames:
 
    * - phase
      - cycles
-   * - long-range header and 512 data beats, one insert a lane a cycle
-     - 513 to 1,024 (workload 643 to 665)
+   * - long-range header and 512 data beats, one insert a lane a cycle, to the last insert
+     - 513 to 1,024 (workload 647 to 669)
    * - price table clear
      - hidden under ingest
    * - short-range header, then 1,024 queries and the rebid queries at one a cycle, with the slots that wait
-       for a reservation
-     - 1,025 + about 730 to 830 rebid queries + about 50 (workload 1,727 to 1,820)
-   * - auction tail (the last rebids and retries)
-     - about 60 to 90
+       for a reservation, to the last new query
+     - 1,025 + the rebid queries issued by then + about 20 (workload 1,709 to 1,797)
+   * - auction tail (the last rebids and retries), to the first scan request
+     - about 70 to 110
    * - scan of the 256 bucket rows, about 3.5 cycles a row (four scan credits round a loop of about 14
        cycles), with at most one merged record a cycle
-     - about 900 to 930, at least one cycle a stored record (1,036 with 1,024 stored)
+     - about 900 to 940, at least one cycle a stored record (1,036 with 1,024 stored)
    * - flag pass (64 cycles), then the drain at one staging word a cycle for each pair with an unmatched short,
        and the last beats
      - about 430 to 450
    * - total
-     - 3,811 to 3,921 on the workload, against 4,096
+     - 3,803 to 3,914 on the workload, against 4,096
 
 On the workload scene the model finds about 2,500 bids, 1,700 losses, 350 displacements and 500 matched shorts
-a list, and the engine issues about 730 to 830 rebid queries. The `STS_ASSOC` rebid figure is a measurement
-and is not compared with the model.
+a list, and the engine issues 703 to 792 rebid queries. The `STS_ASSOC` rebid figure is a measurement and is
+not compared with the model.
 
-Every displaced owner, every loser with a third candidate or without a free retry context, is queried again
-in the one query slot a cycle that new queries use, so the frame grows with the rebid queries. The known-loss
-drop removes the queries of shorts whose candidates are all held by cheaper owners, and the stack removes the
-displacement chains of shorts that arrive in falling cost order within a cluster. The bench run `frames`
-holds frames of the workload's size and mean density built against both: clusters of four shorts and four
-longs in either order, four longs gated by every short in three orders, radar frames with the shorts sorted
-by falling range, and a frame whose last four shorts start four chains of 64 displacements after the last new
-query, when the stack must send each displaced owner on at once. Each takes at most 4,096 cycles.
+Every rebid query takes the one query slot a cycle that new queries use, so the frame grows with them. The
+drop and the check remove the bids that would lose on objects held by cheaper owners, the kept candidates
+let an owner displaced just after its win bid again without a query, and the stack sends the displaced owners
+of a cluster that arrives in falling cost order cheapest first, once the cluster is complete. The bench run
+`frames` holds frames of the workload's size and mean density built against these mechanisms, and each must
+take at most 4,096 cycles:
 
-The limit is missed for three classes of frame, which the bench run `frames_dense` holds (`make
-frames-dense`, outside the sign-off bench):
-
-* Shorts that gate one group of longs at distinct costs and arrive in falling cost order, so that every
-  short displaces the owner before it and each displaced owner needs a rebid query for every object it then
-  loses. 16 clusters of 16 shorts against 16 longs take 4,870 and 5,033 cycles, with about 1,500 rebid
-  queries.
-* Four longs of one price bank (ids 0, 4, 8 and 12) gated by every short. The bank keeps one entry, so a
-  query drops at most one candidate, and retries on that bank wait behind first bids. The frame takes 5,435
-  cycles with the shorts at one position and 5,526 with them in falling cost order, with 2,022 and 2,116
-  rebid queries.
-* Every long in lane 0 with clusters of four shorts sent farthest first. Ingest takes 1,025 cycles, and a
-  stack that gets a push in most cycles sends most entries oldest first. The frame takes 4,408 cycles with
-  1,193 rebid queries.
+* clusters of four shorts and four longs in either order, and four longs gated by every short in three orders
+* radar frames with the shorts sorted by falling range
+* a frame whose last four shorts start four chains of 64 displacements after the last new query, when the
+  stack must send each displaced owner on at once
+* 16 clusters of 16 shorts against 16 longs, with the shorts of each cluster in falling cost order, sent
+  before or after the other 768 shorts
+* four longs of one price bank gated by every short, at one position and in twelve groups of falling cost
+* every long in lane 0, with clusters of four shorts sent farthest first
 
 Floorplan
 ---------
