@@ -447,14 +447,19 @@ rebid can always be issued:
      - nothing
      - returned
    * - won and displaced an owner
-     - the displaced short is queued
+     - the displaced short bids again from a retry context when its winner entry is kept and a context is
+       free, or is queued
      - passes to the displaced short
-   * - lost
+   * - lost, with a next candidate
      - the bidder bids again from a retry context in the association, or is queued when none is free
      - stays with the bidder
+   * - lost, with no next candidate
+     - the bidder is queued when the selection saw a candidate beyond its bid, or ends unmatched
+     - stays with the bidder, or is returned when it ends
 
-The auction has settled when every short of the list has been issued, the top holds all reservations, and
-`rbd_valid` is 0.
+Queued shorts pass the association's outcome stack on their way to the queue and keep their reservation
+there. The auction has settled when every short of the list has been issued, the top holds all reservations,
+and `rbd_valid` is 0.
 
 Scan credit. The top may have at most `SCAN_CREDITS` (4) scan requests whose result has not been answered
 by `ctl_scan_credit`. The credit returns once the result's staging reads are taken, not after its merges, so
@@ -479,7 +484,10 @@ Where requests meet on one resource
      - one retry bids a cycle, the oldest context first; a loser that finds no context is queued for a rebid.
        The matching does not depend on either order
    * - two outcomes in one cycle that return reservations or need queue entries
-     - both are taken: the queue takes two entries a cycle, and returned reservations leave one a cycle
+     - both are taken: the retry's outcome goes to the outcome stack and the first bid's straight to the
+       queue, the queue takes two entries a cycle, and returned reservations leave one a cycle
+   * - a push onto a full outcome stack
+     - an entry goes to the queue in the same cycle, below the newest run if one lies below it, or else the top
    * - two records of one beat for one lane
      - inserted in two cycles, the first record first, so a bucket fills in long id order
    * - two inserts into one bucket

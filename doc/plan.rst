@@ -188,19 +188,20 @@ The selection keeps, for each of the 16 candidate positions (lane and way), the 
 that position: its long id, cost and short id. It forgets them while the table is cleared. A price entry is the
 least bid ever made on it, so the entry of that long lies at or below the kept bid from then on. A candidate
 whose long id is its position's kept one and whose (cost, short id) lies above the kept bid is dropped. The
-drop is made one cycle after the set arrives, on the pairs of the first compare level, so every query up to
-two ahead has its bid kept. The bid of the query just ahead is checked against the cheapest candidate before
-the bid leaves the selection. If the cheapest would lose to it, the second cheapest is bid instead, with no
-next candidate, and a loss of that bid queues the short for a rebid when a third candidate exists. The drop
-and the check serve throughput only: the rebids of a cluster's displaced owners, one a cycle, then each bid
-on the object that they will keep.
+slots are compared as the set arrives, which covers the queries three and more ahead. One cycle later the
+candidates are compared with the bid of the query two ahead, and at the last compare level the cheapest one is
+checked against the bid of the query just ahead. If the cheapest would lose to it, the second cheapest is bid
+instead, with no next candidate, and a loss of that bid queues the short for a rebid when a third candidate
+exists. A short left with no candidate ends unmatched. The drop and the check serve throughput only: the
+rebids of a cluster's displaced owners, one a cycle, then each bid on the object that they will keep.
 
 Two sources bid. The selection keeps the two cheapest candidates above the floor of each arriving set. The
 first bid goes to its bank at once. A loser keeps its second candidate in one of `RETRY_CONTEXTS` retry contexts
 in the association and bids on it in a cycle when that bank has no first bid, so its first loss costs no query.
 At most one retry bids a cycle, the oldest first. The last eight first-bid winners with a second candidate keep
-it as well. An owner that a first bid displaces while its winner entry is kept takes a retry context with that
-candidate, as a loser does. A retry that loses while a third candidate exists, a loser that finds every retry
+it as well, found by short id. An owner that a first bid displaces while its winner entry is kept takes a retry
+context with that candidate, as a loser does. An entry goes when it is used, when its short wins a first bid
+again, or when a retry displaces its short. A retry that loses while a third candidate exists, a loser that finds every retry
 context taken, and every other displaced owner are queued for a rebid query with the floor of their last lost
 or held object. Holding one candidate rather than the whole set keeps a context to about 40 bits. At most two
 outcomes arise in a cycle (a first bid or an empty candidate set, and a retry), so the rebid queue takes up to
@@ -213,9 +214,12 @@ bids (shorts of one cluster sent farthest first) then bid again cheapest first, 
 instead of displacing it. The stack holds its entries while results of new queries (tag 1) arrive. A cycle
 with a rebid result (tag 2) neither counts towards the wait nor ends it. Once three cycles have passed with no
 result of either kind, the top goes to the queue every cycle until the next result of a new query. A push onto
-a full stack starts a drain. The newest run of entries, in which each entry is cheaper than the one below it,
+a full stack starts a drain, and one entry goes to the queue in the same cycle. Costs are the floor costs of
+the entries. The newest run of entries, in which each entry's cost lies below that of the entry beneath it,
 stays at the top with every entry pushed during the drain, and the older entries go to the queue one a cycle,
-newest first. A cluster that is still arriving therefore keeps its displaced owners until it is complete.
+newest first. A cluster that is still arriving therefore keeps its displaced owners until it is complete. When
+the newest run fills the stack, the top goes to the queue and the drain sends the rest of the run below the
+push, newest first.
 When both outcomes arrive in one cycle, the retry's goes to the stack and the first bid's to the queue, so the
 queue still takes at most two entries a cycle. Every entry of the stack holds its reservation, so the queue's
 bound and the deadlock rule stand, and the auction has not settled while the stack holds an entry. With the

@@ -40,6 +40,35 @@ module daf_assoc_rebid
   localparam int COUNT_BITS_STACK = $clog2(STACK + 1);
   localparam int INDEX_BITS_STACK = $clog2(STACK);
 
+  // OUTCOME REGISTERS
+  // The outcomes are registered before the stack, since its push decision fans out to every entry.
+  logic [1:0]                  outcome_valid;
+  logic [1:0][ID_BITS-1:0]     outcome_sid;
+  logic [1:0][COST_BITS-1:0]   outcome_cost;
+  logic [1:0][ID_BITS-1:0]     outcome_lid;
+  logic                        clk_outcome;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      outcome_valid <= '0;
+    end else begin
+      outcome_valid <= enqueue_valid;
+    end
+  end
+
+  daf_clock_gate u_gate_outcome (
+    .clk         (clk),
+    .enable      (|enqueue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_outcome)
+  );
+
+  always_ff @(posedge clk_outcome) begin
+    outcome_sid <= enqueue_sid;
+    outcome_cost <= enqueue_cost;
+    outcome_lid <= enqueue_lid;
+  end
+
   logic [1:0] quiet;                             // result-free cycles since the last new query's result
 
   always_ff @(posedge clk) begin
@@ -68,12 +97,12 @@ module daf_assoc_rebid
   logic                              direct;
   logic [ENTRY_BITS-1:0]             direct_data;
 
-  assign push = |enqueue_valid;
-  assign stack_in = enqueue_valid[1] ? {enqueue_sid[1], enqueue_cost[1], enqueue_lid[1]}
-                                     : {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
+  assign push = |outcome_valid;
+  assign stack_in = outcome_valid[1] ? {outcome_sid[1], outcome_cost[1], outcome_lid[1]}
+                                     : {outcome_sid[0], outcome_cost[0], outcome_lid[0]};
   assign in_head = !(stack_valid[0] && stack_in[ID_BITS+:COST_BITS] < stack_data[0][ID_BITS+:COST_BITS]);
-  assign direct = &enqueue_valid;
-  assign direct_data = {enqueue_sid[0], enqueue_cost[0], enqueue_lid[0]};
+  assign direct = &outcome_valid;
+  assign direct_data = {outcome_sid[0], outcome_cost[0], outcome_lid[0]};
 
   always_comb begin
     run = COUNT_BITS_STACK'(STACK);
