@@ -152,25 +152,25 @@ and the faults they showed follow it.
        drops at most one candidate, retries on bank 0 starve behind first bids, and about every short needs a
        rebid query
      - blocker
-     - none within the outline: four kept entries a bank would take four times the candidate compares (64
-       against 16) in an association already above its starting utilization. Listed as a class that misses
-       the limit
-     - `make frames-dense` (outside the sign-off bench; listed in `signoff/pending`)
+     - mended by the change below: a bid slot for each candidate position keeps all four longs' bids
+     - bench run `frames` (its `frames_dense` case) in the sign-off bench of every level
    * - Shorts sent in falling cost order over one group of longs (16 clusters of 16 against 16) still need a
        rebid query for every object a displaced owner then loses
      - blocker
-     - none found that fits the outline. Listed as a class that misses the limit
-     - `make frames-dense`
+     - mended by the change below: the outcome stack holds a whole cluster's displaced owners and sends them
+       cheapest first, and the slots and checks let each one bid on the object it keeps
+     - bench run `frames` (its `frames_dense` case)
    * - All longs in lane-0 cells, four a cell, with each cell's four shorts sent farthest first: ingest takes
        1,025 cycles, and a stack under pushes in three of every four cycles sends most entries oldest first
      - serious
-     - none beyond the stack. Listed as a class that misses the limit
-     - `make frames-dense`
+     - mended by the change below: the kept winners' candidates let a displaced owner bid again without a
+       query, so each cell costs two rebid queries instead of three or more
+     - bench run `frames` (its `frames_dense` case)
    * - The stack's rules left open a push onto a full stack in a cycle with a pop (three queue writes), the
        pop rate, and which results count as new queries
      - serious
      - a push onto a full stack sends the oldest entry and pops nothing; the top leaves one a cycle once aged
-       or once no tag 1 result has come for three cycles
+       or once no tag 1 result has come for three cycles (since replaced by the outcome stack below)
      - bench run `frames` (the stack fills in the cluster frames); queue overflow assertion
    * - The plan ended the auction at the last settled bid, which would scan while displaced owners wait in the
        stack
@@ -200,3 +200,72 @@ and the faults they showed follow it.
      - minor
      - the bids of the engine are a subset of the model's, and neither count is compared
      - none needed (no check relies on it)
+
+Three classes of frame still missed the limit after that change (the bench run `frames_dense`, 4,408 to
+5,526 cycles). Their mend replaced each bank's last entry with a bid slot for each candidate position and two
+checks against the latest bids, kept the next candidate of the last eight first-bid winners, and put a
+14-entry outcome stack with a hold and a drain before the rebid queue. It was reviewed the same way, and the
+faults that held follow. The frames of the last five rows were built from the review's descriptions into the
+case `frames_review` and measured (`runs/frame_rate.rst`), and they miss the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Dense clusters, four longs of one bank and lane 0 clusters (the `frames_dense` frames) took 4,408 to
+       5,526 cycles with 1,193 to 2,116 rebid queries
+     - blocker
+     - the mend above; the five frames take 3,396 to 3,747 cycles with 0 to 512 rebid queries
+     - bench run `frames` (21 frames) in the sign-off bench of every level
+   * - A push onto a full stack whose newest run fills it (17 or more shorts in falling cost on the same
+       longs) had no rule, and dropping the entry would lose a short and its reservation
+     - serious
+     - the top goes to the queue and the rest of the run drains below the push, newest first, as built; the
+       specification and the interface note now say so
+     - frame D of `make frames-review` (the state arose four times, every record right); stack overflow
+       assertion
+   * - The interface note's outcome table omitted the kept candidates, the stack and a loss with no next
+       candidate
+     - minor
+     - rows added
+     - reservation assertions in every bench run
+   * - The kept winner entry's key, what a run compares and which bids fill the slots were not stated
+     - minor
+     - entries are found by short id and go when used, when the short wins again or when a retry displaces
+       it; runs compare floor costs; every bid that leaves the selection fills its slot, retries do not
+     - none needed (the matching does not depend on them)
+   * - The 14 reservations left to queries in flight have no margin if the three spare cycles of lane latency
+       are used
+     - minor
+     - none; the latency is six cycles as built, and the latency check holds it
+     - `make latency`
+   * - The budget gives workload figures only, so it cannot support a claim for every frame
+     - serious
+     - the specification states the frames that still miss
+     - `make frames-review`
+   * - 256 clusters of four shorts against four longs sent round robin, every cluster's farthest short first:
+       each displacement comes long after the owner's win, so no kept candidate is left and every one costs
+       a rebid query
+     - blocker
+     - none within the association's memories: keeping a next candidate for every owner needs 1,024 entries
+       of about 27 bits beside the price table. Listed as a miss
+     - `make frames-review` (outside the sign-off bench; `signoff/pending`)
+   * - Every long in lane 0, 128 clusters of eight shorts on one bucket's four longs, sent farthest first:
+       1,025 cycles of ingest and at least six rebid queries a cluster
+     - blocker
+     - none found; listed as a miss
+     - `make frames-review`
+   * - A displacement chain started by the last new query: each link costs a rebid query's round trip in
+       the auction tail
+     - blocker
+     - none found; listed as a miss
+     - `make frames-review` (chains of 162 and 254 links)
+   * - Three groups of four longs on the same four candidate positions, their shorts interleaved: each
+       group's bids overwrite the others' slots, so the drop finds nothing
+     - blocker
+     - none found that fits the outline; listed as a miss
+     - `make frames-review`
