@@ -531,14 +531,14 @@ latency-bad:
 	  test $$status -eq 1 && grep -q '^LATENCY FAIL: worst query latency' build/latency/bad/verdict.txt
 
 # Frames of 1,024 against 1,024 records at four gated candidates a query, each within 4,096 cycles: the frames,
-# frames_spread, frames_sorted and frames_tail cases in one run, which is also part of every level's sign-off
-# bench.
+# frames_spread, frames_sorted, frames_tail and frames_dense cases in one run of 21 frames, which is also part of
+# every level's sign-off bench.
 frames:
 	scripts/check_frames.sh
 
-# Five frames of the same size and mean density, judged by the same limit: two with the candidates in 16 clusters
-# of 16 against 16, two with four longs of one price bank gated by every short, and one with every long in lane 0.
-# They are the classes that miss it, so the run stays out of the sign-off bench.
+# The frames_dense case alone, the last five frames of the frames run, judged by the same limit: two with the
+# candidates in 16 clusters of 16 against 16, two with four longs of one price bank gated by every short, and one
+# with every long in lane 0.
 frames-dense:
 	FRAMES_RUN=frames_dense FRAMES_WORK=build/frames_dense scripts/check_frames.sh
 

@@ -147,7 +147,7 @@ and the faults they showed follow it.
        by a lower (cost, short id), so shorts whose candidates are all held by cheaper owners cost one query
        and no bid; first-bid outcomes pass a four-entry stack, so owners displaced in falling cost order bid
        again cheapest first. The specification states the class that still misses
-     - bench run `frames` in the sign-off bench of every level (16 frames, each within 4,096 cycles)
+     - bench run `frames` in the sign-off bench of every level (21 frames, each within 4,096 cycles)
    * - Four longs of one bank (ids 0, 4, 8 and 12) gated by every short: a bank keeps one entry, so each query
        drops at most one candidate, retries on bank 0 starve behind first bids, and about every short needs a
        rebid query
@@ -155,17 +155,18 @@ and the faults they showed follow it.
      - none within the outline: four kept entries a bank would take four times the candidate compares (64
        against 16) in an association already above its starting utilization. Listed as a class that misses
        the limit
-     - `make frames-dense` (outside the sign-off bench; listed in `signoff/pending`)
+     - `frames_dense` case of bench run `frames`, in the sign-off bench of every level (`make frames-dense`
+       alone)
    * - Shorts sent in falling cost order over one group of longs (16 clusters of 16 against 16) still need a
        rebid query for every object a displaced owner then loses
      - blocker
      - none found that fits the outline. Listed as a class that misses the limit
-     - `make frames-dense`
+     - `frames_dense` case of bench run `frames` (`make frames-dense` alone)
    * - All longs in lane-0 cells, four a cell, with each cell's four shorts sent farthest first: ingest takes
        1,025 cycles, and a stack under pushes in three of every four cycles sends most entries oldest first
      - serious
      - none beyond the stack. Listed as a class that misses the limit
-     - `make frames-dense`
+     - `frames_dense` case of bench run `frames` (`make frames-dense` alone)
    * - The stack's rules left open a push onto a full stack in a cycle with a pop (three queue writes), the
        pop rate, and which results count as new queries
      - serious

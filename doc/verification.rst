@@ -54,8 +54,7 @@ Runs
 
 The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
 the twelve runs below from `workload` to `frames`, and at the lane and the association the same less
-`error_irq`. `frames_dense` runs outside it (`make frames-dense`), since its frames are the classes that the
-design does not finish within 4,096 cycles. Each run names the review cases it covers.
+`error_irq`. Each run names the review cases it covers.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +111,7 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        errors held from before it (0x1), and a clean list after a fabric reset with two errors counted by the
        core (0x1). `IRQ_STATUS` is cleared before each judged list
    * - `frames`
-     - 16 frames of 1,024 against 1,024 records at about four gated candidates a query, from four cases played
+     - 21 frames of 1,024 against 1,024 records at about four gated candidates a query, from five cases played
        in turn, each on its own configuration. The `frames` case has five frames in which every short gates
        exactly four longs: 256 clusters of four longs and four shorts (shorts farthest first, then nearest
        first), and four longs gated by every short (shorts in random, farthest-first and nearest-first order).
@@ -120,18 +119,16 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        times farthest first, once nearest first) and the shared frame with every other long in one lane (in the
        same three orders). The `frames_sorted` case has three road frames with the shorts by falling range and
        the longs by rising range. The `frames_tail` case has one frame whose last four shorts each start a chain
-       of 64 displacements, which runs after the last new query. Printed and judged as `workload`, and
-       `FIGURE frame_cycles` is the largest of the 16 frames, and fails above 4,096 cycles in any frame.
-       `make frames` runs it alone
-   * - `frames_dense`
-     - five frames of 1,024 against 1,024 records at four gated candidates a query. In two, all candidates lie
-       in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order
-       that displaces the most owners, and 768 shorts that gate nothing are sent after the clusters and then
-       before them. In two more, every short gates the same four longs of price bank 0 (ids 0, 4, 8 and 12),
-       from one velocity and then from 12 velocities sent in falling cost order. In the last, every long is in
-       lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts against four longs have their
-       shorts farthest first. Printed and judged as `workload`. `make frames-dense` runs it outside the
-       sign-off bench with the same limit
+       of 64 displacements, which runs after the last new query. The `frames_dense` case has five frames. In
+       two, all candidates lie in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of
+       a cluster in the order that displaces the most owners, and 768 shorts that gate nothing are sent after
+       the clusters and then before them. In two more, every short gates the same four longs of price bank 0
+       (ids 0, 4, 8 and 12), from one velocity and then from 12 velocities sent in falling cost order. In the
+       last, every long is in lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts
+       against four longs have their shorts farthest first. Printed and judged as `workload`, and
+       `FIGURE frame_cycles` is the largest of the 21 frames, and fails above 4,096 cycles in any frame.
+       `make frames` runs it alone, and `make frames-dense` the `frames_dense` case alone, printed and judged
+       as `workload`
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

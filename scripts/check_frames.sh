@@ -13,9 +13,9 @@ fail() {
   exit 2
 }
 
-# The frames run plays four cases in turn, and every one must be present and played.
+# The frames run plays five cases in turn, and every one must be present and played.
 chain=$run
-[ "$run" = frames ] && chain="frames frames_spread frames_sorted frames_tail"
+[ "$run" = frames ] && chain="frames frames_spread frames_sorted frames_tail frames_dense"
 for name in $chain; do
   [ -f "$cases/$name.meta.hex" ] || fail "no $cases/$name.meta.hex"
 done

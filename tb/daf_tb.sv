@@ -818,9 +818,9 @@ module daf_tb;
     commit(meta[3], meta[4], meta[5]);
   endtask
 
-  // Every frame of the four cases is judged by the same limit, and the figure is the largest of them all.
+  // Every frame of the five cases is judged by the same limit, and the figure is the largest of them all.
   // A case that misses the limit does not stop the run, so every frame is printed.
-  string frames_chain [0:3] = '{"frames", "frames_spread", "frames_sorted", "frames_tail"};
+  string frames_chain [0:4] = '{"frames", "frames_spread", "frames_sorted", "frames_tail", "frames_dense"};
 
   task automatic run_frames();
     longint largest;
