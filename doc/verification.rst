@@ -78,7 +78,11 @@ the twelve runs below from `workload` to `frames`, and at the lane and the assoc
        four displaced owners fill the rebid stack and the first must then win a long of equal cost and a
        higher id, in which a loser's retry in every first-level pair of the selection bids at an odd cost
        against a rival one below it, and in which, in every lane and way, a short must displace an owner whose
-       entry the association keeps at cost 36 (bit 5 set) with a bid of 25
+       entry the association keeps at cost 36 (bit 5 set) with a bid of 25. Then the `winners` and `drain`
+       cases without a reset, each judged on an exact rebid count: owners displaced while their next
+       candidate is kept, in each of the eight entries of the table and after a retry of another short has
+       taken a free long, must retry without a query (9 rebid queries), and older stack entries must leave
+       when a push finds the stack full, ahead of a newer run that contests their longs (15)
    * - `merge`
      - both shorts of one staging word fused from one bucket, and unequal exponents of every difference 0 to
        7 in each dimension; then the `distance` case: a pair found through the cell 32 cells away whose cost

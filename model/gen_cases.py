@@ -1419,12 +1419,216 @@ def frames_dense_case(rng):
     return case
 
 
+# KEPT NEXT CANDIDATES OF WINNERS
+# Each role stands on a 2x2 block of cells of its own, on the dense configuration, so its costs are squared
+# velocity differences. The association keeps the second candidate of its latest eight first-bid winners, and
+# an owner that a first bid displaces while its entry is kept retries without a query.
+WINNERS_CONFIG = DENSE_CONFIG
+WINNERS_GROUPS = 8
+WINNERS_PADS = 6
+WINNERS_FILLERS = (4, 3)          # before and after the short that the tail's retry displaces
+WINNERS_TABLE = 8
+WINNERS_GAP = 8
+
+
+class BlockPlan:
+    """Longs and shorts placed on 2x2 blocks of cells, one block a role."""
+
+    def __init__(self):
+        self.longs = []
+        self.shorts = []
+        self.next_block = 0
+
+    def block(self):
+        number = self.next_block
+        self.next_block += 1
+        return 2 + 2 * (number % 14), 2 + 2 * (number // 14), 0
+
+    def long(self, block, velocity):
+        range_cell, azimuth_cell, used = block
+        assert used < 16
+        slot = used % 4
+        self.longs.append(record(64 * range_cell + 60 + 8 * (slot >> 1), v=velocity,
+                                 a=32 * azimuth_cell + 28 + 8 * (slot & 1) - 1024))
+        return (range_cell, azimuth_cell, used + 1), len(self.longs) - 1
+
+    def short(self, block, velocity):
+        range_cell, azimuth_cell, _ = block
+        self.shorts.append(record(64 * range_cell + 60, v=velocity, a=32 * azimuth_cell + 28 - 1024))
+        return len(self.shorts) - 1
+
+
+def winners_frame():
+    plan = BlockPlan()
+    owners = {}
+    unmatched = []
+
+    def longs(velocities):
+        block = plan.block()
+        ids = []
+        for velocity in velocities:
+            block, long_id = plan.long(block, velocity)
+            ids.append(long_id)
+        return block, ids
+
+    def filler():
+        block, (first, _) = longs((0, 1))
+        owners[first] = plan.short(block, 0)
+
+    # Short 0 costs 2,500, 3,600 and 4,225 on L1, L2 and L3, and 9,025 on Y.
+    trap, (l1, l2, l3, y) = longs((0, 10, -115, 45))
+    first = plan.short(trap, -50)
+    assert first == 0
+
+    # Groups: a wins A1 and keeps A2, b wins elsewhere and keeps a second long, c takes A1 from a at cost 4.
+    # a must retry A2 from its kept entry. Three winners a group put a's entry in every entry of the table.
+    for _ in range(WINNERS_GROUPS):
+        group, (a1, a2) = longs((0, 20))
+        other, (b1, _) = longs((0, 1))
+        owners[a2] = plan.short(group, 5)
+        owners[b1] = plan.short(other, 0)
+        owners[a1] = plan.short(group, 2)
+
+    # X wins Y and keeps L2. W wins W0 and keeps ZO.
+    retry, (zo, zn, w0) = longs((0, -12, 5))
+    x = plan.short(trap, 40)
+    w = plan.short(retry, 3)
+
+    # pads, each alone on one long, displaced later without a kept entry
+    pads = []
+    for _ in range(WINNERS_PADS):
+        block, (long_id,) = longs((0,))
+        unmatched.append(plan.short(block, 3))
+        pads.append((block, long_id))
+
+    # Z wins ZO and keeps ZN. Its entry must still be kept when W takes ZO in the tail.
+    for _ in range(WINNERS_FILLERS[0]):
+        filler()
+    z = plan.short(retry, -5)
+    for _ in range(WINNERS_FILLERS[1]):
+        filler()
+
+    # displacements in the order X, the pads, W and short 0, each after eight later winners
+    owners[y] = plan.short(trap, 45)
+    for block, long_id in pads:
+        owners[long_id] = plan.short(block, 0)
+    owners[w0] = plan.short(retry, 5)
+    owners[l1] = plan.short(trap, 0)
+    owners.update({l2: x, l3: first, zo: w, zn: z})
+
+    # Shorts that gate nothing hold the stack until short 0 is on top, so short 0's rebid comes first.
+    gap = plan.block()
+    unmatched += [plan.short(gap, 0) for _ in range(WINNERS_GAP)]
+    return plan.longs, plan.shorts, owners, unmatched
+
+
+def winners_case(rng):
+    config = WINNERS_CONFIG
+    longs, shorts, owners, unmatched = winners_frame()
+    beats = frame(longs, shorts)
+    case = Case("winners", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 1
+    merged = lists[0]
+    assert merged.overflow == 0
+    assert merged.owner == owners
+    assert sorted(set(range(len(shorts))) - set(owners.values())) == sorted(unmatched)
+    costs = {(short_id, long_id): pair_cost for pair_cost, short_id, long_id in merged.pairs}
+    assert [costs[0, long_id] for long_id in range(4)] == [2500, 3600, 4225, 9025]
+
+    # Winners that keep a second candidate, in short id order: short 0, three a group, X, W, the fillers and
+    # Z, then the displacers of X, W and short 0. Short 0's rebid in the tail wins next, in the seventh entry
+    # of the table, while Z's entry is still kept.
+    winners = 1 + 3 * WINNERS_GROUPS + 2 + sum(WINNERS_FILLERS) + 1 + 3
+    assert winners % WINNERS_TABLE == 6
+    z_winner = 1 + 3 * WINNERS_GROUPS + 2 + WINNERS_FILLERS[0]
+    assert winners - z_winner < WINNERS_TABLE
+    return case
+
+
+# DRAIN OF THE OUTCOME STACK
+# Seven owners displaced at one cost start a run each, seven displaced at falling costs make one run, and a
+# fifteenth push finds the stack full. The seven older entries must then go to the queue at once, while new
+# queries still arrive, so that their rebids take the contested longs before the newer run's rebids do.
+DRAIN_PAIRS = 7
+DRAIN_FILLERS = 8
+DRAIN_GAP = 16
+DRAIN_VELOCITIES = dict(first=170, contested=0, older=90, newer=-100)
+
+
+def drain_frame():
+    plan = BlockPlan()
+    speeds = DRAIN_VELOCITIES
+    owners = {}
+    unmatched = []
+    pairs = []
+
+    def filler():
+        block, first = plan.long(plan.block(), 0)
+        block, _ = plan.long(block, 1)
+        owners[first] = plan.short(block, 0)
+
+    # Older owner: its first long at cost 6,400 and the contested long at 8,100. Newer owner: its own long at
+    # a cost that falls from pair to pair, all above 6,400, and the contested long at 10,000. The newer owner
+    # does not gate the older one's first long, so after the contested long it has no candidate left.
+    for pair in range(DRAIN_PAIRS):
+        distance = 95 - 2 * pair
+        block = plan.block()
+        block, first = plan.long(block, speeds["first"])
+        block, contested = plan.long(block, speeds["contested"])
+        block, own = plan.long(block, speeds["newer"] - distance)
+        pairs.append((block, first, contested, own, distance))
+
+    pad, pad_long = plan.long(plan.block(), 0)
+    unmatched.append(plan.short(pad, 3))
+    older = [plan.short(block, speeds["older"]) for block, *_ in pairs]
+    newer = [plan.short(block, speeds["newer"]) for block, *_ in pairs]
+    unmatched += newer
+    for _ in range(DRAIN_FILLERS):
+        filler()
+
+    # displacements: the older owners, the newer ones, then the pad's owner onto a full stack
+    for (block, first, contested, own, distance), short_id in zip(pairs, older):
+        owners[first] = plan.short(block, speeds["first"])
+        owners[contested] = short_id
+    for block, first, contested, own, distance in pairs:
+        owners[own] = plan.short(block, speeds["newer"] - distance)
+    owners[pad_long] = plan.short(pad, 0)
+    gap = plan.block()
+    for _ in range(DRAIN_GAP):
+        plan.short(gap, 0)
+    unmatched += list(range(len(plan.shorts) - DRAIN_GAP, len(plan.shorts)))
+    return plan.longs, plan.shorts, owners, unmatched, list(zip(pairs, older, newer))
+
+
+def drain_case(rng):
+    config = WINNERS_CONFIG
+    longs, shorts, owners, unmatched, pairs = drain_frame()
+    beats = frame(longs, shorts)
+    case = Case("drain", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == 1
+    merged = lists[0]
+    assert merged.overflow == 0
+    assert merged.owner == owners
+    assert sorted(set(range(len(shorts))) - set(owners.values())) == sorted(unmatched)
+
+    # costs that order the stack: one cost for the older owners, falling costs above it for the newer ones
+    costs = {(short_id, long_id): pair_cost for pair_cost, short_id, long_id in merged.pairs}
+    for (block, first, contested, own, distance), older, newer in pairs:
+        assert (costs[older, first], costs[older, contested]) == (6400, 8100)
+        assert (costs[newer, own], costs[newer, contested]) == (distance * distance, 10000)
+        assert (newer, first) not in costs
+        assert 6400 < distance * distance < 10000
+    return case
+
+
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
                  datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case, frames_spread_case,
-                 frames_sorted_case, frames_tail_case)
+                 frames_sorted_case, frames_tail_case, winners_case, drain_case)
 
 
 def case_random(builder):

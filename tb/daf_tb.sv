@@ -840,6 +840,31 @@ module daf_tb;
     if (largest > FRAME_CYCLE_LIMIT) fail($sformatf("frame_cycles %0d above %0d", largest, FRAME_CYCLE_LIMIT));
   endtask
 
+  // The winners and drain cases follow the auction case without a reset. Their rebid counts are exact: the
+  // owners that must come back through a rebid query are those displaced with no kept next candidate, each
+  // once, and every other displacement must be answered by a retry or by the order of the stack's entries.
+  task automatic run_auction();
+    // The last list's shorts share one position, so they rank the longs alike. The 180 that gate come in
+    // groups of four of equal cost, each group cheaper than the one before, and their first bids meet on
+    // one long in short id order. Each group's first short displaces the owner, which is then queued.
+    least_rebids = 44;
+    run_plain();
+
+    // Short 0, X, W and the six pads need one rebid each. Every other displaced owner retries from the
+    // next candidate kept for it, also short 0 when X takes its second long in the tail.
+    chain_case("winners");
+    least_rebids = 9;
+    most_rebids = 9;
+    run_plain();
+
+    // Fifteen displaced owners, one rebid each. The older owners leave the full stack first, so the newer
+    // owners lose the contested longs to them and are never displaced there.
+    chain_case("drain");
+    least_rebids = 15;
+    most_rebids = 15;
+    run_plain();
+  endtask
+
   // The empty case follows the order case without a reset: empty sub-frames and single detections.
   task automatic run_order();
     run_plain();
@@ -1318,13 +1343,7 @@ module daf_tb;
       "config": run_config();
       "merge": run_merge();
       "error_irq": run_error_irq();
-      "auction": begin
-        // The last list's shorts share one position, so they rank the longs alike. The 180 that gate come in
-        // groups of four of equal cost, each group cheaper than the one before, and their first bids meet on
-        // one long in short id order. Each group's first short displaces the owner, which is then queued.
-        least_rebids = 44;
-        run_plain();
-      end
+      "auction": run_auction();
       default: run_plain();
     endcase
 
