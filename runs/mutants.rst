@@ -270,3 +270,82 @@ against 4,040 cycles, within the limit), two cost 3 and three cost 4, while four
 all cost about 5. The mutant is thus caught only by the cycle limit, and only while the design's tail frame
 stays this far below it. The sign-off bench's twelve runs took 10.45 s of simulation before the new case and
 10.36 s after, within the spread between repeated runs.
+
+Association survivors after the bid slots, the winners' table and the 14-entry stack
+------------------------------------------------------------------------------------
+
+The association's mutation run on commit a855d39, with the `frames_dense` case in the `frames` run, caught 28
+of the 30 mutants drawn over all modules (a 31st was proved equivalent) and 18 of the 20 in control logic.
+The four survivors are all in the new logic. The run's netlist names one entry of the winners' table for 15
+and for 104, and each survivor was also placed by hand in a scratch copy of the RTL, in that entry and in all
+eight. The top bench was built with Verilator and played on the case files before and after the change below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test added
+     - on the mutant, cases before
+     - on the mutant, cases after
+   * - 15: winners' table, entry 0, `winner_sid[i] == first_sid` inverted in `winner_same`, so any other
+       winner's insert drops entry 0
+     - `winners` case in the `auction` run, exact rebid count
+     - every run passes, with a few rebid counts moved (frame 20 of `frames`: 518 against 512); in all eight
+       entries only `frames` fails, on the limit (`frames_dense` frames at 4,147 and 4,174 cycles)
+     - `auction` fails: 10 rebid queries in the `winners` list, 9 allowed
+   * - 104: winners' table, entry 6, `retry_displaced` stuck at 1 in `winner_gone`
+     - `winners` case
+     - every run passes, also in all eight entries
+     - `auction` fails: 10 rebid queries, 9 allowed
+   * - 109: stack, `stack_valid[parked]` inverted in `draining`
+     - `drain` case in the `auction` run, exact rebid count
+     - every run passes
+     - `auction` fails: 21 rebid queries in the `drain` list, 15 allowed
+   * - 7: stack, `stack_valid[9]` stuck at 1 in the length of the newest run
+     - none possible
+     - every run passes with the design's rebid counts and frame cycles
+     - the same
+
+None of the three changes the matching, only which displaced owners come back through a rebid query, so
+each list still agrees with the model. The `winners` and `drain` cases therefore judge each list on its rebid
+count, which the kept entries and the stack's order fix exactly.
+
+Survivor 15 drops the kept next candidate of entry 0 whenever another short wins with a second candidate.
+The `winners` list gives eight owners in a row an entry, one in each entry of the table, and a later short
+displaces each of them right after one other winner, so each must retry without a query.
+
+Survivor 104 drops an entry when a retry outcome names its short, even without a displacement. A retry that
+takes a free long names the owner field of a cleared entry, which is 0, so only short 0's entry is dropped,
+and only in entry 6. In the `winners` list short 0 is displaced twice. The second time it holds a long won by
+its rebid query as the 39th winner of the list, which is entry 6, and in the meantime Z retries onto a free
+long from its own kept entry.
+
+Survivor 109 never drains: a push onto a full stack sends one older entry and no more, so older entries
+stay until the new queries end and then leave after the newer run. In the `frames` run this is no slower,
+and frames 0, 12 to 14 and 20 are faster on the mutant (3,199, 3,610, 3,599, 3,606 and 3,710 cycles against
+3,235, 3,613, 3,634, 3,616 and 3,746), so no frame-cycle limit can catch it. The `drain` list has seven
+older owners whose rebids must take contested longs before seven newer owners' rebids come back.
+
+Survivor 7 cannot be caught. The length of the newest run is read only when a push finds the stack full.
+The valid bits fill from entry 0 upward, so the stack is then full and no `!stack_valid[i]` term is ever
+true, whatever entry 9's bit reads. The prover did not settle it within its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - association mutation run
+     - all modules
+     - control logic
+     - survivors
+   * - before the `winners` and `drain` cases
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
+     - 7, 15, 104, 109
+   * - after
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - 7
+
+The sign-off bench's runs took 7.84 s of simulation at the top, 6.64 s at the lane and 6.36 s at the
+association with both cases and the longer `frames` run, against the 40 s budget. The `frames` run alone
+took 2.0 to 2.6 s.
