@@ -1419,12 +1419,272 @@ def frames_dense_case(rng):
     return case
 
 
+# REVIEW FRAMES AT THE THROUGHPUT LIMIT
+# Frames of the workload's size and density on the default configuration, with every exponent 0, so each
+# squared difference is shifted right by 2. Records sit at a cell's centre unless placed otherwise.
+REVIEW_CONFIG = DEFAULT_CONFIG
+
+
+def centre(range_cell, azimuth_cell, **fields):
+    return record(64 * range_cell + 32, a=32 * azimuth_cell - 1008, **fields)
+
+
+def lane_alternated(longs):
+    """Orders records so that the two of each beat go to different lanes, keeping each lane's own order."""
+    queues = {}
+    for detection in longs:
+        queues.setdefault(lane_of(detection), deque()).append(detection)
+    ordered = []
+    while any(queues.values()):
+        lanes = sorted((lane for lane in queues if queues[lane]), key=lambda lane: (-len(queues[lane]), lane))
+        ordered += [queues[lane].popleft() for lane in lanes[:2]]
+    return ordered
+
+
+def own_cluster(range_cell, azimuth_cell):
+    # Each short lies on its own long and gates the other three at 2 to 20, so it wins its first bid.
+    members = [centre(range_cell, azimuth_cell, v=3 * index) for index in range(4)]
+    return members, list(members)
+
+
+# Round-robin clusters. Cluster c sits alone in range cell c >> 4 and azimuth cell c mod 16. Long j lies at
+# velocity 2j and short i at 2i - 8, so short i costs (j - i + 4)^2 on long j, and the shorts of a cluster
+# come 256 queries apart, farthest first. Each later short displaces every earlier one by one long.
+def round_robin_frame():
+    cells = [(cluster >> 4, cluster % 16) for cluster in range(256)]
+    longs = [centre(range_cell, azimuth_cell, v=2 * index) for index in range(4) for range_cell, azimuth_cell in cells]
+    shorts = [centre(range_cell, azimuth_cell, v=2 * index - 8) for index in range(4)
+              for range_cell, azimuth_cell in cells]
+    return longs, shorts
+
+
+# Every long in lane 0, four to each bucket. The even buckets each get eight shorts that gate all four longs,
+# sent farthest first. The offsets (range steps, velocity below 0) make the 32 costs of a cluster differ, and
+# every long ranks the eight shorts alike.
+LANE_SHORT_OFFSETS = ((14, 1), (9, 5), (9, 4), (5, 6), (3, 6), (1, 5), (2, 2), (0, 0))
+
+
+def lane_bucket_frame():
+    longs, shorts = [], []
+    for bucket in range(256):
+        range_cell, azimuth_cell = 2 * (bucket >> 4), 2 * (bucket % 16)
+        longs += [centre(range_cell, azimuth_cell, v=2 * way) for way in range(4)]
+        if bucket % 2 == 0:
+            shorts += [record(64 * range_cell + 32 + offset, v=-speed, a=32 * azimuth_cell - 1008)
+                       for offset, speed in LANE_SHORT_OFFSETS]
+    return longs, shorts
+
+
+# A zigzag rail along range across the border of two azimuth cells. Rail long i lies 8 range steps after
+# long i - 1, alternately 4 steps below and above the border, so each cell holds four. Short i lies between
+# longs i and i + 1 on the border and gates them at 8 and longs i - 1 and i + 2 at 40. It takes long i at once.
+# The trigger, sent last on long 0, takes it at cost 0, and each short then displaces the next one at equal
+# cost by its lower id, so the chain runs after the last new query. One pair of azimuth cells holds 256 rail
+# longs, 32 range cells before the buckets repeat.
+CHAIN_RANGE_CELL = 100
+CHAIN_AZIMUTH_CELL = 40
+CHAIN_CLUSTER_CELL = (20, 20)
+CHAIN_FREE_CELL = (24, 24)
+CHAIN_LINKS = (162, 254)
+
+
+def chain_frame(links):
+    base = 64 * CHAIN_RANGE_CELL + 4
+    border = 32 * (CHAIN_AZIMUTH_CELL + 1) - 1024
+    rail = [record(base + 8 * index, a=border + (4 if index % 2 else -4)) for index in range(links)]
+    chain_shorts = [record(base + 8 * index + 4, a=border) for index in range(links)]
+
+    # The rail's ends leave the chain five gated candidates short. A cluster of five shorts on five longs of
+    # two cells, each on its own long and gating all five, makes them up.
+    range_cell, azimuth_cell = CHAIN_CLUSTER_CELL
+    five = [record(64 * range_cell + 60, v=3 * index, a=32 * azimuth_cell - 1008) for index in range(4)]
+    five.append(record(64 * range_cell + 68, a=32 * azimuth_cell - 1008))
+    filler_longs, filler_shorts = list(five), list(five)
+    filler_longs.append(centre(*CHAIN_FREE_CELL))
+
+    # own clusters, away from the buckets of the rail's azimuth cells
+    count = (RECORDS - links - 1 - len(five)) // 4
+    cells = [(range_cell, azimuth_cell) for range_cell in range(32) for azimuth_cell in range(32)
+             if (azimuth_cell >> 1) % 16 != (CHAIN_AZIMUTH_CELL >> 1) % 16][:count]
+    for range_cell, azimuth_cell in cells:
+        members, owners = own_cluster(range_cell, azimuth_cell)
+        filler_longs += members
+        filler_shorts += owners
+
+    longs = rail + lane_alternated(filler_longs)
+    shorts = chain_shorts + filler_shorts + [rail[0]]
+    return longs, shorts
+
+
+# Clusters of 17 or more shorts on four longs, each short cheaper on every long than the one before and sent
+# right after it. Long j lies at velocity 2j, and a short's range and azimuth offsets add a cost of their own
+# to the j^2 of each long. The clusters lie between own clusters, and 76 longs lie four to a cell that no
+# query reads.
+RUN_SIZES = (17, 19, 24, 32)
+RUN_CELLS = ((20, 20), (20, 24), (24, 20), (24, 24))
+RUN_FREE_RANGE_CELL = 28
+
+
+def run_costs():
+    """Range and azimuth offsets by their cost, up to 55, so that the dearest long stays within the gate."""
+    offsets = {}
+    for range_offset in range(16):
+        for azimuth_offset in range(16):
+            offsets.setdefault((range_offset ** 2 >> 2) + (azimuth_offset ** 2 >> 2), (range_offset, azimuth_offset))
+    return {level: offset for level, offset in offsets.items() if level <= 55}
+
+
+def run_frame():
+    levels = run_costs()
+    runs = []
+    longs = []
+    for size, (range_cell, azimuth_cell) in zip(RUN_SIZES, RUN_CELLS):
+        longs += [centre(range_cell, azimuth_cell, v=2 * way) for way in range(4)]
+        chosen = sorted(levels, reverse=True)[:size]
+        runs.append([record(64 * range_cell + 32 + levels[level][0], a=32 * azimuth_cell - 1008 + levels[level][1])
+                     for level in chosen])
+
+    count = (RECORDS - sum(RUN_SIZES)) // 4
+    cells = [(range_cell, azimuth_cell) for range_cell in range(8) for azimuth_cell in range(32)][:count]
+    owners = []
+    filler_longs = []
+    for range_cell, azimuth_cell in cells:
+        members, cluster_owners = own_cluster(range_cell, azimuth_cell)
+        filler_longs += members
+        owners.append(cluster_owners)
+    free = RECORDS - len(longs) - len(filler_longs)
+    filler_longs += [centre(RUN_FREE_RANGE_CELL, index // 4, v=2 * (index % 4)) for index in range(free)]
+    longs = lane_alternated(longs + filler_longs)
+
+    # a run, then a quarter of the own clusters, four times
+    shorts = []
+    for number, run in enumerate(runs):
+        shorts += run
+        for cluster_owners in owners[number * count // 4:(number + 1) * count // 4]:
+            shorts += cluster_owners
+    return longs, shorts
+
+
+# Three groups of four longs in ways 0 to 3 of buckets 17, 19 and 21 of lane 0, so the groups share the four
+# candidate positions of lane 0. Their ids spread each group, and each way, over the price banks, and every
+# beat of the first twelve holds one of them. The first four shorts of each group lie on its longs and own
+# them. The others lie at velocity -k and cost (k + 2j)^2 >> 2 on long j, never below the owner's, with k
+# falling from 10 to 1 over the frame. The groups take turns, one short each.
+SHARED_GROUP_CELLS = ((2, 2), (2, 6), (2, 10))
+SHARED_GROUP_IDS = (0, 3, 5, 6, 8, 11, 13, 14, 16, 19, 21, 22)
+SHARED_LEVELS = 10
+
+
+def shared_positions_frame():
+    group_longs = {}
+    for index, long_id in enumerate(SHARED_GROUP_IDS):
+        group, way = index % 3, index // 3
+        group_longs[long_id] = centre(*SHARED_GROUP_CELLS[group], v=2 * way)
+
+    # far longs four to a cell in range cells 8 to 15, which no query reads, those of the first twelve beats
+    # outside lane 0
+    far = [centre(range_cell, azimuth_cell, v=2 * way) for range_cell in range(8, 16) for azimuth_cell in range(32)
+           for way in range(4)][:RECORDS - len(SHARED_GROUP_IDS)]
+    partners = [detection for detection in far if lane_of(detection) != 0][:len(SHARED_GROUP_IDS)]
+    others = [detection for detection in far if detection not in partners]
+    head = [group_longs[long_id] if long_id in group_longs else partners.pop(0) for long_id in range(24)]
+    longs = head + lane_alternated(others)
+
+    later = [len(range(group, RECORDS, 3)) - 4 for group in range(3)]
+    shorts = []
+    for index in range(RECORDS):
+        group, turn = index % 3, index // 3
+        range_cell, azimuth_cell = SHARED_GROUP_CELLS[group]
+        if turn < 4:
+            shorts.append(centre(range_cell, azimuth_cell, v=2 * turn))
+        else:
+            level = SHARED_LEVELS - SHARED_LEVELS * (turn - 4) // later[group]
+            shorts.append(centre(range_cell, azimuth_cell, v=-level))
+    return longs, shorts
+
+
+def frames_review_case(rng):
+    config = REVIEW_CONFIG
+    scenes = [round_robin_frame(), lane_bucket_frame()]
+    scenes += [chain_frame(links) for links in CHAIN_LINKS]
+    scenes += [run_frame(), shared_positions_frame()]
+    beats = []
+    for number, (longs, shorts) in enumerate(scenes):
+        assert len(longs) == len(shorts) == RECORDS, number
+        lanes = [lane_of(detection, config) for detection in longs]
+        if number == 1:
+            assert set(lanes) == {0}
+        else:
+            assert all(first != second for first, second in zip(lanes[0::2], lanes[1::2])), number
+        beats += frame(longs, shorts)
+
+    case = Case("frames_review", beats, config)
+    lists = run_engine([beat.as_tuple() for beat in beats], config)
+    assert len(lists) == len(scenes)
+    for merged in lists:
+        assert merged.overflow == 0 and merged.gated == 4 * RECORDS
+    per_short = [Counter(short_id for _, short_id, _ in merged.pairs) for merged in lists]
+
+    # round robin: every pair in its cluster, short i ends on long 3 - i
+    merged = lists[0]
+    assert all(per_short[0][short_id] == 4 for short_id in range(RECORDS))
+    assert all(long_id % 256 == short_id % 256 for _, short_id, long_id in merged.pairs)
+    assert sorted({pair_cost for pair_cost, _, _ in merged.pairs}) == [1, 4, 9, 16, 25, 36, 49]
+    assert merged.owner == {long_id: 256 * (3 - long_id // 256) + long_id % 256 for long_id in range(RECORDS)}
+
+    # lane buckets: eight shorts on each even bucket, 32 costs apiece, the four nearest fused
+    merged = lists[1]
+    assert all(per_short[1][short_id] == 4 for short_id in range(RECORDS))
+    assert all(long_id // 8 == short_id // 8 and long_id % 8 < 4 for _, short_id, long_id in merged.pairs)
+    for cluster in range(128):
+        costs = [pair_cost for pair_cost, short_id, _ in merged.pairs if short_id // 8 == cluster]
+        assert len(set(costs)) == 32
+    assert {short_id % 8 for short_id in merged.owner.values()} == {4, 5, 6, 7}
+
+    # chains: the trigger owns long 0, short i long i + 1, and the last rail short is unmatched
+    for merged, links, counts in zip(lists[2:4], CHAIN_LINKS, per_short[2:4]):
+        trigger = RECORDS - 1
+        assert merged.owner[0] == trigger
+        assert all(merged.owner[index + 1] == index for index in range(links - 1))
+        assert links - 1 not in merged.owner.values()
+        assert [counts[index] for index in (0, links - 2, links - 1, trigger)] == [3, 3, 2, 3]
+        assert all(counts[index] == 4 for index in range(1, links - 2))
+        assert merged.fused == RECORDS - 1
+
+    # runs: each a set of shorts on four longs of their own, falling on every long, the last four fused
+    merged = lists[4]
+    assert all(per_short[4][short_id] == 4 for short_id in range(RECORDS))
+    by_long = {}
+    for pair_cost, short_id, long_id in merged.pairs:
+        by_long.setdefault(long_id, []).append((short_id, pair_cost))
+    runs = {}
+    for long_id, gated in by_long.items():
+        if len(gated) > 4:
+            runs.setdefault(tuple(sorted(short_id for short_id, _ in gated)), []).append(long_id)
+    assert sorted(len(run) for run in runs) == sorted(RUN_SIZES)
+    for run, run_longs in runs.items():
+        assert len(run_longs) == 4 and list(run) == list(range(run[0], run[0] + len(run)))
+        for long_id in run_longs:
+            costs = [pair_cost for _, pair_cost in sorted(by_long[long_id])]
+            assert all(later < earlier for earlier, later in zip(costs, costs[1:]))
+        assert {merged.owner[long_id] for long_id in run_longs} == set(run[-4:])
+
+    # shared positions: the twelve owners fused, every later short loses on all four
+    merged = lists[5]
+    assert all(per_short[5][short_id] == 4 for short_id in range(RECORDS))
+    assert {long_id for _, _, long_id in merged.pairs} == set(SHARED_GROUP_IDS)
+    assert all({long_id % 4 for long_id in SHARED_GROUP_IDS[group::3]} == {0, 1, 2, 3} for group in range(3))
+    assert all(len({long_id % 4 for long_id in SHARED_GROUP_IDS[3 * way:3 * way + 3]}) == 3 for way in range(4))
+    assert sorted(merged.owner.values()) == list(range(12))
+    return case
+
+
 # MAIN
 
 CASE_BUILDERS = (workload_case, overflow_case, auction_case, merge_case, empty_case, order_case, stalls_case,
                  core_reset_case, fabric_reset_case, reset_length_case, config_case, distance_case,
                  datapath_case, saturation_case, error_irq_case, frames_case, frames_dense_case, frames_spread_case,
-                 frames_sorted_case, frames_tail_case)
+                 frames_sorted_case, frames_tail_case, frames_review_case)
 
 
 def case_random(builder):
