@@ -103,7 +103,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 TIME = /usr/bin/time -f '%e s %M kB' -o $(basename $@).time
 
 .PHONY: synth floorplan scan pdn place cts groute route eco final views handoff partitions clean run-tcl FORCE
-.PHONY: check-floorplan check-floorplan-bad early bench ci frames frames-dense scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
+.PHONY: check-floorplan check-floorplan-bad early bench ci frames frames-dense frames-review scan-shift scan-shift-bad scan-shift-final xcheck xcheck-bad xcheck-final xcheck-final-bad signoff latency latency-bad flat-timing flat-timing-bad ir-sum ir-sum-bad budget-table budget-table-bad
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -541,6 +541,13 @@ frames:
 # They are the classes that miss it, so the run stays out of the sign-off bench.
 frames-dense:
 	FRAMES_RUN=frames_dense FRAMES_WORK=build/frames_dense scripts/check_frames.sh
+
+# Six more frames of that size and density on the default configuration: shorts of 256 clusters sent round robin,
+# every long in lane 0, two displacement chains after the last new query, falling runs longer than the outcome
+# stack, and three groups on the same four candidate positions. Several take more than 4,096 cycles, so the run
+# stays out of the sign-off bench.
+frames-review:
+	FRAMES_RUN=frames_review FRAMES_WORK=build/frames_review scripts/check_frames.sh
 
 # CI
 # Every part runs, and the target fails at the end if any part failed.

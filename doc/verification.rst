@@ -55,7 +55,8 @@ Runs
 The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
 the twelve runs below from `workload` to `frames`, and at the lane and the association the same less
 `error_irq`. `frames_dense` runs outside it (`make frames-dense`), since its frames are the classes that the
-design does not finish within 4,096 cycles. Each run names the review cases it covers.
+design does not finish within 4,096 cycles. `frames_review` runs outside it too (`make frames-review`), since
+five of its six frames take longer. Each run names the review cases it covers.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,14 @@ design does not finish within 4,096 cycles. Each run names the review cases it c
        lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts against four longs have their
        shorts farthest first. Printed and judged as `workload`. `make frames-dense` runs it outside the
        sign-off bench with the same limit
+   * - `frames_review`
+     - six frames of 1,024 against 1,024 records at four gated candidates a query, on the default
+       configuration. 256 clusters of four shorts and four longs whose shorts come round robin, farthest first.
+       Every long in lane 0, with 128 buckets each gated by eight shorts sent farthest first. Displacement
+       chains of 162 and 254 links along a rail, started by a short sent last. Runs of 17, 19, 24 and 32
+       shorts, each cheaper on four longs than the one before, longer than the outcome stack. Three groups of
+       four longs on the same four candidate positions of lane 0, over every price bank, whose later shorts
+       never beat the owners. Printed and judged as `workload`
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound

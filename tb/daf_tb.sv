@@ -1308,7 +1308,7 @@ module daf_tb;
     irq_checks();
 
     case (test)
-      "workload", "frames_dense": run_workload();
+      "workload", "frames_dense", "frames_review": run_workload();
       "frames": run_frames();
       "order": run_order();
       "stalls": run_stalls();
