@@ -54,7 +54,8 @@ Runs
 
 The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
 the twelve runs below from `workload` to `frames`, and at the lane and the association the same less
-`error_irq`. Each run names the review cases it covers.
+`error_irq`. `frames_review` runs outside it (`make frames-review`), since five of its six frames take longer
+than 4,096 cycles. Each run names the review cases it covers.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,26 @@ the twelve runs below from `workload` to `frames`, and at the lane and the assoc
        `FIGURE frame_cycles` is the largest of the 21 frames, and fails above 4,096 cycles in any frame.
        `make frames` runs it alone, and `make frames-dense` the `frames_dense` case alone, printed and judged
        as `workload`
+       of 64 displacements, which runs after the last new query. Printed and judged as `workload`, and
+       `FIGURE frame_cycles` is the largest of the 16 frames, and fails above 4,096 cycles in any frame.
+       `make frames` runs it alone
+   * - `frames_dense`
+     - five frames of 1,024 against 1,024 records at four gated candidates a query. In two, all candidates lie
+       in 16 clusters of 16 shorts against 16 longs with distinct costs, the shorts of a cluster in the order
+       that displaces the most owners, and 768 shorts that gate nothing are sent after the clusters and then
+       before them. In two more, every short gates the same four longs of price bank 0 (ids 0, 4, 8 and 12),
+       from one velocity and then from 12 velocities sent in falling cost order. In the last, every long is in
+       lane 0, so ingest takes two cycles a beat, and 256 clusters of four shorts against four longs have their
+       shorts farthest first. Printed and judged as `workload`. `make frames-dense` runs it outside the
+       sign-off bench with the same limit
+   * - `frames_review`
+     - six frames of 1,024 against 1,024 records at four gated candidates a query, on the default
+       configuration. 256 clusters of four shorts and four longs whose shorts come round robin, farthest first.
+       Every long in lane 0, with 128 buckets each gated by eight shorts sent farthest first. Displacement
+       chains of 162 and 254 links along a rail, started by a short sent last. Runs of 17, 19, 24 and 32
+       shorts, each cheaper on four longs than the one before, longer than the outcome stack. Three groups of
+       four longs on the same four candidate positions of lane 0, over every price bank, whose later shorts
+       never beat the owners. Printed and judged as `workload`
 
 Every run also checks the input error count in `STS_FRAMES` against the bench's own walk of the sub-frame
 rules, before each core reset and at the end, and holds the rebid figure in `STS_ASSOC` between a lower bound
