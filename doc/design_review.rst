@@ -205,8 +205,9 @@ Three classes of frame still missed the limit after that change (the bench run `
 5,526 cycles). Their mend replaced each bank's last entry with a bid slot for each candidate position and two
 checks against the latest bids, kept the next candidate of the last eight first-bid winners, and put a
 14-entry outcome stack with a hold and a drain before the rebid queue. It was reviewed the same way, and the
-faults that held follow. The frames of the last five rows were built from the review's descriptions into the
-case `frames_review` and measured (`runs/frame_rate.rst`), and they miss the limit.
+faults that held follow. The frames of the last four rows and of the stack row were built from the review's
+descriptions into the case `frames_review` and measured (`runs/frame_rate.rst`). Three of those classes still
+miss the limit.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +266,7 @@ case `frames_review` and measured (`runs/frame_rate.rst`), and they miss the lim
      - none found; listed as a miss
      - `make frames-review` (chains of 162 and 254 links)
    * - Three groups of four longs on the same four candidate positions, their shorts interleaved: each
-       group's bids overwrite the others' slots, so the drop finds nothing
-     - blocker
-     - none found that fits the outline; listed as a miss
+       group's bids overwrite the others' slots, so the drop finds little
+     - serious
+     - none; the frame takes 4,019 cycles with 443 rebid queries, 77 under the limit
      - `make frames-review`

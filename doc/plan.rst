@@ -440,6 +440,18 @@ take at most 4,096 cycles:
 * four longs of one price bank gated by every short, at one position and in twelve groups of falling cost
 * every long in lane 0, with clusters of four shorts sent farthest first
 
+The limit is still missed by three classes of frame, which the bench run `frames_review` holds (`make
+frames-review`, outside the sign-off bench). In each, displaced owners need rebid queries that no kept
+candidate or stack order removes:
+
+* 256 clusters of four shorts against four longs whose shorts arrive round robin, every cluster's farthest
+  short first, so each displacement comes 256 queries after the owner's win: 4,506 cycles with 1,536 rebid
+  queries
+* every long in lane 0 (1,025 cycles of ingest) with 128 clusters of eight shorts on one bucket's four longs,
+  sent farthest first: 4,181 cycles with 768 rebid queries
+* a chain of displacements along a rail that the last new query starts, in which each link costs a rebid
+  query's round trip of about 17 cycles in the auction tail: 5,908 and 7,542 cycles for 162 and 254 links
+
 Floorplan
 ---------
 

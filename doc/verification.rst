@@ -54,7 +54,7 @@ Runs
 
 The sign-off bench holds twelve runs, at most, under 40 seconds together in Verilator. At the top it holds
 the twelve runs below from `workload` to `frames`, and at the lane and the association the same less
-`error_irq`. `frames_review` runs outside it (`make frames-review`), since five of its six frames take longer
+`error_irq`. `frames_review` runs outside it (`make frames-review`), since four of its six frames take longer
 than 4,096 cycles. Each run names the review cases it covers.
 
 .. list-table::
