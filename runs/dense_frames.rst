@@ -1,0 +1,145 @@
+Dense frames (T6 to T14, B8, B9, R31 and later)
+===============================================
+
+After the frame-rate repair three classes of frame of the workload's size and density still missed the
+4,096-cycle limit (`frames_dense`, run B6): 16 clusters of 16 shorts against 16 longs with each cluster's
+shorts in falling cost order (4,870 and 5,033 cycles), four longs of price bank 0 gated by every short (5,435
+and 5,526) and every long in lane 0 with clusters of four sent farthest first (4,408). This record covers the
+trials that chose the mend, the bench runs that judge it, the association's layout run and the sign-off of
+every level.
+
+Cause
+-----
+
+Each displaced owner, and each loser whose retry also lost, needs a rebid query in the one query slot a cycle.
+Three limits of the repair made those queries grow:
+
+* Each bank kept only the entry its latest bid left, so a query could drop at most one candidate a bank. With
+  all four longs in bank 0, nearly every short bid, lost, retried and then needed a rebid query.
+* The four-entry first-bid stack sent its oldest entry on when a push found it full. A cluster of 16 shorts in
+  falling cost order pushes 15 displaced owners, so most of them bid again worst first and displaced each
+  other once more.
+* Retry outcomes went past the stack to the queue, and an owner displaced right after its win had no candidate
+  left, so every displacement cost a query even when the owner's next object was known a cycle earlier.
+
+Trials
+------
+
+Each trial is the bench (Verilator) built with a variant of the association's RTL, not kept in the tree, run on
+`frames_dense`, the `frames` cases and the workload. Cycles are per frame, and the dense columns are the two
+cluster frames, the two bank-0 frames and the lane-0 frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - dense frames
+     - `frames`, largest
+     - workload, largest
+   * - B6
+     - repair run's association
+     - 4,870 5,033 5,435 5,526 4,408
+     - 3,942
+     - 3,921
+   * - T6
+     - 16-entry stack for both outcomes, held while new queries arrive, drained when full
+     - 5,002 5,011 5,318 5,427 4,491
+     - 3,965
+     - 3,952
+   * - T7
+     - T6 and a bid slot per candidate position, with the check against the bid just made
+     - 4,902 4,892 3,396 3,456 4,410
+     - 3,931
+     - 3,932
+   * - T8
+     - T7, and entries pushed during a drain wait above the ones it sends
+     - 4,166 4,157 3,396 3,456 4,136
+     - 3,931
+     - 3,920
+   * - T9
+     - T8, and the newest run waits too
+     - 4,284 4,294 3,396 3,456 4,132
+     - 3,931
+     - 3,933
+   * - T10
+     - T9 and the next candidates of the last four first-bid winners
+     - 4,107 4,083 3,396 3,457 3,771
+     - 3,931
+     - 3,914
+   * - T11
+     - T10, and rebid results neither count as quiet nor end it
+     - 4,075 4,082 3,396 3,456 3,835
+     - 3,931
+     - 3,990
+   * - T12
+     - T11 with a 14-entry stack
+     - 3,622 3,610 3,396 3,455 3,746
+     - 3,931
+     - 3,923
+   * - T13
+     - T12 with eight kept winners
+     - 3,622 3,610 3,396 3,455 3,746
+     - 3,931
+     - 3,914
+   * - T14
+     - T13 with the drops moved for timing and the outcomes registered before the stack
+     - 3,622 3,611 3,396 3,455 3,747
+     - 3,995
+     - 3,914
+
+The slots alone mended the bank-0 frames. The clusters of 16 needed the stack to hold a whole cluster, which
+parking and the quiet rule gave only together: in T8 the stack drained while rebids stopped new queries and
+released the next cluster's first owners early. A 12-entry stack left the cluster frames at 4,246 and 4,278
+cycles, 15 entries gave 3,622 and the workload 3,937, and 16 entries 4,082, because the held entries then
+left too few reservations for the queries in flight. T13 was laid out first (R31a below) and missed setup at
+placement by 141 ps, on the drop one cycle after arrival ahead of two compare levels. T14 makes the same
+drops in three places (against the slots at arrival, against the bid two ahead beside the first stage-one
+level, and the cheapest against the bid just made beside the last level), with the same frames, and it
+registers the outcomes before the stack, whose push decision fanned out to all 14 entries (-2.6 ps at
+placement before the register). The register adds a cycle to each link of a displacement chain after the last
+new query, so the `frames_tail` frame went from 3,931 to 3,995 cycles.
+
+Flow synthesis of the association grew from 5,713.7 um^2 (37,189 cells, R23) to about 6,830 um^2 (44,903 cells
+in T14), mostly the 16 slots, the kept winners, the larger stack and the wider keys: 1,409 flops more.
+
+Bench runs (B8, B9)
+-------------------
+
+The `frames_dense` case joined the `frames` run as its fifth case, so every level's sign-off bench judges its
+five frames. Built against B6's association the run fails (`FRAMES FAIL: largest frame 5526 cycles, above
+4096`), and on T14 it passes with 21 frames, the largest the `frames_tail` frame at 3,995 cycles (B8). The
+`auction` run now also plays the `winners` and `drain` cases, which hold the rebid count at exactly 9 and 15,
+and catch three mutants of the new logic that the bench had let through.
+
+The review of the mend (design review, last table) described frames that its mechanisms would not help. They
+were built into the case `frames_review` and measured on T14 (B9, `make frames-review`, outside the sign-off
+bench). Every list agrees with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - cycles
+     - rebid queries
+   * - 256 clusters of four, shorts round robin, farthest first
+     - 4,506
+     - 1,536
+   * - every long in lane 0, 128 clusters of eight farthest first
+     - 4,181
+     - 768
+   * - displacement chain of 162 links after the last new query
+     - 5,908
+     - 162
+   * - chain of 254 links
+     - 7,542
+     - 254
+   * - runs of 17 to 32 falling owners, longer than the stack
+     - 3,208
+     - 94
+   * - three groups of four longs on the same four positions
+     - 4,019
+     - 443
+
+The runs frame fills the stack with one run four times, the state that the review found unstated, and every
+record comes out right. The first, second and chain frames stay as misses in `signoff/pending`.
