@@ -12,7 +12,7 @@ daf_assoc,setup_slack_ns,0.002672
 daf_assoc,synth_cells,37185
 daf_assoc,timed_endpoints,42172
 daf_assoc,wire_length_um,411338
-daf_lane,bench_frame_cycles,3921
+daf_lane,bench_frame_cycles,3914
 daf_lane,cell_area_um2,3236.31
 daf_lane,core_area_um2,10842.9
 daf_lane,die_area_um2,11320.6
@@ -20,7 +20,7 @@ daf_lane,excepted_endpoints,0
 daf_lane,exceptions,2
 daf_lane,hold_slack_ns,0.009391
 daf_lane,period_ns,1.0718
-daf_lane,power_mw,35.1702
+daf_lane,power_mw,35.1195
 daf_lane,setup_slack_ns,0.016694
 daf_lane,synth_cells,23282
 daf_lane,timed_endpoints,10520

@@ -32,9 +32,16 @@ set held [release_held_inputs]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 restore_held_inputs $held
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/7_groute_timing.congestion
+# After the association's frame-rate mend (run R31b) the incremental route of its hold buffers ran in the
+# maze router for 55 minutes where a fresh route takes under a minute, so that level routes afresh.
+if {$::env(GRT_FRESH_AFTER_REPAIR)} {
+  detailed_placement
+  global_route -congestion_report_file $build/7_groute_timing.congestion -congestion_iterations 100
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/7_groute_timing.congestion
+}
 
 # CHECKS
 set failures {}

@@ -6,8 +6,8 @@ CLOCK_PERIOD := 1071.8
 
 # FLOORPLAN
 UTILIZATION := 0.52
-# The outline of RTL freeze (runs R18, R19), which the top's floorplan holds. The known-loss check and
-# the displacement stack of the frame-rate repair came after it, so the start lies above 52%.
+# The outline of RTL freeze (runs R18, R19), which the top's floorplan holds. The frame-rate repair and the
+# mend of the dense frames came after it, so the start lies above 52% (62.6% in run R31b).
 CORE_SIZE := 117.936 118.800
 CORE_MARGIN := 1.08
 MIN_ROUTING_LAYER := M2
@@ -23,6 +23,11 @@ SCAN_BAND := 4.32
 # 150 gated roots packed the slot region: the global route ran 170 iterations, dropping the rules one
 # net at a time, without converging. The tree here takes no non-default rule.
 CTS_NDR := none
+
+# GLOBAL ROUTE
+# The incremental route after the hold repair did not finish in 55 minutes on the mended association
+# (run R31b), so the repaired placement is routed afresh.
+GRT_FRESH_AFTER_REPAIR := 1
 
 # PLACEMENT
 SDC_FUNC := sdc/daf_assoc_func.sdc
