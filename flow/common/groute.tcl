@@ -32,11 +32,13 @@ set held [release_held_inputs]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 restore_held_inputs $held
-# After the association's frame-rate mend (run R31b) the incremental route of its hold buffers ran in the
-# maze router for 55 minutes where a fresh route takes under a minute, so that level routes afresh.
+# After the association's frame-rate mend (run R31b) the incremental route of its hold buffers ran 55
+# minutes in the maze router, mostly estimating parasitics for the critical nets' slack. That level routes
+# afresh with no nets taken as critical, as its first route does in under a minute.
 if {$::env(GRT_FRESH_AFTER_REPAIR)} {
   detailed_placement
-  global_route -congestion_report_file $build/7_groute_timing.congestion -congestion_iterations 100
+  global_route -congestion_report_file $build/7_groute_timing.congestion -congestion_iterations 100 \
+    -critical_nets_percentage 0
 } else {
   global_route -start_incremental
   detailed_placement

@@ -28,6 +28,10 @@ CTS_NDR := none
 # The incremental route after the hold repair did not finish in 55 minutes on the mended association
 # (run R31b), so the repaired placement is routed afresh.
 GRT_FRESH_AFTER_REPAIR := 1
+# That route then ended with 47 gcells one track over on the horizontal layers in the north-east corner,
+# under the candidate ports, with M6 at 28% use over the block (run R31c). M6, the top layer, keeps 15% of
+# its tracks back instead of 25%.
+GRT_TOP_ADJUSTMENT := 0.15
 
 # PLACEMENT
 SDC_FUNC := sdc/daf_assoc_func.sdc
