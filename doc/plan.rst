@@ -489,8 +489,9 @@ The sizes from synthesis and the floorplans:
      - 309.744 x 432.000 um bounding, 133,809 um^2 (run S3), quadrants 154.872 x 216.000 um
 
 The association is 1.7 times its planned size, mostly registers: the scan result slots, the rebid queue, the
-staging wait buffer and the candidate set. The frame-rate repair (the known-loss drop and the first-bid stack)
-came after its outline was fixed, and took it to 37,185 cells and a 54.0% start in the same outline. Its larger outline moved the staging SRAMs from under it to the
+staging wait buffer and the candidate set. The frame-rate repair and the mend of the dense frames (the bid
+slots, the kept winners' candidates and the outcome stack) came after its outline was fixed, and took it to
+44,903 cells and a 62.6% start in the same outline. Its larger outline moved the staging SRAMs from under it to the
 south edge, under the `mrg_` pins. The quadrant height is set by the south-east stack: a 28.08 um south strip,
 `u_lane3`, a 4.32 um back channel, `u_lane2` and a 28.08 um notch strip. Each strip carries one lane's 576
 ports west. M4 (48 nm pitch) and M6 (64 nm, less 7% under the top's M6 straps) give 35.4 horizontal tracks a
