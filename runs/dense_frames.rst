@@ -143,3 +143,26 @@ bench). Every list agrees with the model.
 
 The runs frame fills the stack with one run four times, the state that the review found unstated, and every
 record comes out right. The first, second and chain frames stay as misses in `signoff/pending`.
+
+Layout run of the association (R31a to R31e)
+--------------------------------------------
+
+Only the association's RTL changed, not its ports, so it was laid out again from synthesis at its frozen
+outline, at eight threads. Flow synthesis gave 44,903 cells (6,810.5 um^2), and the floorplan 8,770.6 um^2 of
+cells and macros, 62.6% of the core (R23: 54.0%). Global placement raised its target density from 0.62 to
+0.71 by itself, since the cells no longer fit at 0.62.
+
+* R31a (T13's RTL) missed setup at placement by 141 ps (TNS -151.5 ns) on the selection's stage one, from
+  `stage_one_sid` through the drop and two compare levels to `stage_two_second_key`. It was stopped in the
+  clock tree's repair, at -109 ps.
+* R31b (T14's RTL) placed at +6.8 ps and built its tree at -0.7 ps. After the global route's repair (1,021
+  hold buffers at the scan slots' candidate registers) the incremental route ran 55 minutes in the maze
+  router and was stopped.
+* R31c routed the repaired placement afresh (`GRT_FRESH_AFTER_REPAIR`): it ended after 100 iterations with
+  47 gcells one track over on the horizontal layers in the north-east corner, under the candidate ports,
+  while M6 carried 28% of its tracks over the block.
+* R31d kept 15% of M6's tracks back instead of 25% (`GRT_TOP_ADJUSTMENT`). The global route ended with no
+  overflow (setup +0.2 ps, hold -4.0 ps on one endpoint, 864 hold buffers), and the detailed route with no
+  violation in 28 minutes. The ECO's incremental global route of every destroyed wire then stopped with
+  GRT-0232 (congestion too high).
+* R31e ran the ECO with a fresh global route (`ECO_FRESH_GROUTE`), as the top's rounds do.

@@ -45,6 +45,9 @@ PLACE_DENSITY := 0.62
 # 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
 ECO_REROUTE := all
 ECO_SETUP := 1
+# With every wire destroyed, the incremental global route of the mended association stopped with GRT-0232
+# (run R31d), so the ECO routes afresh, as the top's rounds do.
+ECO_FRESH_GROUTE := 1
 # The flow's session read setup up to 16 ps kinder than sign-off on the slot gates' enables (runs R13,
 # R14), and after repair to 10 ps a path into price bank 3's address still missed by 1.1 ps at sign-off
 # (run R15): the ECO repairs setup to 25 ps.
