@@ -1678,3 +1678,102 @@ other routed figures are the flow's own timing of the final database.
      -
      -
      - `frame_rate.rst`
+   * - B8
+     - `daf_top`
+     - 330203b, `make frames` (RTL, Verilator)
+     - the `frames` run with `frames_dense` as its fifth case: 21 frames, largest 3,995 (`frames_tail`), the dense frames 3,396 to 3,747; FRAMES PASS; on 61bb537's association FRAMES FAIL at 5,526
+     - frame 3,995 cycles
+     -
+     -
+     -
+     -
+     -
+     - `dense_frames.rst`
+   * - B9
+     - `daf_top`
+     - 330203b, `make frames-review` (RTL, Verilator)
+     - the review's frames: round robin 4,506, lane-0 clusters of eight 4,181, chains of 162 and 254 links 5,908 and 7,542, long runs 3,208, shared positions 4,019; every list agrees with the model; FRAMES FAIL
+     - frame 7,542 cycles
+     -
+     -
+     -
+     -
+     -
+     - `dense_frames.rst`
+   * - B10
+     - `daf_assoc`
+     - 4575b80
+     - sign-off bench, coverage and mutants on the final RTL: PASS, survivor 7 alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants.rst`
+   * - R31a
+     - `daf_assoc`
+     - a855d39, 8 threads
+     - layout of T13's RTL from synthesis: placement -141 ps (TNS -151.5 ns) on the selection's stage one; stopped in the tree's repair at -109 ps
+     - -141.0
+     - -151,533
+     -
+     -
+     -
+     - 8,018 (placed)
+     - `dense_frames.rst`
+   * - R31b
+     - `daf_assoc`
+     - 085474e, 8 threads
+     - layout of T14's RTL: placement +6.8 ps, tree -0.7 ps; the incremental route after the global route's repair ran 55 minutes and was stopped
+     - -0.7
+     - -0.7
+     - +8.0
+     -
+     -
+     - 8,771
+     - `dense_frames.rst`
+   * - R31c
+     - `daf_assoc`
+     - 4575b80
+     - global route again with the repaired placement routed afresh: 47 gcells one over in the north-east corner after 100 iterations
+     -
+     -
+     -
+     - 47
+     -
+     -
+     - `dense_frames.rst`
+   * - R31d
+     - `daf_assoc`
+     - 07ea4d4
+     - M6 keeps 15% of its tracks back: global route with no overflow, detailed route with no violation (28 min); the ECO's incremental route stopped with GRT-0232
+     - +0.2
+     - 0
+     - -4.0
+     - 0
+     - 0
+     - 8,849
+     - `dense_frames.rst`
+   * - R31e
+     - `daf_assoc`
+     - 9d1b5aa
+     - the ECO's fresh global route ended with 198 congested gcells (GRT-0116)
+     -
+     -
+     -
+     - 198
+     -
+     -
+     - `dense_frames.rst`
+   * - R32
+     - `daf_lane`
+     - 330203b (S12's lane)
+     - sign-off on the new bench, 5 threads, `--record`: SIGNOFF PASS, 28 checks
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `dense_frames.rst`

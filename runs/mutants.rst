@@ -346,6 +346,10 @@ true, whatever entry 9's bit reads. The prover did not settle it within its time
      - 20 of 20 (100%)
      - 7
 
+These scores were measured on the association's RTL of commit a855d39. The selection was then rebuilt for
+timing and the outcomes registered before the stack (commit 085474e); the association's bench on that RTL
+passed its mutant check with survivor 7 alone (run B10).
+
 The sign-off bench's runs took 7.84 s of simulation at the top, 6.64 s at the lane and 6.36 s at the
 association with both cases and the longer `frames` run, against the 40 s budget. The `frames` run alone
 took 2.0 to 2.6 s.
