@@ -1777,3 +1777,15 @@ other routed figures are the flow's own timing of the final database.
      - 0
      - 3,236
      - `dense_frames.rst`
+   * - R31f
+     - `daf_assoc`
+     - 9d1b5aa with `ECO_REROUTE=touched` on the command line
+     - the ECO with its touched nets alone routed again: global route ended, detailed route had 14,972 violations after its first
+       iteration when the session stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dense_frames.rst`

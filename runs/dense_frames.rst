@@ -166,3 +166,17 @@ cells and macros, 62.6% of the core (R23: 54.0%). Global placement raised its ta
   violation in 28 minutes. The ECO's incremental global route of every destroyed wire then stopped with
   GRT-0232 (congestion too high).
 * R31e ran the ECO with a fresh global route (`ECO_FRESH_GROUTE`), as the top's rounds do.
+* R31f ran the ECO with only its touched nets routed again (`ECO_REROUTE=touched` on the command line, not
+  committed). Its global route ended, and the detailed route had 14,972 violations after its first iteration
+  when the session stopped, so it gave no database.
+
+Not done
+--------
+
+* The mended association has no final layout, views or sign-off. Its ECO stage needs a global route that
+  converges at 62.6% starting utilization, under the candidate ports in the north-east corner.
+* So the top's second closing round was not run on the mended association's views, and neither the top's
+  sign-off, flat timing nor the project's checks of the final netlists were run again. The figures in the
+  README's targets table for layout are those of the association before the mend (R23, R30) and the top
+  built on it (S18).
+* Three classes of frame found by the review still miss the limit (B9), and are listed in `signoff/pending`.
