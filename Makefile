@@ -428,15 +428,23 @@ LANE_THREADS ?= 6
 ASSOC_THREADS ?= 8
 TOP_THREADS ?= 12
 
+# A level whose flow stops ends the target with the log named and its last lines shown.
+signoff_stopped = echo "make signoff: stopped: $(1) failed ($(2)), last lines:"; tail -n 15 $(2)
+
 signoff:
 	@mkdir -p build/logs
-	{ $(MAKE) LEVEL=daf_lane THREADS=$(LANE_THREADS) handoff >build/logs/daf_lane_flow.log 2>&1 && \
+	{ $(MAKE) LEVEL=daf_lane THREADS=$(LANE_THREADS) handoff >build/logs/daf_lane_flow.log 2>&1 || \
+	    { $(call signoff_stopped,the daf_lane flow,build/logs/daf_lane_flow.log); exit 1; }; \
 	  $(MAKE) -k signoff-daf_lane SIGNOFF_THREADS=$(LANE_THREADS) >build/logs/daf_lane_signoff.log 2>&1; } & lane=$$!; \
-	  $(MAKE) LEVEL=daf_assoc THREADS=$(ASSOC_THREADS) handoff >build/logs/daf_assoc_flow.log 2>&1 || { wait $$lane; exit 1; }; \
+	  $(MAKE) LEVEL=daf_assoc THREADS=$(ASSOC_THREADS) handoff >build/logs/daf_assoc_flow.log 2>&1 || \
+	    { $(call signoff_stopped,the daf_assoc flow,build/logs/daf_assoc_flow.log); wait $$lane; exit 1; }; \
 	  $(MAKE) -k signoff-daf_assoc SIGNOFF_THREADS=$(ASSOC_THREADS) >build/logs/daf_assoc_signoff.log 2>&1 & assoc=$$!; \
 	  $(MAKE) LEVEL=daf_top THREADS=$(TOP_THREADS) final; top=$$?; \
+	  test $$top -eq 0 || echo "make signoff: stopped: the daf_top flow failed (its output above)"; \
 	  wait $$lane; lane=$$?; wait $$assoc; assoc=$$?; \
 	  tail -n 3 build/logs/daf_lane_signoff.log build/logs/daf_assoc_signoff.log; \
+	  test $$lane -eq 0 || echo "make signoff: stopped: daf_lane's flow or sign-off run failed (build/logs/daf_lane_flow.log, build/logs/daf_lane_signoff.log)"; \
+	  test $$assoc -eq 0 || echo "make signoff: stopped: daf_assoc's sign-off run failed (build/logs/daf_assoc_signoff.log)"; \
 	  test $$lane -eq 0 && test $$assoc -eq 0 && test $$top -eq 0
 	rm -f build/logs/signoff_failed
 	$(MAKE) -k signoff-daf_top || echo signoff-daf_top >>build/logs/signoff_failed
