@@ -1,35 +1,44 @@
 # DETAILED ROUTE OF AN ECO
 # Routes a round's changed nets on the routed database and writes the router's findings to
 # STAGE.drc. The router can stop on a pin without an access point (DRT-1231) on a net whose
-# neighbours were routed again (runs G7, R4). The nets of the pins that the log names are then
+# neighbours were routed again (runs G7, R4). The nets of the pins that its output names are then
 # taken up too, or every signal net where it names none, and the route runs again, twice at most.
+# The pins are named as the database spells them, brackets escaped.
+# The nets of the pins that DRT-1231 lines name in TEXT.
+proc access_pin_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[string match *DRT-1231* $line]} {
+      foreach name [regexp -all -inline {[^\s'"]+/[^\s'".]+} $line] {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc route_eco {stage} {
   set build $::env(BUILD)
   set block [ord::get_db_block]
   detailed_routing_layers
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/$stage.drc -verbose 1} message]} {
+    # The session's log is written in blocks, and the error that the router raises holds only the
+    # message's number, so the router's output is kept as it is printed (runs R31g and R31h read the
+    # log before the pin's line reached it, and took up every signal net).
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/$stage.drc -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {
       error "detailed_route: $message"
     }
-    set log_text ""
-    if {![catch {open $build/$stage.log} stream]} {
-      set log_text [read $stream]
-      close $stream
-    }
-    set nets {}
-    foreach line [split $log_text "\n"] {
-      if {[string match *DRT-1231* $line]} {
-        foreach name [regexp -all -inline {[^\s'"]+/[^\s'".]+} $line] {
-          set iterm [$block findITerm $name]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
-          }
-        }
-      }
-    }
+    set nets [access_pin_nets $output]
     if {![dict size $nets]} {
       foreach net [$block getNets] {
         if {![$net isSpecial]} {

@@ -39,15 +39,16 @@ SDC_SHIFT := sdc/daf_assoc_shift.sdc
 PLACE_DENSITY := 0.62
 
 # ECO
-# A reroute of the touched nets alone stopped with DRT-1231 on scan-enable pins of nets that it
-# had not touched, so every signal wire is routed again along the kept guides, as at the top.
 # Sign-off found two slot gates' enables from cand0_tag 4 ps short at SS behind an AND3x1 with
 # 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
-ECO_REROUTE := all
+# Every signal wire was once routed again along the kept guides (ECO_REROUTE = all), since a reroute of the
+# touched nets alone had stopped with DRT-1231 on scan-enable pins of nets that it had not touched. With
+# every wire destroyed, the global route of the mended association did not converge (run R31d: GRT-0232
+# incrementally; R31e: 198 congested gcells afresh), while its round touches 254 cells and 569 nets (run
+# R31g). The round routes its touched nets alone, and the nets of the pins that the router names in
+# DRT-1231 are taken up and routed again (flow/common/eco_route.tcl).
+ECO_REROUTE := touched
 ECO_SETUP := 1
-# With every wire destroyed, the incremental global route of the mended association stopped with GRT-0232
-# (run R31d), so the ECO routes afresh, as the top's rounds do.
-ECO_FRESH_GROUTE := 1
 # The flow's session read setup up to 16 ps kinder than sign-off on the slot gates' enables (runs R13,
 # R14), and after repair to 10 ps a path into price bank 3's address still missed by 1.1 ps at sign-off
 # (run R15): the ECO repairs setup to 25 ps.
