@@ -158,20 +158,28 @@ $(BUILD)/8_route.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb flow/common/droute.tcl flow/common/routing_layers.tcl
 	PARTITION_PIN_LIMITS=$(PRE_ROUTE_PIN_LIMITS) $(TIME) $(OPENROAD) -log $(BUILD)/8_route.log flow/common/droute.tcl
 
-ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/port_clocks.tcl flow/common/repeaters.tcl \
+ECO_INPUTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_retry.tcl flow/common/port_clocks.tcl flow/common/repeaters.tcl \
   flow/common/repeater_plan.tcl flow/common/repeater_plan.py \
   flow/common/partition_clocks.tcl flow/common/routing_layers.tcl $(STAGE_INPUTS)
+
+# A round whose detailed route stops with DRT-1231 writes STAGE_retry.odb and exits with 3; the route then
+# goes on in a session of its own, twice at most (flow/common/eco_route.tcl).
+eco_retry = status=$$?; for attempt in 2 3; do test $$status -eq 3 || break; \
+  RETRY_STAGE=$(1) $(OPENROAD) -log $(BUILD)/$(1)_retry$$attempt.log flow/common/eco_retry.tcl; status=$$?; done; \
+  test $$status -ne 3 || echo "$(1): the detailed route stopped with DRT-1231 in three sessions"; exit $$status
 
 $(BUILD)/9_eco.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD)/8_route_extract.log flow/common/extract.tcl
-	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=$(ECO1_KEEP_BUFFERS) ECO_FRONT=$(FRONT_REPEATERS) ECO_PLAN=$(ECO1_PLAN) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=8_route ECO_TO=9_eco ECO_KEEP_BUFFERS=$(ECO1_KEEP_BUFFERS) ECO_FRONT=$(FRONT_REPEATERS) ECO_PLAN=$(ECO1_PLAN) $(TIME) $(OPENROAD) -log $(BUILD)/9_eco.log flow/common/eco.tcl; \
+	  $(call eco_retry,9_eco)
 
 # A second round (ECO_ROUNDS = 2) repairs what the first round's reroute left, on its extraction.
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
-	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl; \
+	  $(call eco_retry,9_eco2)
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
 
@@ -188,15 +196,17 @@ REPAIRED := $(if $(filter 1,$(ECO_VT_SWAP)),9_vt,$(ECO_LAST))
 # of the tree buffer for clock sinks over CLOSE_CLOCK_SLEW (flow/common/eco_close.tcl), then a
 # repair round on its extraction with a hold margin of CLOSE_HOLD_MARGIN ps (flow/common/eco.tcl).
 $(BUILD)/9_close.odb: export FLOW_CORNERS := slow typical fast
-$(BUILD)/9_close.odb: $(BUILD)/$(REPAIRED).odb flow/common/eco_close.tcl flow/common/eco_route.tcl flow/common/stub_straps.tcl flow/common/extract.tcl \
+$(BUILD)/9_close.odb: $(BUILD)/$(REPAIRED).odb flow/common/eco_close.tcl flow/common/eco_route.tcl flow/common/eco_retry.tcl flow/common/stub_straps.tcl flow/common/extract.tcl \
   flow/common/routing_layers.tcl $(wildcard flow/$(LEVEL)/grid.tcl) $(STAGE_INPUTS)
 	EXTRACT_STAGE=$(REPAIRED) $(OPENROAD) -log $(BUILD)/$(REPAIRED)_extract.log flow/common/extract.tcl
-	CLOSE_FROM=$(REPAIRED) CLOSE_TO=9_close $(TIME) $(OPENROAD) -log $(BUILD)/9_close.log flow/common/eco_close.tcl
+	CLOSE_FROM=$(REPAIRED) CLOSE_TO=9_close $(TIME) $(OPENROAD) -log $(BUILD)/9_close.log flow/common/eco_close.tcl; \
+	  $(call eco_retry,9_close)
 
 $(BUILD)/9_close2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_close2.odb: $(BUILD)/9_close.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_close $(OPENROAD) -log $(BUILD)/9_close_extract.log flow/common/extract.tcl
-	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_close ECO_TO=9_close2 ECO_REROUTE=touched ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) $(TIME) $(OPENROAD) -log $(BUILD)/9_close2.log flow/common/eco.tcl
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_close ECO_TO=9_close2 ECO_REROUTE=touched ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) $(TIME) $(OPENROAD) -log $(BUILD)/9_close2.log flow/common/eco.tcl; \
+	  $(call eco_retry,9_close2)
 
 FINAL_SOURCE := $(if $(filter 1,$(ECO_CLOSE)),9_close2,$(REPAIRED))
 

@@ -304,8 +304,21 @@ if {![llength $changed]} {
     if {$fresh_global_route} {
       puts "ECO: wires of $kept_clocks clock nets kept"
     }
+  } elseif {$::env(ECO_REROUTE) eq "guides"} {
+    # ECO_REROUTE = guides routes every signal wire again as well, but the global router routes only
+    # the touched nets: the others' wires are taken up once it is done, and they keep their guides. In
+    # the mended association the global route of every net did not converge (runs R31d, R31e). A reroute
+    # of its touched nets stopped with DRT-1231 on a pin of a net it had not touched (run R31i), as did a
+    # probe that took up one net of its routed database, and in a session of its own it ended its first
+    # iteration with 29,985 violations (run R31j).
+    set untouched {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        lappend untouched $net
+      }
+    }
   } elseif {$::env(ECO_REROUTE) ne "touched"} {
-    error "ECO_REROUTE is '$::env(ECO_REROUTE)', not touched or all"
+    error "ECO_REROUTE is '$::env(ECO_REROUTE)', not touched, guides or all"
   }
   puts "ECO: wires of [dict size $touched] nets destroyed"
   dict for {name net} $touched {
@@ -378,6 +391,31 @@ if {![llength $changed]} {
   } else {
     global_route -end_incremental
   }
+  if {$::env(ECO_REROUTE) eq "guides"} {
+    foreach net $untouched {
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: wires of [llength $untouched] more nets destroyed, their guides kept"
+  }
+  # Where the changed cells stand once placed, for scripts/eco_cells_picture.py.
+  set file [open $build/$::env(ECO_TO).cells w]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  close $file
+  if {$::env(ECO_PLAN)} {
+    set kept [llength [lmap name $planned {expr {[$block findInst $name] ne "NULL" ? 1 : [continue]}}]]
+    puts "PLANNED REPEATERS $kept of [llength $planned] kept after the repair"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   route_eco $::env(ECO_TO)
 }
 
@@ -386,30 +424,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-
-# CHECKS
-set failures {}
-if {[catch {check_placement -verbose} message]} {
-  lappend failures "placement: $message"
+if {![llength $changed]} {
+  close [open $build/$::env(ECO_TO).cells w]
 }
-if {![design_is_routed -verbose]} {
-  lappend failures "nets are left unrouted"
-}
-# Where the changed cells stand once placed, for scripts/eco_cells_picture.py.
-set file [open $build/$::env(ECO_TO).cells w]
-foreach inst $changed {
-  set box [$inst getBBox]
-  puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-}
-close $file
-if {$::env(ECO_PLAN)} {
-  set kept [llength [lmap name $planned {expr {[$block findInst $name] ne "NULL" ? 1 : [continue]}}]]
-  puts "PLANNED REPEATERS $kept of [llength $planned] kept after the repair"
-}
-write_db $build/$::env(ECO_TO).odb
-# make deletes a target whose recipe fails: the routed database is kept for reading under another name.
-if {[llength $failures]} {
-  write_db $build/$::env(ECO_TO)_failed.odb
-}
-finish_stage $failures
+finish_eco $::env(ECO_TO)

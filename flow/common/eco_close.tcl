@@ -316,16 +316,6 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-route_eco $::env(CLOSE_TO)
-
-# CHECKS
-set failures {}
-if {[catch {check_placement -verbose} message]} {
-  lappend failures "placement: $message"
-}
-if {![design_is_routed -verbose]} {
-  lappend failures "nets are left unrouted"
-}
 set file [open $build/$::env(CLOSE_TO).cells w]
 foreach inst $added {
   set box [$inst getBBox]
@@ -333,8 +323,5 @@ foreach inst $added {
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 close $file
-write_db $build/$::env(CLOSE_TO).odb
-if {[llength $failures]} {
-  write_db $build/$::env(CLOSE_TO)_failed.odb
-}
-finish_stage $failures
+route_eco $::env(CLOSE_TO)
+finish_eco $::env(CLOSE_TO)

@@ -2,8 +2,8 @@
 # Routes a round's changed nets on the routed database and writes the router's findings to
 # STAGE.drc. The router can stop on a pin without an access point (DRT-1231) on a net whose
 # neighbours were routed again (runs G7, R4). The nets of the pins that its output names are then
-# taken up too, or every signal net where it names none, and the route runs again, twice at most.
-# The pins are named as the database spells them, brackets escaped.
+# taken up too, or every signal net where it names none, and the route goes on in a new session, twice at
+# most (the flow's recipe). The pins are named as the database spells them, brackets escaped.
 # The nets of the pins that DRT-1231 lines name in TEXT.
 proc access_pin_nets {text} {
   set block [ord::get_db_block]
@@ -25,34 +25,57 @@ proc route_eco {stage} {
   set build $::env(BUILD)
   set block [ord::get_db_block]
   detailed_routing_layers
-  for {set attempt 1} {1} {incr attempt} {
-    # The session's log is written in blocks, and the error that the router raises holds only the
-    # message's number, so the router's output is kept as it is printed (runs R31g and R31h read the
-    # log before the pin's line reached it, and took up every signal net).
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/$stage.drc -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-      error "detailed_route: $message"
-    }
-    set nets [access_pin_nets $output]
-    if {![dict size $nets]} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    puts "ECO: detailed_route stopped with DRT-1231, attempt $attempt: wires of [dict size $nets] nets taken up"
-    global_route -start_incremental
-    dict for {name net} $nets {
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
+  # The session's log is written in blocks, and the error that the router raises holds only the
+  # message's number, so the router's output is kept as it is printed (runs R31g and R31h read the
+  # log before the pin's line reached it, and took up every signal net).
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/$stage.drc -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  if {![string match *DRT-1231* $message]} {
+    error "detailed_route: $message"
+  }
+  set nets [access_pin_nets $output]
+  if {![dict size $nets]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: detailed_route stopped with DRT-1231: wires of [dict size $nets] nets taken up"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  # A second detailed_route in the same session started from the first one's violations (run R31i:
+  # 5,531 of them at 10% of its first iteration, 35,516 at its end, and still 10,649 after six), so
+  # the route goes on from this database in a session of its own (flow/common/eco_retry.tcl), whose
+  # first iteration started from none (run R31j).
+  write_db $build/${stage}_retry.odb
+  puts "ECO: $build/${stage}_retry.odb written for a new session"
+  exit 3
+}
+
+# The end of an ECO stage, once routed: its checks and its database.
+proc finish_eco {stage} {
+  set build $::env(BUILD)
+  set failures {}
+  if {[catch {check_placement -verbose} message]} {
+    lappend failures "placement: $message"
+  }
+  if {![design_is_routed -verbose]} {
+    lappend failures "nets are left unrouted"
+  }
+  write_db $build/$stage.odb
+  # make deletes a target whose recipe fails: the routed database is kept for reading under another name.
+  if {[llength $failures]} {
+    write_db $build/${stage}_failed.odb
+  }
+  finish_stage $failures
 }

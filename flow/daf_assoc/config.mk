@@ -43,11 +43,14 @@ PLACE_DENSITY := 0.62
 # 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
 # Every signal wire was once routed again along the kept guides (ECO_REROUTE = all), since a reroute of the
 # touched nets alone had stopped with DRT-1231 on scan-enable pins of nets that it had not touched. With
-# every wire destroyed, the global route of the mended association did not converge (run R31d: GRT-0232
-# incrementally; R31e: 198 congested gcells afresh), while its round touches 254 cells and 569 nets (run
-# R31g). The round routes its touched nets alone, and the nets of the pins that the router names in
-# DRT-1231 are taken up and routed again (flow/common/eco_route.tcl).
-ECO_REROUTE := touched
+# every wire destroyed before the global route, the mended association's global route did not converge (run
+# R31d: GRT-0232 incrementally; R31e: 198 congested gcells afresh), while its round touches only 254 cells
+# and 569 nets (run R31g). Its touched nets alone routed again stopped with DRT-1231 on an untouched
+# scan-enable pin, and then, in a session of its own, ended the router's first iteration with 29,985
+# violations (runs R31i, R31j). So the global router routes the touched nets alone, and then every signal
+# wire is taken up and routed again along its guide, as the stage's detailed route does
+# (ECO_REROUTE = guides).
+ECO_REROUTE := guides
 ECO_SETUP := 1
 # The flow's session read setup up to 16 ps kinder than sign-off on the slot gates' enables (runs R13,
 # R14), and after repair to 10 ps a path into price bank 3's address still missed by 1.1 ps at sign-off
