@@ -28,8 +28,10 @@ proc route_eco {stage} {
   # The session's log is written in blocks, and the error that the router raises holds only the
   # message's number, so the router's output is kept as it is printed (runs R31g and R31h read the
   # log before the pin's line reached it, and took up every signal net).
+  # The router's violations are written every fifth iteration as well (STAGE.drc-N.rpt), so that a round
+  # stopped before its end still shows where they stand (run R31k was stopped at 6,141 with no map).
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/$stage.drc -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/$stage.drc -drc_report_iter_step 5 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     return
