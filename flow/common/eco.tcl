@@ -295,7 +295,7 @@ if {![llength $changed]} {
       if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
         continue
       }
-      if {$fresh_global_route && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      if {$fresh_global_route && $::env(ECO_FRESH_KEEP_CLOCKS) && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
         incr kept_clocks
         continue
       }
@@ -353,7 +353,15 @@ if {![llength $changed]} {
   }
   if {$fresh_global_route} {
     eco_pin_access
-    global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion
+    # A level may route afresh as its global route stage does after its repair (ECO_FRESH_KEEP_CLOCKS = 0,
+    # ECO_FRESH_CRITICAL_NETS = 0): the tree's wires go too, and no net is taken as critical. With the
+    # clock wires kept and the default share of critical nets, the mended association's fresh route
+    # ended with 198 congested gcells (run R31e), where its stage's own fresh route had none (R31d).
+    set critical {}
+    if {$::env(ECO_FRESH_CRITICAL_NETS) ne ""} {
+      set critical [list -critical_nets_percentage $::env(ECO_FRESH_CRITICAL_NETS)]
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion {*}$critical
     # A level may repair the slews of the global route made afresh before the detailed route, as the
     # global route stage does (ECO_FRESH_REPAIR): G35's fresh route left 382 pins over the slew limit
     # that the routed stage before it had not had, on nets that it took round the congestion, and 5
