@@ -1789,3 +1789,90 @@ other routed figures are the flow's own timing of the final database.
      -
      -
      - `dense_frames.rst`
+   * - R33
+     - `daf_lane`
+     - 05873fc, from an empty build folder, 6 threads
+     - the lane's flow to its views (51 min) and its sign-off, `-j 6`: SIGNOFF PASS, 29 checks, every recorded
+       figure equal to R32's
+     - +16.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,236
+     - `dense_frames.rst`
+   * - R31g
+     - `daf_assoc`
+     - 6fa6225 with `ECO_REROUTE=touched`, from an empty build folder, 8 threads
+     - stages to the detailed route as in R31d (0 violations, 42 min); the ECO (254 cells added or resized, 569
+       nets, setup repaired to +25.1 ps) stopped with DRT-1231 on an untouched scan-enable pin, read no pin from
+       its log and took up all 54,288 nets; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dense_frames.rst`
+   * - R31h
+     - `daf_assoc`
+     - as R31g with `ECO_SETUP_MARGIN=10`
+     - 179 cells and 374 nets, setup +9.9 ps after repair; the same DRT-1231 and every net taken up; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dense_frames.rst`
+   * - R31i
+     - `daf_assoc`
+     - 3f2adec
+     - touched nets, the DRT-1231 pin read from the router's output: one net taken up, the second route in the
+       session began at 5,531 violations and left 10,649 after six iterations; stopped
+     -
+     -
+     -
+     -
+     -
+     - 10,649
+     - `dense_frames.rst`
+   * - R31j
+     - `daf_assoc`
+     - 0b99def's retry session with `ECO_REROUTE=touched`
+     - the route after DRT-1231 in a session of its own: 29,985 violations after its first iteration; stopped.
+       A probe that took up one net of the routed database alone stopped with DRT-1231 on another untouched pin
+     -
+     -
+     -
+     -
+     -
+     - 29,985
+     - `dense_frames.rst`
+   * - R31k
+     - `daf_assoc`
+     - 0b99def (`ECO_REROUTE=guides`), 8 threads
+     - the touched nets routed globally, then every signal wire taken up and routed along its guide: 29,920
+       violations after the first iteration, 6,141 after the fourth and 5,690 after the sixth (the stage's own
+       route: 24,303, 1,035 and 399); stopped as not converging
+     -
+     -
+     -
+     -
+     -
+     - 5,690
+     - `dense_frames.rst`
+   * - R31l
+     - `daf_assoc`
+     - e7b6137 with `ECO_REROUTE=all ECO_FRESH_GROUTE=1 ECO_FRESH_KEEP_CLOCKS=0 ECO_FRESH_CRITICAL_NETS=0`
+       on the command line, 8 threads
+     - the ECO's global route made afresh as the stage's own after its repair, the tree's wires taken up
+       too and no net critical: GRT-0116 with one gcell one track over (horizontal, capacity 17, usage 18) at
+       103.7 um east and 119.1 um north, under the candidate ports (R31e: 198 gcells)
+     -
+     -
+     -
+     - 1 gcell
+     -
+     -
+     - `dense_frames.rst`

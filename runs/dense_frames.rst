@@ -170,13 +170,59 @@ cells and macros, 62.6% of the core (R23: 54.0%). Global placement raised its ta
   committed). Its global route ended, and the detailed route had 14,972 violations after its first iteration
   when the session stopped, so it gave no database.
 
+Layout from an empty build folder (R33, R31g to R31l)
+-----------------------------------------------------
+
+The build machine was replaced, so every level was built again from the repository with an empty build folder,
+each at its pinned thread count: the lane at 6, the association at 8.
+
+* R33: the lane's flow to its views in 51 minutes, and its sign-off (`signoff run`, `-j 6`): SIGNOFF PASS, 29
+  checks, with every recorded figure equal to run R32's (setup +16.7 ps, hold +9.4 ps, 3,236.3 um^2).
+* The association's stages up to the detailed route gave R31d's figures again: placement +6.8 ps, tree
+  -0.7 ps, global route setup +0.2 ps and hold -4.0 ps with 864 hold buffers, and a detailed route with no
+  violation (42 minutes, beside the lane's sign-off).
+* R31g and R31h ran the ECO with only its touched nets routed again (`ECO_REROUTE=touched`), with the setup
+  margin of 25 ps and of 10 ps. The repair was small: 254 cells added or resized and 569 nets taken up at
+  25 ps (15 repair buffers, 120 resized for setup to +25.1 ps, 98 hold buffers), 179 cells and 374 nets at
+  10 ps. About a minute into the detailed route's first iteration each stopped with DRT-1231 on
+  `u_scan.g_slot[2].g_lane[0].lane_record[238]/SE`, whose net no round had touched. The ECO read the pin's
+  name from its session log, which is written in blocks and did not yet hold that line, so it took up every
+  one of the 54,288 signal nets, as in R31d. Both were stopped.
+* R31i read the pin from the router's own output (`utl::teeStringBegin`) and took up that one net. The second
+  `detailed_route` of the session began with 5,531 violations at 10% of its first iteration and ended it with
+  35,516; after six iterations 10,649 were left (the stage's own route: 24,303 after its first, 90 after its
+  eighth). It was stopped.
+* R31j routed on from the same point in a session of its own, as the flow now does after DRT-1231
+  (`flow/common/eco_retry.tcl`). Its first iteration began with no violation but ended with 29,985, and 24,404
+  remained at 30% of the second. It was stopped. A probe at three threads took up the one scan-enable net on the
+  routed database itself, with nothing else changed, and the router stopped there too with DRT-1231, on
+  `u_merge.g_wait[6].long_record[32]/D`: twice on this database, a route that kept most wires and routed a
+  few again stopped on a pin that it had not set out to route.
+* R31k (`ECO_REROUTE=guides`): the global router routed the 569 touched nets alone, and then the wires of the
+  other 53,719 signal nets were taken up with their guides kept, so that the detailed route works as the
+  stage's own did. It did not converge like it: 29,920 violations after its first iteration, 10,910, 10,113,
+  6,141, 5,807 and 5,690 after its sixth, where the stage's own route had 24,303, 5,833, 5,311, 1,035, 560 and
+  399. It was stopped. Of its 254 changed cells 202 stand in the east half and 147 of those from 72 to
+  120 um north, the part in which R31c's global route overflowed (`9_eco.cells`). Whether the global
+  router's incremental end gave the untouched nets guides taken from their wires, rather than those of the
+  stage's route, was not read.
+* R31l made the ECO's global route afresh as the global route stage makes its last one: the tree's wires
+  taken up too (`ECO_FRESH_KEEP_CLOCKS=0`) and no net taken as critical (`ECO_FRESH_CRITICAL_NETS=0`).
+  It ended with GRT-0116 on one gcell alone, one horizontal track over (capacity 17, usage 18), at 103.7 um
+  east and 119.1 um north, at the core's north edge under the candidate ports, where R31e's fresh route with
+  the clock wires kept had 198. The session stopped there, as the ECO fails on a congested global route;
+  whether the detailed router clears one track of overflow was not tried.
+
 Not done
 --------
 
-* The mended association has no final layout, views or sign-off. Its ECO stage needs a global route that
-  converges at 62.6% starting utilization, under the candidate ports in the north-east corner.
-* So the top's second closing round was not run on the mended association's views, and neither the top's
-  sign-off, flat timing nor the project's checks of the final netlists were run again. The figures in the
+* The mended association has no final layout, views or sign-off: its ECO stage has not yet given a routed
+  database (R31d to R31l). The nearest is R31l's fresh global route, one gcell one track over; the
+  next step is to read whether the detailed router clears it, or to free that gcell, before the association's
+  final database, views and sign-off.
+* So `make signoff` from an empty build folder stops in the association's flow, before the top, and the top
+  was not built on the mended association's views: neither its flow, its sign-off, flat timing nor the
+  project's checks of the final netlists were run again. The figures in the
   README's targets table for layout are those of the association before the mend (R23, R30) and the top
   built on it (S18).
 * Three classes of frame found by the review still miss the limit (B9), and are listed in `signoff/pending`.
