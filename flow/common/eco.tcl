@@ -361,6 +361,12 @@ if {![llength $changed]} {
     if {$::env(ECO_FRESH_CRITICAL_NETS) ne ""} {
       set critical [list -critical_nets_percentage $::env(ECO_FRESH_CRITICAL_NETS)]
     }
+    # A level may let the fresh route end with a few gcells over their capacity
+    # (ECO_FRESH_ALLOW_CONGESTION = 1) and leave them to the detailed router, whose own checks then decide:
+    # the mended association's fresh route ended with one gcell one horizontal track over (run R31l).
+    if {$::env(ECO_FRESH_ALLOW_CONGESTION)} {
+      lappend critical -allow_congestion
+    }
     global_route -congestion_iterations 100 -congestion_report_file $build/$::env(ECO_TO).congestion {*}$critical
     # A level may repair the slews of the global route made afresh before the detailed route, as the
     # global route stage does (ECO_FRESH_REPAIR): G35's fresh route left 382 pins over the slew limit

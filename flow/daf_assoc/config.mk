@@ -42,15 +42,27 @@ PLACE_DENSITY := 0.62
 # Sign-off found two slot gates' enables from cand0_tag 4 ps short at SS behind an AND3x1 with
 # 220 ps of slew (run R13), which the ECO's setup repair mends on the extracted database.
 # Every signal wire was once routed again along the kept guides (ECO_REROUTE = all), since a reroute of the
-# touched nets alone had stopped with DRT-1231 on scan-enable pins of nets that it had not touched. With
-# every wire destroyed before the global route, the mended association's global route did not converge (run
-# R31d: GRT-0232 incrementally; R31e: 198 congested gcells afresh), while its round touches only 254 cells
-# and 569 nets (run R31g). Its touched nets alone routed again stopped with DRT-1231 on an untouched
-# scan-enable pin, and then, in a session of its own, ended the router's first iteration with 29,985
-# violations (runs R31i, R31j). So the global router routes the touched nets alone, and then every signal
-# wire is taken up and routed again along its guide, as the stage's detailed route does
-# (ECO_REROUTE = guides).
-ECO_REROUTE := guides
+# touched nets alone had stopped with DRT-1231 on scan-enable pins of nets that it had not touched. The mended
+# association's round touches only 254 cells and 569 nets (run R31g), yet every way of routing less than the
+# whole block failed: the incremental global route of every wire did not converge (R31d, GRT-0232), the
+# touched nets alone stopped with DRT-1231 on an untouched scan-enable pin and then ended the router's first
+# iteration in a session of its own with 29,985 violations (R31i, R31j), and every wire routed again along
+# its kept guide stood at 5,690 violations after six iterations (R31k).
+# The round therefore routes the whole block afresh once its cells are placed, as the stage's own global
+# and detailed routes do (ECO_REROUTE = all, ECO_FRESH_GROUTE = 1): the tree's wires go too and no net is
+# taken as critical (ECO_FRESH_KEEP_CLOCKS = 0, ECO_FRESH_CRITICAL_NETS = 0), as in the global route
+# stage's route after its repair. With the tree's wires kept and the default share of critical nets, that
+# route ended with 198 congested gcells (R31e); with both as here, with one gcell one horizontal track over
+# at the north edge under the candidate ports (capacity 17, usage 18, R31l), where the ECO stops on a
+# congested global route. That one track is left to the detailed router (ECO_FRESH_ALLOW_CONGESTION = 1),
+# whose own check decides: it ended with no violation after its 17th iteration (run R31m). With the tree's
+# wires kept, the same route had 214 such gcells, and its detailed route stood at 189 violations after its
+# 10th iteration when it was stopped (R31n).
+ECO_REROUTE := all
+ECO_FRESH_GROUTE := 1
+ECO_FRESH_KEEP_CLOCKS := 0
+ECO_FRESH_CRITICAL_NETS := 0
+ECO_FRESH_ALLOW_CONGESTION := 1
 ECO_SETUP := 1
 # The flow's session read setup up to 16 ps kinder than sign-off on the slot gates' enables (runs R13,
 # R14), and after repair to 10 ps a path into price bank 3's address still missed by 1.1 ps at sign-off
