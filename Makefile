@@ -40,6 +40,7 @@ ECO_ESTIMATE := 0
 ECO_SLEW_LIMIT :=
 ECO_ROUNDS := 1
 ECO2_REROUTE := touched
+ECO2_FRESH_KEEP_CLOCKS = $(ECO_FRESH_KEEP_CLOCKS)
 ECO1_KEEP_BUFFERS := 0
 ECO_FRESH_GROUTE := 0
 ECO_FRESH_KEEP_CLOCKS := 1
@@ -182,7 +183,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(ECO_INPUTS)
 $(BUILD)/9_eco2.odb: export FLOW_CORNERS := $(FLOW_CORNERS)
 $(BUILD)/9_eco2.odb: $(BUILD)/9_eco.odb $(ECO_INPUTS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/common/extract.tcl
-	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl; \
+	PARTITION_PIN_LIMITS=$(ECO_PIN_LIMITS) ECO_FROM=9_eco ECO_TO=9_eco2 ECO_REROUTE=$(ECO2_REROUTE) ECO_FRESH_KEEP_CLOCKS=$(ECO2_FRESH_KEEP_CLOCKS) ECO_KEEP_BUFFERS=1 ECO_FRONT= ECO_PLAN=0 $(TIME) $(OPENROAD) -log $(BUILD)/9_eco2.log flow/common/eco.tcl; \
 	  $(call eco_retry,9_eco2)
 
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),9_eco2,$(if $(filter 1,$(ECO_ROUNDS)),9_eco,$(error ECO_ROUNDS is $(ECO_ROUNDS), not 1 or 2)))
@@ -284,6 +285,20 @@ check-floorplan: $(BUILD)/5_place.odb
 check-floorplan-bad:
 	python3 tests/cases/check_floorplan/bad_top.py build/check_floorplan
 	scripts/check_floorplan.py daf_top build/check_floorplan/bad_top.def; test $$? -eq 1
+
+# An ECO round's end must fail where the router left a violation or wrote no report, on the lane's
+# routed database (exit 1 from openroad with each failure named), and pass an empty report. The
+# database is not built here: without it the target fails.
+.PHONY: eco-finish-bad
+ECO_CHECK_DB ?= build/daf_lane/final.odb
+eco-finish-bad:
+	@test -e $(ECO_CHECK_DB) || { echo "eco-finish-bad: $(ECO_CHECK_DB) is not built"; exit 2; }
+	rm -rf build/checks/eco_finish_bad
+	BUILD=build/checks/eco_finish_bad ECO_CHECK_DB=$(ECO_CHECK_DB) openroad -no_init -no_splash -exit -threads 1 \
+	  -log build/checks/eco_finish_bad.log tests/cases/eco_route/finish_bad.tcl
+	grep -q "FAIL the router left 1 violations in build/checks/eco_finish_bad/violation.drc" build/checks/eco_finish_bad.log
+	grep -q "FAIL the router wrote no build/checks/eco_finish_bad/missing.drc" build/checks/eco_finish_bad.log
+	grep -q "^ECO FINISH CHECK PASS" build/checks/eco_finish_bad.log
 
 # Nothing of the top in the north-east quarter of its die, on any layer of the final layout and in the DEF.
 .PHONY: check-notch check-notch-bad

@@ -30,10 +30,12 @@ proc route_eco {stage} {
   # log before the pin's line reached it, and took up every signal net).
   # The router's violations are written every fifth iteration as well (STAGE.drc-N.rpt), so that a round
   # stopped before its end still shows where they stand (run R31k was stopped at 6,141 with no map).
+  file delete -force $build/$stage.drc
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/$stage.drc -drc_report_iter_step 5 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
+    set ::eco_routed 1
     return
   }
   if {![string match *DRT-1231* $message]} {
@@ -73,6 +75,20 @@ proc finish_eco {stage} {
   }
   if {![design_is_routed -verbose]} {
     lappend failures "nets are left unrouted"
+  }
+  # The router ends after its last iteration with what it could not clear, and says so only in its
+  # report: a routed round counts it, as the detailed route stage does, and a missing report fails.
+  if {[info exists ::eco_routed]} {
+    if {![file exists $build/$stage.drc]} {
+      lappend failures "the router wrote no $build/$stage.drc"
+    } else {
+      set file [open $build/$stage.drc]
+      set violations [regexp -all -line {^\s*violation type} [read $file]]
+      close $file
+      if {$violations > 0} {
+        lappend failures "the router left $violations violations in $build/$stage.drc"
+      }
+    }
   }
   write_db $build/$stage.odb
   # make deletes a target whose recipe fails: the routed database is kept for reading under another name.
