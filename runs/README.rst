@@ -1859,8 +1859,8 @@ other routed figures are the flow's own timing of the final database.
      -
      -
      -
-     -
      - 5,690
+     -
      - `dense_frames.rst`
    * - R31l
      - `daf_assoc`
@@ -1874,5 +1874,70 @@ other routed figures are the flow's own timing of the final database.
      -
      - 1 gcell
      -
+     -
+     - `dense_frames.rst`
+   * - R31m
+     - `daf_assoc`
+     - 9e4af7b (its association settings then given on the command line), 8 threads
+     - R31l's round with its one gcell of overflow left to the detailed router: no violation after the 22nd
+       iteration (42 minutes); the final database then missed setup at SS by 7.7 ps (lane 0's way hits into
+       price bank 2's read address) and hold by 15.5 ps, with the tree's wires routed again
+     - -7.7
+     - -20.6
+     - -15.5
+     - 1 gcell
+     - 0
+     - 8,861.8
+     - `dense_frames.rst`
+   * - R31n
+     - `daf_assoc`
+     - 9e4af7b with `ECO_FRESH_KEEP_CLOCKS=1`, 6 threads
+     - the same round with the tree's wires kept: 214 gcells one track over, and 189 router violations after
+       the 12th iteration; stopped once R31m had routed
+     -
+     -
+     -
+     - 214 gcells
+     - 189
+     -
+     - `dense_frames.rst`
+   * - R31o
+     - `daf_assoc`
+     - 9e4af7b with `ECO_ROUNDS=2 ECO2_REROUTE=touched`, 6 threads
+     - a second round on R31m's extraction (45 setup and 30 hold endpoints, 140 cells added or resized, 342
+       nets taken up) with its touched nets alone routed again: 15,573 router violations at 90% of the first
+       iteration; stopped
+     -
+     -
+     -
+     -
+     - 15,573
+     -
+     - `dense_frames.rst`
+   * - R31p
+     - `daf_assoc`
+     - 9e4af7b with `ECO_ROUNDS=2 ECO2_REROUTE=all`, 8 threads
+     - R31o's second round with the whole block routed afresh again, the tree's wires too: 174 gcells one
+       track over, and 402 router violations after the 15th iteration (R31m's round: 515 after its 8th); stopped
+     -
+     -
+     -
+     - 174 gcells
+     - 402
+     -
+     - `dense_frames.rst`
+   * - R31q
+     - `daf_assoc`
+     - 9e4af7b and 491eaa5's `ECO2_FRESH_KEEP_CLOCKS`, with `ECO_ROUNDS=2 ECO2_REROUTE=all`
+       `ECO2_FRESH_KEEP_CLOCKS=1`, 8 threads
+     - the second round with the tree's wires of R31m kept and every signal wire routed afresh: 224 gcells one
+       track over; the router's violations fell to 8 after the 30th iteration and to 1 after the 33rd (M3
+       spacing between `net6567` and a VDD shape at 108.9 um east and 112.6 um north), and stayed at 1 up to
+       the 43rd
+     -
+     -
+     -
+     - 224 gcells
+     - 1
      -
      - `dense_frames.rst`

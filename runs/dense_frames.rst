@@ -213,13 +213,48 @@ each at its pinned thread count: the lane at 6, the association at 8.
   the clock wires kept had 198. The session stopped there, as the ECO fails on a congested global route;
   whether the detailed router clears one track of overflow was not tried.
 
+The association's ECO routed afresh (R31m to R31q)
+--------------------------------------------------
+
+* R31m is R31l with its one gcell of overflow left to the detailed router (`ECO_FRESH_ALLOW_CONGESTION=1`, now
+  the association's setting with the rest of R31l's). The router followed the stage's own route a little
+  behind (24,477, 6,983, 1,411 and 515 violations after the first, second, fourth and eighth iterations,
+  against 24,303, 5,833, 1,035 and 90) and ended with none after its 22nd, in 42 minutes: the first routed
+  ECO database of the mended association. Its final database, timed by the flow, missed setup at SS by
+  7.7 ps (TNS -20.6 ps; lane 0's way hits into price bank 2's and 3's read addresses, where the round had
+  repaired to +25 ps) and hold at FF by 15.5 ps (between the slot lanes' record registers, and from the candidate
+  ports into them), since the tree's wires
+  were routed again after the round had timed them, and every signal wire with them. Its views and sign-off
+  were not made.
+* R31n ran the same round with the tree's wires kept (`ECO_FRESH_KEEP_CLOCKS=1`, 6 threads): 214 gcells one
+  track over, and 189 router violations after the 12th iteration. It was stopped once R31m had routed.
+* A second round on R31m's extraction repairs 45 setup and 30 hold endpoints with 140 cells added or
+  resized. R31o routed its 342 touched nets alone (`ECO2_REROUTE=touched`): 15,573 router violations at 90%
+  of the first iteration, as in R31i and R31j, and it was stopped. A route that keeps this block's wires and
+  routes a few nets again has not yet converged in any run; why was not found.
+* R31p routed the whole block afresh again in the second round, the tree's wires too: 174 gcells one track
+  over, and 402 violations after the 15th iteration (R31m: 515 after its eighth). It was stopped. (A first
+  start of the same run was ended by mistake in its global route, with R31o, and was run again.)
+* R31q kept the tree's wires that R31m routed and routed every signal wire afresh (`ECO2_FRESH_KEEP_CLOCKS=1`,
+  a new setting for the second round alone): 224 gcells one track over; the router fell to 8 violations
+  after its 30th iteration and to one after its 33rd, an M3 spacing violation between `net6567` and a VDD
+  shape at 108.9 um east and 112.6 um north, and it held that one up to its 43rd iteration at least. All 244
+  violations of the report written after the 11th iteration (`9_eco2.drc-10.rpt`), and the last one, lay
+  from 100 to 120 um east and north, the corner under the candidate ports where R31c's global route
+  overflowed.
+* The ECO stage did not count the router's last report, so R31q's stage would have passed with that
+  violation. It now fails where the report holds a violation or is missing, as the detailed route stage
+  does; `make eco-finish-bad` shows it failing on one violation and on a missing report, and passing an
+  empty report, on the lane's routed database.
+
 Not done
 --------
 
-* The mended association has no final layout, views or sign-off: its ECO stage has not yet given a routed
-  database (R31d to R31l). The nearest is R31l's fresh global route, one gcell one track over; the
-  next step is to read whether the detailed router clears it, or to free that gcell, before the association's
-  final database, views and sign-off.
+* The mended association has no signed-off layout. R31m gave a routed ECO database whose final timing misses
+  setup by 7.7 ps and hold by 15.5 ps; the second round that repairs them has not yet ended without a router
+  violation (R31o to R31q). Next: read R31q's last violation and route it again in a stage of its own, or
+  find why a route that keeps this block's wires fails (R31i, R31j, R31o); then the final database, views
+  and sign-off of the association.
 * So `make signoff` from an empty build folder stops in the association's flow, before the top, and the top
   was not built on the mended association's views: neither its flow, its sign-off, flat timing nor the
   project's checks of the final netlists were run again. The figures in the

@@ -55,9 +55,9 @@ PLACE_DENSITY := 0.62
 # route ended with 198 congested gcells (R31e); with both as here, with one gcell one horizontal track over
 # at the north edge under the candidate ports (capacity 17, usage 18, R31l), where the ECO stops on a
 # congested global route. That one track is left to the detailed router (ECO_FRESH_ALLOW_CONGESTION = 1),
-# whose own check decides: it ended with no violation after its 17th iteration (run R31m). With the tree's
+# whose own check decides: it ended with no violation after its 22nd iteration (run R31m). With the tree's
 # wires kept, the same route had 214 such gcells, and its detailed route stood at 189 violations after its
-# 10th iteration when it was stopped (R31n).
+# 12th iteration when it was stopped (R31n).
 ECO_REROUTE := all
 ECO_FRESH_GROUTE := 1
 ECO_FRESH_KEEP_CLOCKS := 0
