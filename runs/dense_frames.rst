@@ -238,10 +238,18 @@ The association's ECO routed afresh (R31m to R31q)
 * R31q kept the tree's wires that R31m routed and routed every signal wire afresh (`ECO2_FRESH_KEEP_CLOCKS=1`,
   a new setting for the second round alone): 224 gcells one track over; the router fell to 8 violations
   after its 30th iteration and to one after its 33rd, an M3 spacing violation between `net6567` and a VDD
-  shape at 108.9 um east and 112.6 um north, and it held that one up to its 43rd iteration at least. All 244
+  shape at 108.9 um east and 112.6 um north, and it held that one up to its 49th iteration, which alone took 22 minutes; it was then
+  stopped. All 244
   violations of the report written after the 11th iteration (`9_eco2.drc-10.rpt`), and the last one, lay
   from 100 to 120 um east and north, the corner under the candidate ports where R31c's global route
   overflowed.
+* A probe took up 26 signal nets spread over R31m's routed database, with no cell changed, and routed them
+  again: 75 violations after the router's first iteration. R31r then ran R31o's round with the nets whose wires
+  or vias lie on M1 or M2 over its 140 changed cells (grown by 0.1 um) taken up as well (`ECO_REROUTE_OVER=1`:
+  694 more, 1,036 in all): 20,842, 8,241 and 6,890 violations after the first three iterations, about as many
+  as R31m's route of the whole block (24,477, 6,983 and 5,842). So the changed cells themselves, not only the
+  wires over them, turn a small reroute on this block into one of its whole size; what about them does so
+  was not found.
 * The ECO stage did not count the router's last report, so R31q's stage would have passed with that
   violation. It now fails where the report holds a violation or is missing, as the detailed route stage
   does; `make eco-finish-bad` shows it failing on one violation and on a missing report, and passing an
@@ -252,9 +260,12 @@ Not done
 
 * The mended association has no signed-off layout. R31m gave a routed ECO database whose final timing misses
   setup by 7.7 ps and hold by 15.5 ps; the second round that repairs them has not yet ended without a router
-  violation (R31o to R31q). Next: read R31q's last violation and route it again in a stage of its own, or
-  find why a route that keeps this block's wires fails (R31i, R31j, R31o); then the final database, views
-  and sign-off of the association.
+  violation (R31o to R31r). Next: find what about a round's changed cells makes a route that keeps this
+  block's other wires as large as a route of the whole block (R31o, R31r; 26 nets without a changed cell
+  routed again cleanly), for example by reading the router's violations after its first iteration; or
+  route R31q's way with the last violation routed again in a stage of its own, which needs R31q run again
+  (about 2 h 30 min, its database was not written). Then the final database, views and sign-off of the
+  association, and the top on its views.
 * So `make signoff` from an empty build folder stops in the association's flow, before the top, and the top
   was not built on the mended association's views: neither its flow, its sign-off, flat timing nor the
   project's checks of the final netlists were run again. The figures in the

@@ -282,6 +282,20 @@ if {![llength $changed]} {
       }
     }
   }
+  # A level may take up the nets whose wires lie on M1 or M2 over the changed cells as well
+  # (ECO_REROUTE_OVER), since those cells are placed under them: the mended association's touched nets
+  # alone ended the router's first iteration with 15,573 violations (run R31o), where 26 nets taken up on
+  # the same database with no cell changed ended it with 75.
+  if {$::env(ECO_REROUTE) eq "touched" && $::env(ECO_REROUTE_OVER)} {
+    set over 0
+    dict for {name net} [nets_over_cells $changed 0.1] {
+      if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr over
+      }
+    }
+    puts "ECO: wires of $over more nets over the changed cells taken up"
+  }
   # ECO_REROUTE = all takes every signal wire up and keeps the guides: at the top, a reroute of
   # the touched nets alone stopped with DRT-1231 (a pin without access point) on nets that the
   # repair had not touched (run G7).

@@ -21,6 +21,75 @@ proc access_pin_nets {text} {
   return $nets
 }
 
+# The signal nets whose wires or vias lie on M1 or M2 over the given cells, grown by MARGIN um: a cell
+# that a round adds or moves lands under the routed wires of nets that it does not touch, and the router
+# must then route them again to reach its pins.
+proc nets_over_cells {insts margin} {
+  set block [ord::get_db_block]
+  set grow [ord::microns_to_dbu $margin]
+  set bin [ord::microns_to_dbu 4.0]
+  set bins {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $grow}]
+    set y0 [expr {[$box yMin] - $grow}]
+    set x1 [expr {[$box xMax] + $grow}]
+    set y1 [expr {[$box yMax] + $grow}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin && !$hit} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin && !$hit} {incr by} {
+            if {![dict exists $bins $bx,$by]} {
+              continue
+            }
+            foreach box [dict get $bins $bx,$by] {
+              lassign $box x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 proc route_eco {stage} {
   set build $::env(BUILD)
   set block [ord::get_db_block]
