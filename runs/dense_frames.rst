@@ -247,9 +247,12 @@ The association's ECO routed afresh (R31m to R31q)
   again: 75 violations after the router's first iteration. R31r then ran R31o's round with the nets whose wires
   or vias lie on M1 or M2 over its 140 changed cells (grown by 0.1 um) taken up as well (`ECO_REROUTE_OVER=1`:
   694 more, 1,036 in all): 20,842, 8,241 and 6,890 violations after the first three iterations, about as many
-  as R31m's route of the whole block (24,477, 6,983 and 5,842). So the changed cells themselves, not only the
-  wires over them, turn a small reroute on this block into one of its whole size; what about them does so
-  was not found.
+  as R31m's route of the whole block (24,477, 6,983 and 5,842), and 6,305 and 6,176 after the fourth and
+  fifth. Its report after the sixth iteration (`9_eco2.drc-5.rpt`) held 6,049 violations, 5,910 of them from
+  100 to 120 um east and north, the corner under the candidate ports where R31c's global route overflowed and
+  R31q's last violations lay, though only 9 of the 140 changed cells stand there. It was stopped. So a reroute
+  that reaches that corner does not settle there with the wires around it kept: the corner has no routing
+  room to spare, and the changed cells' nets that cross it start the cascade.
 * The ECO stage did not count the router's last report, so R31q's stage would have passed with that
   violation. It now fails where the report holds a violation or is missing, as the detailed route stage
   does; `make eco-finish-bad` shows it failing on one violation and on a missing report, and passing an
@@ -260,12 +263,12 @@ Not done
 
 * The mended association has no signed-off layout. R31m gave a routed ECO database whose final timing misses
   setup by 7.7 ps and hold by 15.5 ps; the second round that repairs them has not yet ended without a router
-  violation (R31o to R31r). Next: find what about a round's changed cells makes a route that keeps this
-  block's other wires as large as a route of the whole block (R31o, R31r; 26 nets without a changed cell
-  routed again cleanly), for example by reading the router's violations after its first iteration; or
-  route R31q's way with the last violation routed again in a stage of its own, which needs R31q run again
-  (about 2 h 30 min, its database was not written). Then the final database, views and sign-off of the
-  association, and the top on its views.
+  violation (R31o to R31r). Every ECO route's violations gather in the corner from 100 to 120 um east and
+  north, under the candidate ports. Next: give that corner routing room from placement on (for example a
+  lower placement density there), run the association from placement again, and route the ECO rounds by
+  their touched nets; or route R31q's way with the last violation routed again in a stage of its own, which
+  needs R31q run again (about 2 h 30 min, its database was not written). Then the final database, views and
+  sign-off of the association, and the top on its views.
 * So `make signoff` from an empty build folder stops in the association's flow, before the top, and the top
   was not built on the mended association's views: neither its flow, its sign-off, flat timing nor the
   project's checks of the final netlists were run again. The figures in the
