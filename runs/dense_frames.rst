@@ -234,7 +234,8 @@ The association's ECO routed afresh (R31m to R31q)
   routes a few nets again has not yet converged in any run; why was not found.
 * R31p routed the whole block afresh again in the second round, the tree's wires too: 174 gcells one track
   over, and 402 violations after the 15th iteration (R31m: 515 after its eighth). It was stopped. (A first
-  start of the same run was ended by mistake in its global route, with R31o, and was run again.)
+  start of the same run shared R31o's process group and ended with it, in its global route; it was run
+  again.)
 * R31q kept the tree's wires that R31m routed and routed every signal wire afresh (`ECO2_FRESH_KEEP_CLOCKS=1`,
   a new setting for the second round alone): 224 gcells one track over; the router fell to 8 violations
   after its 30th iteration and to one after its 33rd, an M3 spacing violation between `net6567` and a VDD
